@@ -1,0 +1,163 @@
+=========================
+Figbird-RCE Design Review
+=========================
+
+1. Scope
+========
+
+The architecture plan was reviewed before any design work by reviewers who had no part in it and who worked from
+the requirements and the plan alone. They worked concrete cases through the plan step by step and reported only
+faults that they could show. Their findings are DR-1 to DR-10. A second reading of the plan found six more cases,
+R2-1 to R2-6. Every fix below is part of the Figbird-RCE Specification and the Figbird-RCE Interface document.
+The runs named in the last column are the testbench runs (``+test=NAME``), the protocol models, the floorplan check
+in CI and the records in ``runs/``.
+
+2. Findings
+===========
+
+The findings, their fixes and the runs that cover them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A window of 32 lines per group let a single group have only 32 lines in flight per ack round trip, about
+       29% of line rate at a round trip of 100 cycles.
+     - high
+     - Each slot holds the next slot of its group, so a group's lines form a chain that can use the whole
+       journal and retire one line a cycle.
+     - ``longwrite``, pipeline model
+   * - DR-2
+     - The enable and limit came from the settings macro a cycle after the stamp, so a group at its limit of 4
+       could stamp a fifth line.
+     - medium
+     - Enable and limit are mirrored in flops and checked in the stamp cycle. The macro supplies only the link
+       mask.
+     - ``config``
+   * - DR-3
+     - At line rate every cycle reads the settings macro, so an APB settings write found no free cycle and could
+       hang the bus or take a line's read.
+     - low
+     - The APB access has priority and the intake stalls for that cycle.
+     - ``config``
+   * - DR-4
+     - An ack freed a slot while the retransmit engine held it, the slot went to a new line, and the engine's
+       write-back then gave the new line's entry the old group and sequence number.
+     - high
+     - A slot held by the engine does not retire, and slots are freed only at retirement.
+     - protocol models, ``fulljournal``
+   * - DR-5
+     - After a core reset, acks of lines sent before it matched new lines with the restarted sequence numbers and
+       slots, and a line could be cut between its first and last beat.
+     - high
+     - For a programmable drain time after core reset every ack is dropped and the intake is held off. The
+       transport discards a line cut before its last beat.
+     - ``resets``
+   * - DR-6
+     - The scanner could read a newly allocated slot before its table write, see the previous line's epoch, and
+       time out or free a live line.
+     - high
+     - A written bit per slot hides the slot from the scanner and the retransmit engine until its table write.
+       The scanner frees nothing.
+     - pipeline model, ``fulljournal``
+   * - DR-7
+     - With 8-cycle epochs a 1,024-cycle sweep spanned exactly 128 epochs, so a lost line read the same age on
+       every pass and never timed out. While one bank had no free slot, the other bank's readers could wait
+       without bound.
+     - high
+     - The minimum epoch was raised (to 512 cycles after R2-4), and once a reader has waited 16 cycles the
+       intake stalls for one cycle.
+     - ``fulljournal``
+   * - DR-8
+     - About 45 mW over 0.028 mm2, fed by a checkerboard of bumps with none over the journal rows and one feed
+       point a bump, scaled to about 3.8% against the 2.4% limit.
+     - high
+     - A bump row over each journal row, feed points along the M9 straps under each pad, and wide, dense M8 and
+       M9 straps. Scaling still gives about 2.6%, so the fix stays open until measured.
+     - IR estimate at placement, ``ir`` at the first route, ``runs/``
+   * - DR-9
+     - The unit estimates with hold buffers on the macro inputs and shift paths and the clock trees came to about
+       60,000 instances at 64 groups, against about 50,000.
+     - medium
+     - The plan carries those cells, and GROUPS is set from the first synthesis to bring the final count nearest
+       50,000.
+     - first synthesis and placed counts in ``runs/``
+   * - DR-10
+     - A journal row with its pin channels needed about 90 um against the 64 um of the die's middle third, and a
+       15 um corridor gave 273 pin slots for 290 north-edge pins.
+     - low
+     - Rows of about 100 um with the 64x28 macro moved beside the intake, and an 18 um corridor with 327 slots.
+     - floorplan check in CI
+   * - R2-1
+     - A group failed after two lines of a four-line write, the pending clear took effect once those lines had
+       retired, and the last two lines were acked, so the completion reported success for lines never mirrored.
+     - high
+     - Sticky write-error bits per group, reported in the completion and cleared only when the write's last line
+       retires. A clear of the failed flag does not touch them.
+     - ``retx``, message model
+   * - R2-2
+     - A line of a failed group retired the cycle after its stamp, before its table write. The late write left the
+       free slot marked written and unacked, so it timed out, and the engine's write-back later overwrote the
+       next line's entry with the old identity and hung that line's group.
+     - high
+     - A slot retires only after its table write, in failed groups too. Freeing a slot clears its written and
+       pending bits.
+     - pipeline model, ``retx``
+   * - R2-3
+     - A line of a disabled group could not retire, because only acked heads or failed groups retired. The scanner
+       timed it out, the engine sent it, and its ack gave a success completion.
+     - high
+     - An unsent bit per slot, set at the stamp for a disabled or failed group, makes the slot eligible to retire,
+       hides it from the scanner and the engine, and sets status bit 1.
+     - ``retx``, ``config``, protocol models
+   * - R2-4
+     - A sweep can take 512 reads of up to 17 cycles each, not 1,024 cycles in all. With one bank full and the
+       other busy, a sweep of about 4,000 cycles spans about 255 epochs of 16 cycles, so a lost line was read at
+       ages that alias below the timeout for about 160,000 cycles.
+     - high
+     - The minimum EPOCH_SHIFT is 9 (512 cycles). With both readers served in round robin a sweep takes at most
+       17,408 cycles, or 34 epochs, and an overdue entry is read at an age of at most 98.
+     - ``fulljournal``
+   * - R2-5
+     - A joint core and APB reset returned DRAIN to 0, so the drain ended before software could write it, and a
+       late ack from before the reset marked a new line acked. An APB reset followed by a core reset did the same.
+     - high
+     - The drain after a core reset waits until DRAIN has been written since the last APB reset, and then counts
+       the full drain.
+     - ``resets``
+   * - R2-6
+     - At a retry limit of 1, the scanner timed a slot out again while the engine waited for its link, so after
+       the resend the engine found the slot pending at its limit and failed a healthy group.
+     - medium
+     - The scanner skips the slot that the engine holds and discards its reads of that slot issued before the
+       write-back. Naks may still ask for a retransmission.
+     - ``retx``, pipeline model
+
+3. Observations
+===============
+
+The review also noted three points without a failing case. They are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Observation
+     - Outcome
+     - Covered by
+   * - March C- leaves every settings word at zero.
+     - Every group is disabled after BIST until software writes its settings.
+     - ``bist``
+   * - The retransmit engine serves one slot at a time, so one link held not ready delays retransmissions on the
+       others.
+     - Accepted, because retransmission is rare and new lines are not held up.
+     - ``backpressure``
+   * - BIST could start while a line is still in the intake pipeline.
+     - A start is refused while any line is held or in the intake pipeline.
+     - ``bist``
