@@ -1,0 +1,353 @@
+// ==============================================================================
+// rce_intake.sv : write intake and stamp pipeline
+// ==============================================================================
+
+module rce_intake
+  import rce_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+
+  // AXI4-Stream intake
+  input  logic                     wr_tvalid,
+  output logic                     wr_tready,
+  input  logic [LINE_BITS-1:0]     wr_tdata,
+  input  logic [5:0]               wr_tuser,
+  input  logic                     wr_tlast,
+
+  // Drain after core reset
+  input  logic [15:0]              drain_time,
+  input  logic                     drain_written,
+  output logic                     drain_active,
+
+  input  logic                     bist_running,
+
+  // Settings macro read
+  input  logic                     settings_busy,
+  output logic                     settings_read,
+  output logic [GROUP_BITS-1:0]    settings_group,
+  input  logic [LINKS-1:0]         settings_mask,
+
+  // Group-state lookup
+  output logic [GROUP_BITS-1:0]    lookup_group,
+  input  logic                     lookup_room,
+  input  logic                     lookup_unsent,
+  input  logic [SEQ_BITS-1:0]      lookup_seq,
+
+  // Slot
+  input  logic                     slot_available,
+  input  logic [SLOT_BITS-1:0]     slot_free,
+
+  // Link
+  output logic [LINKS-1:0]         link_mask,
+  output logic                     link_request,
+  input  logic                     link_ok,
+  input  logic [LINK_BITS-1:0]     link_choice,
+
+  // Stalls
+  input  logic                     retx_claim,
+  input  logic                     reader_stall,
+
+  input  logic [EPOCH_BITS-1:0]    epoch,
+
+  // Stamp
+  output logic                     stamp_valid,
+  output logic [GROUP_BITS-1:0]    stamp_group,
+  output logic [SLOT_BITS-1:0]     stamp_slot,
+  output logic                     stamp_last,
+  output logic                     stamp_unsent,
+  output logic [LINK_BITS-1:0]     stamp_link,
+
+  // Journal and table write, first send
+  output logic                     s3_valid,
+  output logic                     s3_sent,
+  output logic [SLOT_BITS-1:0]     s3_slot,
+  output entry_t                   s3_entry,
+  output frame_t                   s3_frame,
+
+  output logic                     intake_empty
+);
+
+  localparam int DEPTH = 3;
+
+  // ============================================================================
+  // Drain after core reset
+  // ============================================================================
+
+  logic [19:0] drain_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drain_active <= 1'b1;
+      drain_count  <= '0;
+    end else if (drain_active && drain_written) begin
+      drain_active <= drain_count != {drain_time, 4'd0};
+      drain_count  <= drain_count + 1'b1;
+    end
+  end
+
+  // ============================================================================
+  // Input queue
+  // ============================================================================
+
+  // Ready is computed as if nothing leaves this cycle, so no stall reaches
+  // the wr_tready flop. Three entries keep full rate under that rule.
+  logic [DEPTH-1:0][LINE_BITS-1:0]  queue_data;
+  logic [DEPTH-1:0][GROUP_BITS-1:0] queue_group;
+  logic [DEPTH-1:0]                 queue_last;
+  logic [1:0]                       write_ptr;
+  logic [1:0]                       read_ptr;
+  logic [1:0]                       used;
+  logic                             push;
+  logic                             pop;
+
+  assign push = wr_tvalid && wr_tready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_tready <= 1'b0;
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      used      <= '0;
+    end else begin
+      wr_tready <= !drain_active && !bist_running && (used + 2'(push) <= 2'(DEPTH - 1));
+      write_ptr <= push ? ((write_ptr == 2'(DEPTH - 1)) ? '0 : write_ptr + 1'b1) : write_ptr;
+      read_ptr  <= pop ? ((read_ptr == 2'(DEPTH - 1)) ? '0 : read_ptr + 1'b1) : read_ptr;
+      used      <= used + 2'(push) - 2'(pop);
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+
+    logic gated_clk;
+
+    rce_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push && write_ptr == 2'(e)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [LINE_BITS-1:0]  data_q;
+    logic [GROUP_BITS-1:0] group_q;
+    logic                  last_q;
+
+    always_ff @(posedge gated_clk) begin
+      data_q  <= wr_tdata;
+      group_q <= wr_tuser[GROUP_BITS-1:0];
+      last_q  <= wr_tlast;
+    end
+
+    assign queue_data[e]  = data_q;
+    assign queue_group[e] = group_q;
+    assign queue_last[e]  = last_q;
+
+  end
+
+  // ============================================================================
+  // Settings read stage
+  // ============================================================================
+
+  // The settings macro is read as a line leaves the queue, so the link mask
+  // sits in a flop by the time the line is stamped
+  logic                  a_valid;
+  logic                  a_fresh;
+  logic [LINE_BITS-1:0]  a_data;
+  logic [GROUP_BITS-1:0] a_group;
+  logic                  a_last;
+  logic [LINKS-1:0]      a_mask_q;
+  logic [LINKS-1:0]      a_mask;
+  logic                  a_gated_clk;
+  logic                  s1_load;
+
+  logic                  s1_valid;
+  logic [LINE_BITS-1:0]  s1_data;
+  logic [GROUP_BITS-1:0] s1_group;
+  logic                  s1_last;
+  logic [LINKS-1:0]      s1_mask;
+  logic                  s1_gated_clk;
+  logic                  go;
+
+  assign pop            = used != '0 && (!a_valid || s1_load) && !settings_busy && !bist_running;
+  assign settings_read  = pop;
+  assign settings_group = queue_group[read_ptr];
+
+  rce_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (a_gated_clk)
+  );
+
+  always_ff @(posedge a_gated_clk) begin
+    a_data  <= queue_data[read_ptr];
+    a_group <= queue_group[read_ptr];
+    a_last  <= queue_last[read_ptr];
+  end
+
+  // Link mask 0 allows every link
+  assign a_mask = a_fresh ? settings_mask : a_mask_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_valid <= 1'b0;
+      a_fresh <= 1'b0;
+    end else begin
+      a_valid <= pop || (a_valid && !s1_load);
+      a_fresh <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_fresh) begin
+      a_mask_q <= a_mask;
+    end
+  end
+
+  // ============================================================================
+  // Stamp stage
+  // ============================================================================
+
+  assign s1_load = a_valid && (!s1_valid || go);
+
+  rce_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s1_load),
+    .test_enable (scan_en),
+    .gated_clk   (s1_gated_clk)
+  );
+
+  always_ff @(posedge s1_gated_clk) begin
+    s1_data  <= a_data;
+    s1_group <= a_group;
+    s1_last  <= a_last;
+    s1_mask  <= (a_mask == '0) ? '1 : a_mask;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= s1_load || (s1_valid && !go);
+    end
+  end
+
+  assign lookup_group = s1_group;
+  assign link_mask    = s1_mask;
+  assign link_request = s1_valid && !lookup_unsent;
+
+  // Every stall cause is a flop or one lookup away from one
+  assign go = s1_valid
+           && lookup_room
+           && slot_available
+           && (lookup_unsent || link_ok)
+           && !retx_claim
+           && !reader_stall
+           && !bist_running;
+
+  assign stamp_valid  = go;
+  assign stamp_group  = s1_group;
+  assign stamp_slot   = slot_free;
+  assign stamp_last   = s1_last;
+  assign stamp_unsent = lookup_unsent;
+  assign stamp_link   = link_choice;
+
+  // CRC first half here, second half in the next stage
+  logic [CRC_BITS-1:0] crc;
+  logic                s2_valid;
+
+  rce_crc32c u_crc (
+    .clk    (clk),
+    .enable (s1_valid || s2_valid),
+    .data   (s1_data),
+    .crc    (crc)
+  );
+
+  // ============================================================================
+  // CRC stage
+  // ============================================================================
+
+  logic [LINE_BITS-1:0]  s2_data;
+  logic [GROUP_BITS-1:0] s2_group;
+  logic [SLOT_BITS-1:0]  s2_slot;
+  logic [SEQ_BITS-1:0]   s2_seq;
+  logic                  s2_unsent;
+  logic [LINK_BITS-1:0]  s2_link;
+  logic                  s2_gated_clk;
+
+  rce_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (go),
+    .test_enable (scan_en),
+    .gated_clk   (s2_gated_clk)
+  );
+
+  always_ff @(posedge s2_gated_clk) begin
+    s2_data   <= s1_data;
+    s2_group  <= s1_group;
+    s2_slot   <= slot_free;
+    s2_seq    <= lookup_seq;
+    s2_unsent <= lookup_unsent;
+    s2_link   <= link_choice;
+  end
+
+  // ============================================================================
+  // Write stage
+  // ============================================================================
+
+  logic [LINE_BITS-1:0]  s3_data;
+  logic [GROUP_BITS-1:0] s3_group;
+  logic [SEQ_BITS-1:0]   s3_seq;
+  logic                  s3_unsent;
+  logic [LINK_BITS-1:0]  s3_link;
+  logic                  s3_gated_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s2_valid <= go;
+      s3_valid <= s2_valid;
+    end
+  end
+
+  rce_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_gated_clk)
+  );
+
+  always_ff @(posedge s3_gated_clk) begin
+    s3_data   <= s2_data;
+    s3_group  <= s2_group;
+    s3_slot   <= s2_slot;
+    s3_seq    <= s2_seq;
+    s3_unsent <= s2_unsent;
+    s3_link   <= s2_link;
+  end
+
+  assign s3_sent = !s3_unsent;
+
+  always_comb begin
+    s3_entry.group = 6'(s3_group);
+    s3_entry.seq   = s3_seq;
+    s3_entry.link  = s3_link;
+    s3_entry.retry = '0;
+    s3_entry.epoch = epoch;
+  end
+
+  always_comb begin
+    s3_frame.data  = s3_data;
+    s3_frame.tag   = s3_slot;
+    s3_frame.group = 6'(s3_group);
+    s3_frame.seq   = s3_seq;
+    s3_frame.crc   = crc;
+    s3_frame.retry = 1'b0;
+  end
+
+  assign intake_empty = used == '0 && !a_valid && !s1_valid && !s2_valid && !s3_valid;
+
+endmodule

@@ -1,0 +1,27 @@
+// ==============================================================================
+// fakeram_256x64.sv : behavioural model of the 256x64 macro
+// ==============================================================================
+
+module fakeram_256x64 (
+  output reg  [63:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // A write replaces the word and returns the old one. The output holds while
+  // ce_in is low.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
