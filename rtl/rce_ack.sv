@@ -73,14 +73,29 @@ module rce_ack
   logic [LINKS-1:0]                 candidate;
   logic [LINKS-1:0][SEQ_BITS-1:0]   offset;
   logic [LINKS-1:0][GROUP_BITS-1:0] group;
+  logic [LINKS-1:0][SEQ_BITS-1:0]   oldest;
+  logic [LINKS-1:0][COUNT_BITS-1:0] count;
+
+  // Window edges are read through one-hot AND-OR selects, about half the
+  // cells of a binary multiplexer tree
+  always_comb begin
+    for (int i = 0; i < LINKS; i++) begin
+      group[i]  = grp_q[i][GROUP_BITS-1:0];
+      oldest[i] = '0;
+      count[i]  = '0;
+      for (int g = 0; g < GROUPS; g++) begin
+        oldest[i] |= group_oldest[g] & {SEQ_BITS{group[i] == GROUP_BITS'(g)}};
+        count[i]  |= group_count[g] & {COUNT_BITS{group[i] == GROUP_BITS'(g)}};
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < LINKS; i++) begin
 
       // Group bits above the configured count never match a live group
-      group[i]     = grp_q[i][GROUP_BITS-1:0];
-      offset[i]    = seq_q[i] - group_oldest[group[i]];
-      in_window[i] = offset[i] < SEQ_BITS'(group_count[group[i]]) && 32'(grp_q[i]) < GROUPS;
+      offset[i]    = seq_q[i] - oldest[i];
+      in_window[i] = offset[i] < SEQ_BITS'(count[i]) && 32'(grp_q[i]) < GROUPS;
 
       // The lowest channel speaks for a repeated group and sequence number
       duplicate[i] = 1'b0;

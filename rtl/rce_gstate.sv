@@ -77,7 +77,6 @@ module rce_gstate
   // Per-group registers
   // ============================================================================
 
-  logic [GROUPS-1:0][SEQ_BITS-1:0]    next_seq;
   logic [GROUPS-1:0][SEQ_BITS-1:0]    oldest_seq;
   logic [GROUPS-1:0][COUNT_BITS-1:0]  count;
   logic [GROUPS-1:0][SLOT_BITS-1:0]   head;
@@ -90,9 +89,10 @@ module rce_gstate
   logic [GROUPS-1:0][LENGTH_BITS-1:0] length;
   logic [GROUPS-1:0][1:0]             write_error;
 
-  // Refill requests and new heads
+  // Refill requests and held successors
   logic [GROUPS-1:0]                refill_request;
-  logic [GROUPS-1:0][SLOT_BITS-1:0] refill_head;
+  logic [GROUPS-1:0][SLOT_BITS-1:0] succ;
+  logic [GROUPS-1:0]                succ_valid;
 
   // Shared refill request, one retire a cycle
   logic [GROUPS-1:0]    refill_group_q;
@@ -101,40 +101,102 @@ module rce_gstate
   assign refill_slot = refill_slot_q;
 
   // ============================================================================
+  // Group selects
+  // ============================================================================
+
+  // The group fields are read through one-hot AND-OR selects, which map to
+  // fewer and shallower cells than binary multiplexer trees
+  logic [GROUPS-1:0] lookup_hot;
+  logic [GROUPS-1:0] retire_hot;
+  logic [GROUPS-1:0] gstat_hot;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      lookup_hot[g] = lookup_group == GROUP_BITS'(g);
+      retire_hot[g] = retire_group == GROUP_BITS'(g);
+      gstat_hot[g]  = gstat_group == GROUP_BITS'(g);
+    end
+  end
+
+  // ============================================================================
   // Stamp lookup
   // ============================================================================
 
-  logic [SEQ_BITS-1:0]   stamp_next_seq;
   logic [COUNT_BITS-1:0] lookup_count;
+  logic [LIMIT_BITS-1:0] lookup_limit_m1;
+  logic [SEQ_BITS-1:0]   lookup_oldest;
+  logic                  lookup_enable;
+  logic                  lookup_failed;
 
-  assign lookup_count   = count[lookup_group];
-  assign lookup_room    = lookup_count <= COUNT_BITS'(limit_m1[lookup_group]);
-  assign lookup_unsent  = !enable[lookup_group] || failed[lookup_group];
-  assign lookup_seq     = next_seq[lookup_group];
-  assign stamp_next_seq = lookup_seq + 1'b1;
+  always_comb begin
+    lookup_count    = '0;
+    lookup_limit_m1 = '0;
+    lookup_oldest   = '0;
+    lookup_enable   = 1'b0;
+    lookup_failed   = 1'b0;
+    link_tail       = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      lookup_count    |= count[g] & {COUNT_BITS{lookup_hot[g]}};
+      lookup_limit_m1 |= limit_m1[g] & {LIMIT_BITS{lookup_hot[g]}};
+      lookup_oldest   |= oldest_seq[g] & {SEQ_BITS{lookup_hot[g]}};
+      lookup_enable   |= enable[g] & lookup_hot[g];
+      lookup_failed   |= failed[g] & lookup_hot[g];
+      link_tail       |= tail[g] & {SLOT_BITS{lookup_hot[g]}};
+    end
+  end
+
+  // The next sequence number is the oldest plus the lines held, so it needs
+  // no register of its own
+  assign lookup_room   = lookup_count <= COUNT_BITS'(lookup_limit_m1);
+  assign lookup_unsent = !lookup_enable || lookup_failed;
+  assign lookup_seq    = lookup_oldest + SEQ_BITS'(lookup_count);
 
   // A tail is linked only while its group holds lines, because the tail of an
   // empty group may already belong to another group
-  assign link_tail  = tail[lookup_group];
   assign link_write = stamp_valid && lookup_count != '0;
 
   // ============================================================================
   // Retire fields of the granted group
   // ============================================================================
 
+  slot_flags_t            retire_flags;
+  logic                   retire_failed;
+  logic [1:0]             retire_written_error;
+  logic                   retire_succ_valid;
+  logic [SLOT_BITS-1:0]   retire_succ;
   logic [1:0]             retire_error;
+  logic [SEQ_BITS-1:0]    retire_next_seq;
   logic [LENGTH_BITS-1:0] retire_next_length;
   logic [1:0]             retire_next_error;
 
-  assign retire_slot        = head[retire_group];
-  assign retire_last        = head_flags[retire_group].last;
-  assign retire_seq         = oldest_seq[retire_group];
-  assign retire_length      = length[retire_group];
-  assign retire_error[0]    = failed[retire_group] && !head_flags[retire_group].unsent && !head_flags[retire_group].acked;
-  assign retire_error[1]    = head_flags[retire_group].unsent;
-  assign retire_status      = write_error[retire_group] | retire_error;
+  always_comb begin
+    retire_slot          = '0;
+    retire_flags         = '0;
+    retire_seq           = '0;
+    retire_length        = '0;
+    retire_failed        = 1'b0;
+    retire_written_error = '0;
+    retire_succ_valid    = 1'b0;
+    retire_succ          = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      retire_slot          |= head[g] & {SLOT_BITS{retire_hot[g]}};
+      retire_flags         |= head_flags[g] & {4{retire_hot[g]}};
+      retire_seq           |= oldest_seq[g] & {SEQ_BITS{retire_hot[g]}};
+      retire_length        |= length[g] & {LENGTH_BITS{retire_hot[g]}};
+      retire_failed        |= failed[g] & retire_hot[g];
+      retire_written_error |= write_error[g] & {2{retire_hot[g]}};
+      retire_succ_valid    |= succ_valid[g] & retire_hot[g];
+      retire_succ          |= succ[g] & {SLOT_BITS{retire_hot[g]}};
+    end
+  end
+
+  assign retire_last     = retire_flags.last;
+  assign retire_error[0] = retire_failed && !retire_flags.unsent && !retire_flags.acked;
+  assign retire_error[1] = retire_flags.unsent;
+  assign retire_status   = retire_written_error | retire_error;
 
   // Retire-side state of the group after this line
+  assign retire_next_seq    = retire_seq + 1'b1;
   assign retire_next_length = retire_last ? '0 : retire_length + 1'b1;
   assign retire_next_error  = retire_last ? '0 : retire_status;
 
@@ -163,7 +225,6 @@ module rce_gstate
     logic [SLOT_BITS-1:0] next_slot;
 
     // Registers of this group
-    logic [SEQ_BITS-1:0]    next_seq_q;
     logic [SLOT_BITS-1:0]   tail_q;
     logic [SEQ_BITS-1:0]    oldest_seq_q;
     logic [LENGTH_BITS-1:0] length_q;
@@ -179,7 +240,6 @@ module rce_gstate
     logic                   failed_q;
     logic                   clear_pending_q;
 
-    assign next_seq[g]      = next_seq_q;
     assign tail[g]          = tail_q;
     assign oldest_seq[g]    = oldest_seq_q;
     assign length[g]        = length_q;
@@ -190,11 +250,13 @@ module rce_gstate
     assign head[g]          = head_q;
     assign head_flags[g]    = head_flags_q;
     assign failed[g]        = failed_q;
+    assign succ[g]          = succ_q;
+    assign succ_valid[g]    = succ_valid_q;
     assign clear_pending[g] = clear_pending_q;
 
     // Events of this cycle
     assign stamp_here    = stamp_valid && stamp_group == GROUP_BITS'(g);
-    assign retire_here   = retire_valid && retire_group == GROUP_BITS'(g);
+    assign retire_here   = retire_valid && retire_hot[g];
     assign refill_here   = refill_group_q[g];
     assign written_head  = written_valid && written_group == GROUP_BITS'(g) && written_slot == head_q;
     assign written_succ  = written_valid && written_group == GROUP_BITS'(g) && written_slot == succ_q && succ_valid_q;
@@ -224,7 +286,6 @@ module rce_gstate
 
     // Refill request for the line behind the new head
     assign refill_request[g] = retire_here && !empty && !one && !two;
-    assign refill_head[g]    = next_slot;
 
     // Eligibility needs the table write and no hold by the retransmit engine
     assign retire_eligible[g] = !empty
@@ -240,14 +301,13 @@ module rce_gstate
 
     rce_clock_gate u_stamp_gate (
       .clk         (clk),
-      .enable      (rst || stamp_here),
+      .enable      (stamp_here),
       .test_enable (scan_en),
       .gated_clk   (stamp_gated_clk)
     );
 
     always_ff @(posedge stamp_gated_clk) begin
-      next_seq_q <= rst ? '0 : stamp_next_seq;
-      tail_q     <= stamp_slot;
+      tail_q <= stamp_slot;
     end
 
     // ==========================================================================
@@ -263,10 +323,8 @@ module rce_gstate
       .gated_clk   (retire_gated_clk)
     );
 
-    // The oldest sequence number counts up in each group, which keeps the
-    // incrementer off the path from the retire arbiter
     always_ff @(posedge retire_gated_clk) begin
-      oldest_seq_q  <= rst ? '0 : oldest_seq_q + 1'b1;
+      oldest_seq_q  <= rst ? '0 : retire_next_seq;
       length_q      <= rst ? '0 : retire_next_length;
       write_error_q <= rst ? '0 : retire_next_error;
     end
@@ -425,7 +483,7 @@ module rce_gstate
   end
 
   always_ff @(posedge clk) begin
-    refill_slot_q <= refill_head[retire_group];
+    refill_slot_q <= retire_succ_valid ? retire_succ : refill_next;
   end
 
   // ============================================================================
@@ -444,12 +502,36 @@ module rce_gstate
 
   assign lines_held = lines_held_q;
 
+  logic [SEQ_BITS-1:0]   gstat_oldest;
+  logic [COUNT_BITS-1:0] gstat_count;
+  logic [1:0]            gstat_error;
+  logic                  gstat_clear;
+  logic                  gstat_enable;
+  logic                  gstat_failed;
+
+  always_comb begin
+    gstat_oldest = '0;
+    gstat_count  = '0;
+    gstat_error  = '0;
+    gstat_clear  = 1'b0;
+    gstat_enable = 1'b0;
+    gstat_failed = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      gstat_oldest |= oldest_seq[g] & {SEQ_BITS{gstat_hot[g]}};
+      gstat_count  |= count[g] & {COUNT_BITS{gstat_hot[g]}};
+      gstat_error  |= write_error[g] & {2{gstat_hot[g]}};
+      gstat_clear  |= clear_pending[g] & gstat_hot[g];
+      gstat_enable |= enable[g] & gstat_hot[g];
+      gstat_failed |= failed[g] & gstat_hot[g];
+    end
+  end
+
   assign gstat_data = {1'b0,
-                       write_error[gstat_group],
-                       clear_pending[gstat_group],
-                       enable[gstat_group],
-                       failed[gstat_group],
-                       count[gstat_group],
-                       next_seq[gstat_group]};
+                       gstat_error,
+                       gstat_clear,
+                       gstat_enable,
+                       gstat_failed,
+                       gstat_count,
+                       gstat_oldest + SEQ_BITS'(gstat_count)};
 
 endmodule

@@ -8,7 +8,7 @@ package rce_pkg;
   // Sizes
   // ============================================================================
 
-  parameter int GROUPS        = 64;
+  parameter int GROUPS        = 32;
   parameter int GROUP_BITS    = $clog2(GROUPS);
   parameter int SLOTS         = 512;
   parameter int SLOT_BITS     = 9;

@@ -123,10 +123,19 @@ module rce_slot_state
 
   // The table write and acks of this cycle are folded into the flags. Acks
   // are compared per channel, because the ack map settles late in the cycle.
-  link_t lookup;
-  logic  lookup_acked;
+  // The link read is a one-hot AND-OR select, which maps to about half the
+  // cells of a binary multiplexer tree.
+  link_t            lookup;
+  logic [SLOTS-1:0] lookup_hot;
+  logic             lookup_acked;
 
-  assign lookup = next[refill_slot];
+  always_comb begin
+    lookup = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      lookup_hot[s] = refill_slot == SLOT_BITS'(s);
+      lookup       |= next[s] & {$bits(link_t){lookup_hot[s]}};
+    end
+  end
 
   always_comb begin
     lookup_acked = 1'b0;
