@@ -27,18 +27,45 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": false},
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rce_tb",
-    "files": ["tb/rce_ref_model.sv", "tb/rce_tb.sv"],
+    "files": [
+      "tb/rce_ref_model.sv",
+      "tb/rce_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -54,14 +81,30 @@
       "+test=config",
       "+test=longwrite",
       "+test=fulljournal",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/rce_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x34", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/synth/config.mk", "sdc": ["flow/constraints/figbird_rce.sdc"]},
-  "goal": {"figure": "bench_line_rate_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/synth/config.mk",
+    "sdc": [
+      "flow/constraints/figbird_rce.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

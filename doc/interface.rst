@@ -433,8 +433,10 @@ holds, until software writes the word. GSTAT shows the enable in force, while a 
 9.1 Access
 ----------
 
-The register file is an APB slave on ``apb_clk`` with 32-bit words. Registers in the APB domain answer with no
-wait state. Registers in the core domain hold ``apb_pready`` low while the request crosses to the core and back.
+The register file is an APB slave on ``apb_clk`` with 32-bit words. The response is registered, so that no path
+runs from an APB input to an APB output. Registers in the APB domain answer after one wait state, and a write to
+them takes effect at the end of the cycle in which ``apb_pready`` is 1. Registers in the core domain hold
+``apb_pready`` low while the request crosses to the core and back, and then answer one cycle later.
 The outcomes of the accesses that fail are given in the following table. A failed access ends with
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and its write has no effect unless the table says otherwise.
 
@@ -629,7 +631,9 @@ section 6.3.
    * - ``apb_pslverr``
      - 0 except in the cycle in which ``apb_pready`` = 1 ends a failed access
    * - ``apb_pready``
-     - 0 outside the access phase (``apb_psel`` and ``apb_penable`` both 1), and during APB reset
+     - 0 outside the access phase (``apb_psel`` and ``apb_penable`` both 1), and during APB reset. An access that
+       an APB reset meets is abandoned, and its response can still show in the three ``apb_clk`` cycles after
+       ``apb_rst_n`` falls, before the reset has passed its synchronizer
    * - ``pt_out``
      - 0 during fabric reset and until data has passed both stages
    * - ``scan_out``

@@ -153,8 +153,13 @@ module rce_apb_regs #(
   logic [3:0]  shift_q;
   logic [5:0]  epochs_q;
 
+  logic        answer;
+  logic        ready_q;
+
   assign access      = apb_psel & apb_penable & ~apb_rst;
-  assign local_write = access & apb_pwrite & ~core_select & local_ok;
+  // A local write lands at the end of the cycle that completes the access, as
+  // it did before the response was registered.
+  assign local_write = access & ready_q & apb_pwrite & ~core_select & local_ok;
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
@@ -220,7 +225,7 @@ module rce_apb_regs #(
   // A core reset ends every core access at once and drops the request in flight.
   // The request falls within three APB cycles of rst_n, well inside the shortest
   // core reset, so the core never takes a stale request once its reset ends.
-  assign core_start = access & core_select & ~core_rst_apb;
+  assign core_start = access & core_select & ~core_rst_apb & ~ready_q;
 
   rce_cdc_handshake #(
     .REQUEST_WIDTH  (REQUEST_WIDTH),
@@ -245,14 +250,36 @@ module rce_apb_regs #(
   // APB response
   // ----------------------------------------------------------------------------
 
-  logic core_answer;
-  logic read_data_valid;
+  // The response is registered, so no path runs from an APB input straight to
+  // an APB output (in shift mode both ends get half the tester period). Every
+  // access therefore takes one wait state more than its answer needs.
+  logic        core_answer;
+  logic        error;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
 
-  assign core_answer     = core_rst_apb | source_done;
-  assign apb_pready      = access & (~core_select | core_answer);
-  assign apb_pslverr     = access & (core_select ? (core_rst_apb | (source_done & source_response[32])) : ~local_ok);
-  assign read_data_valid = apb_pready & ~apb_pwrite & ~apb_pslverr;
-  assign apb_prdata      = read_data_valid ? (core_select ? source_response[31:0] : local_data) : 32'd0;
+  assign core_answer = core_rst_apb | source_done;
+  assign answer      = access & ~ready_q & (~core_select | core_answer);
+  assign error       = core_select ? (core_rst_apb | (source_done & source_response[32])) : ~local_ok;
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      ready_q   <= 1'b0;
+      pslverr_q <= 1'b0;
+      prdata_q  <= '0;
+    end else begin
+      ready_q   <= answer;
+      pslverr_q <= answer & error;
+      prdata_q  <= '0;
+      if (answer & ~apb_pwrite & ~error) begin
+        prdata_q <= core_select ? source_response[31:0] : local_data;
+      end
+    end
+  end
+
+  assign apb_pready  = ready_q & ~apb_rst;
+  assign apb_pslverr = pslverr_q & ~apb_rst;
+  assign apb_prdata  = prdata_q & {32{~apb_rst}};
 
   // ----------------------------------------------------------------------------
   // Core side

@@ -167,7 +167,7 @@ module rce_tb;
   localparam logic [11:0] REG_GCFG        = 12'h400;
   localparam logic [11:0] REG_GSTAT       = 12'h800;
 
-  localparam logic [31:0] ID_VALUE        = 32'h5243_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5243_4501;
 
   // ============================================================================
   // Transport policies
@@ -180,19 +180,19 @@ module rce_tb;
   localparam int POLICY_NAK_FIRST   = 4;
   localparam int POLICY_NAK_ON_RETX = 5;
 
-  localparam int CROSS_SAME         = 0;
-  localparam int CROSS_NAK_LOW      = 1;
-  localparam int CROSS_ACK_LOW      = 2;
-  localparam int CROSS_ALL          = 3;
+  localparam int CROSS_SAME    = 0;
+  localparam int CROSS_NAK_LOW = 1;
+  localparam int CROSS_ACK_LOW = 2;
+  localparam int CROSS_ALL     = 3;
 
   // ============================================================================
   // Run control
   // ============================================================================
 
   string        test_name;
-  int           seed = 0;
-  int           errors = 0;
-  longint       cycle = 0;
+  int           seed            = 0;
+  int           errors          = 0;
+  longint       cycle           = 0;
   longint       watchdog_cycles = 0;
   rce_ref_model model;
   int           groups = 0;
@@ -236,57 +236,58 @@ module rce_tb;
   intake_line_t intake_queue[$];
   intake_line_t intake_head;
   bit           intake_presenting = 0;
-  int           intake_gap_pct = 0;
-  bit           intake_pause = 0;
+  int           intake_gap_pct    = 0;
 
   // traffic generator
   bit           traffic_on = 0;
   int           traffic_groups[$];
   int           traffic_min_length = 0;
   int           traffic_max_length = 0;
-  int           traffic_long_pct = 0;
+  int           traffic_long_pct   = 0;
   bit           traffic_interleave = 0;
 
   // link readiness and completion sink
   int           link_ready_pct[4];
   bit           link_hold[4];
   int           cpl_ready_pct = 0;
-  bit           cpl_hold = 0;
+  bit           cpl_hold      = 0;
 
   // transport
   response_t    response_queue[4][$];
   response_t    injections[4][$];
   response_t    held[$];
   response_t    stale_pool[$];
-  int           ack_delay_min = 0;
-  int           ack_delay_max = 0;
-  int           default_policy = 0;
-  int           nak_pct = 0;
-  int           drop_pct = 0;
-  int           bad_budget = 0;
-  int           dup_pct = 0;
-  int           stale_pct = 0;
-  int           forge_pct = 0;
-  int           cross_pct = 0;
-  int           cross_mode = 0;
+  int           ack_delay_min     = 0;
+  int           ack_delay_max     = 0;
+  int           default_policy    = 0;
+  int           nak_pct           = 0;
+  int           drop_pct          = 0;
+  int           bad_budget        = 0;
+  int           dup_pct           = 0;
+  int           stale_pct         = 0;
+  int           forge_pct         = 0;
+  int           cross_pct         = 0;
+  int           cross_mode        = 0;
+  int           ack_after_nak_pct = 0;
   int           nak_after_ack_pct = 0;
-  bit [63:0]    hold_groups = '0;
-  int           hold_below_id = 0;
+  bit [63:0]    hold_groups       = '0;
+  int           hold_below_id     = 0;
   int           line_policy[int];
   int           nak_offset[int];
+  int           line_delay[int];
   int           bad_count[int];
   int           sends_seen[int];
   longint       replay_until = 0;
 
-  // pass-through stimulus: 0 random, 1 toggle, 2 hold
+  // pass-through stimulus (0 random, 1 toggle, 2 hold)
   int           pt_mode = 0;
 
   // measurements
-  int           lines_in = 0;
-  int           lines_out = 0;
+  int           lines_in         = 0;
+  int           lines_out        = 0;
   bit           latency_sampling = 0;
-  longint       latency_max = 0;
-  int           latency_samples = 0;
+  longint       latency_max      = 0;
+  int           latency_samples  = 0;
   int           cpl_status_count[64][4];
   int           link_use[64][4];
   int           known_answers_seen = 0;
@@ -295,35 +296,24 @@ module rce_tb;
   logic [255:0] known_data[4];
   logic [31:0]  known_crc[4];
 
-  initial begin
-    known_data[0] = '0;
-    known_data[1] = '1;
-    for (int k = 0; k < 32; k++) known_data[2][8*k +: 8] = 8'(k);
-    for (int k = 0; k < 32; k++) known_data[3][8*k +: 8] = 8'(31 - k);
-    known_crc[0] = 32'h8A91_36AA;
-    known_crc[1] = 32'h62A8_AB43;
-    known_crc[2] = 32'h46DD_794E;
-    known_crc[3] = 32'h113F_DB5C;
-  end
-
   // ============================================================================
   // Core reset bookkeeping
   // ============================================================================
 
-  int     core_low_edges = 0;
-  int     core_high_edges = 0;
-  bit     core_judged = 0;
-  bit     core_pulse_acted = 0;
-  bit     core_window = 0;
-  bit     core_window_prev = 0;
+  int     core_low_edges     = 0;
+  int     core_high_edges    = 0;
+  bit     core_judged        = 0;
+  bit     core_pulse_acted   = 0;
+  bit     core_window        = 0;
+  bit     core_window_prev   = 0;
   longint core_release_cycle = 0;
-  longint block_until = 0;
-  bit     block_open = 0;
-  longint ack_drop_until = 0;
-  longint first_ready_cycle = 0;
-  longint last_ready_cycle = 0;
-  int     drain_units = 0;
-  bit     drain_written = 0;
+  longint block_until        = 0;
+  bit     block_open         = 0;
+  longint ack_drop_until     = 0;
+  longint first_ready_cycle  = 0;
+  longint last_ready_cycle   = 0;
+  int     drain_units        = 0;
+  bit     drain_written      = 0;
   real    core_fall_times[$];
   real    core_rise_times[$];
 
@@ -361,7 +351,7 @@ module rce_tb;
   longint       stall_history[4][1024];
 
   // completion monitor state
-  bit           prev_cpl_valid = 0;
+  bit           prev_cpl_valid     = 0;
   bit           prev_cpl_handshake = 0;
   logic [31:0]  prev_cpl_data;
   bit           prev_judged = 0;
@@ -458,7 +448,7 @@ module rce_tb;
     if (kind != 0) bad_count[key]++;
     if (kind == 2) return;
 
-    item.due     = cycle + response_delay();
+    item.due     = cycle + (line_delay.exists(key) ? line_delay[key] : response_delay());
     if (policy == POLICY_NAK_ON_RETX && sends == 2) item.due += 200;
     item.nak     = (kind == 1);
     item.tag     = tag;
@@ -506,6 +496,14 @@ module rce_tb;
     end
 
     hold_or_schedule(link, item);
+
+    // an ack close behind a nak of the same send
+    if (item.nak && $urandom_range(0, 99) < ack_after_nak_pct) begin
+      response_t late = item;
+      late.nak = 0;
+      late.due = item.due + $urandom_range(1, 16);
+      hold_or_schedule(link, late);
+    end
 
     // duplicate
     if (!item.nak && $urandom_range(0, 99) < dup_pct) begin
@@ -587,6 +585,7 @@ module rce_tb;
     for (int i = 0; i < 4; i++) beat_index[i] = 0;
     line_policy.delete();
     nak_offset.delete();
+    line_delay.delete();
     bad_count.delete();
     sends_seen.delete();
     stale_pool.delete();
@@ -804,7 +803,7 @@ module rce_tb;
     // ==========================================================================
 
     // intake
-    if (!intake_presenting && !intake_pause && intake_queue.size() != 0 && $urandom_range(0, 99) >= intake_gap_pct) begin
+    if (!intake_presenting && intake_queue.size() != 0 && $urandom_range(0, 99) >= intake_gap_pct) begin
       intake_head       = intake_queue.pop_front();
       intake_presenting = 1;
     end
@@ -937,16 +936,16 @@ module rce_tb;
   // Pass-through
   // ============================================================================
 
-  bit           fab_sync1 = 0;
-  bit           fab_sync2 = 0;
+  bit           fab_sync1       = 0;
+  bit           fab_sync2       = 0;
   bit           fab_sync1_known = 0;
   bit           fab_sync2_known = 0;
   logic [287:0] fab_north;
   logic [287:0] fab_south;
   bit           fab_north_known = 0;
   bit           fab_south_known = 0;
-  bit           fab_judged = 0;
-  int           fab_compares = 0;
+  bit           fab_judged      = 0;
+  int           fab_compares    = 0;
 
   always @(posedge fab_clk) fab_tick();
 
@@ -998,11 +997,11 @@ module rce_tb;
   // APB monitor
   // ============================================================================
 
-  int  apb_low_edges = 0;
-  int  apb_high_edges = 0;
-  bit  apb_judged = 0;
+  int  apb_low_edges   = 0;
+  int  apb_high_edges  = 0;
+  bit  apb_judged      = 0;
   bit  apb_pulse_acted = 0;
-  bit  apb_window = 0;
+  bit  apb_window      = 0;
 
   always @(posedge apb_clk) apb_tick();
 
@@ -1022,9 +1021,14 @@ module rce_tb;
     apb_window = (apb_low_edges >= 4) || (apb_pulse_acted && apb_high_edges >= 1 && apb_high_edges <= 2);
     if (apb_pulse_acted && apb_high_edges > 3) apb_pulse_acted = 0;
 
+    // An access that an APB reset meets is abandoned by the master at once,
+    // while the registered response can still show for the edges that the
+    // reset takes to act.
     if (apb_judged) begin
       access = apb_psel && apb_penable;
       if (apb_window && apb_pready) fail("apb_pready high during APB reset");
+    end
+    if (apb_judged && !(apb_low_edges >= 1 && apb_low_edges <= 3)) begin
       if (!access && apb_pready) fail("apb_pready high outside an access phase");
       if (apb_pslverr && !(access && apb_pready)) fail("apb_pslverr high outside the end of an access");
       if (apb_prdata != '0 && !(access && apb_pready && !apb_pwrite)) begin
@@ -1037,11 +1041,12 @@ module rce_tb;
   // APB master
   // ============================================================================
 
-  bit     apb_busy = 0;
+  bit     apb_busy               = 0;
   bit     apb_keep_through_reset = 0;
-  real    apb_setup_time = 0.0;
-  real    apb_end_time = 0.0;
-  longint apb_end_cycle = 0;
+  real    apb_release_time       = 0.0;
+  real    apb_setup_time         = 0.0;
+  real    apb_end_time           = 0.0;
+  longint apb_end_cycle          = 0;
 
   function automatic bit core_domain(logic [11:0] address);
     return address[11:10] != 2'b00 || (address >= REG_ENGINE && address <= REG_BIST_STATUS);
@@ -1107,6 +1112,10 @@ module rce_tb;
     apb_pwdata  = $urandom;
     apb_busy    = 0;
 
+    if (!aborted && !apb_keep_through_reset && address <= REG_STATUS && waited != 1 &&
+        apb_setup_time > apb_release_time + 30.0) begin
+      fail($sformatf("APB register 0x%03h answered after %0d wait states, expected one", address, waited));
+    end
     if (!aborted && core_domain(address) && core_reset_overlap(apb_setup_time - 5.0, apb_end_time) >= 30.0 && !slverr) begin
       fail($sformatf("APB access to core register 0x%03h during core reset ended without pslverr", address));
     end
@@ -1208,6 +1217,12 @@ module rce_tb;
     status.write_errors  = data[30:29];
     text = model.observe_failed(group, status.failed, status.outstanding, cycle);
     if (text != "") fail(text);
+  endtask
+
+  task automatic expect_outstanding(input int group, input int count);
+    gstat_t status;
+    read_gstat(group, status);
+    if (status.outstanding != count) fail($sformatf("GSTAT[%0d] shows %0d lines outstanding, expected %0d", group, status.outstanding, count));
   endtask
 
   task automatic poll_failed(input int group, input bit failed, input int max_cycles);
@@ -1343,7 +1358,8 @@ module rce_tb;
 
   // The APB registers return to their reset values.
   task automatic apb_reset_release();
-    apb_rst_n     = 1'b1;
+    apb_rst_n        = 1'b1;
+    apb_release_time = $realtime;
     drain_units   = 0;
     drain_written = 0;
     model.set_timing(3, 12, 16);
@@ -1457,6 +1473,14 @@ module rce_tb;
 
   // Every piece of bench state starts from a known value, whatever the simulator fills in.
   function automatic void clear_bench_state();
+    known_data[0] = '0;
+    known_data[1] = '1;
+    for (int k = 0; k < 32; k++) known_data[2][8*k +: 8] = 8'(k);
+    for (int k = 0; k < 32; k++) known_data[3][8*k +: 8] = 8'(31 - k);
+    known_crc[0] = 32'h8A91_36AA;
+    known_crc[1] = 32'h62A8_AB43;
+    known_crc[2] = 32'h46DD_794E;
+    known_crc[3] = 32'h113F_DB5C;
     for (int i = 0; i < 4; i++) begin
       beat_index[i]    = 0;
       beat_data[i]     = '0;
@@ -1512,6 +1536,7 @@ module rce_tb;
     cross_pct          = 0;
     cross_mode         = CROSS_SAME;
     nak_after_ack_pct  = 0;
+    ack_after_nak_pct  = 0;
     intake_gap_pct     = 0;
     traffic_long_pct   = 0;
     traffic_interleave = 0;
@@ -1539,7 +1564,7 @@ module rce_tb;
   endfunction
 
   // ============================================================================
-  // Test: workload
+  // Workload
   // ============================================================================
 
   task automatic test_workload();
@@ -1566,7 +1591,7 @@ module rce_tb;
     $display("FIGURE line_rate_pct %0.2f", rate);
     if (rate < 99.5) fail($sformatf("line rate %0.2f%% below 99.5%%", rate));
 
-    // peak: every group, acks every cycle, naks forcing retransmission
+    // peak with every group, acks every cycle and naks forcing retransmission
     set_traffic_groups(0, groups);
     traffic_max_length = 16;
     ack_delay_min = 8;
@@ -1585,7 +1610,7 @@ module rce_tb;
   endtask
 
   // ============================================================================
-  // Test: latency
+  // Latency
   // ============================================================================
 
   task automatic test_latency();
@@ -1618,7 +1643,7 @@ module rce_tb;
   endtask
 
   // ============================================================================
-  // Test: resets
+  // Resets
   // ============================================================================
 
   // Acks the peer would still send for lines from before a core reset
@@ -1694,9 +1719,8 @@ module rce_tb;
     wait_cycles(300);
     word1 = model.group_state[1].word;
     @(negedge clk);
-    core_reset_pulse(40.0);
     traffic_on = 0;
-    intake_queue.delete();
+    core_reset_pulse(40.0);
 
     // access in the first APB cycle after the reset ends
     apb_access(0, REG_GCFG + 4, '0, data, slverr, aborted);
@@ -1926,7 +1950,7 @@ module rce_tb;
   endtask
 
   // ============================================================================
-  // Test: retransmission
+  // Retransmission
   // ============================================================================
 
   // Every group is disabled after reset, so these lines retire unsent. A slot
@@ -1993,7 +2017,7 @@ module rce_tb;
     if (model.retransmissions == 0) fail("naks caused no retransmission");
     nak_pct = 0;
 
-    // timeouts: the first answer of each line is lost
+    // timeouts after the first answer of each line is lost
     for (int k = 0; k < 8; k++) begin
       line_policy[next_key(1)] = POLICY_DROP_FIRST;
       queue_write(1, 1);
@@ -2008,7 +2032,7 @@ module rce_tb;
     end
     $display("INFO retx: lost acks answered by a timeout within %0d cycles", worst);
 
-    // retry limit reached: the group fails
+    // group failure at the retry limit
     failing_key = next_key(5);
     line_policy[failing_key] = POLICY_NAK_ALWAYS;
     queue_write(5, 1);
@@ -2115,7 +2139,7 @@ module rce_tb;
   endtask
 
   // ============================================================================
-  // Test: acks
+  // Acks and naks
   // ============================================================================
 
   task automatic test_acks();
@@ -2150,6 +2174,19 @@ module rce_tb;
     wait_cycles(600);
     wait_quiet(2000);
     nak_after_ack_pct = 0;
+
+    // naks closely followed by acks at full rate, so that write-backs meet
+    // intake writes in their bank while the slot is about to retire
+    nak_pct           = 15;
+    bad_budget        = 2;
+    ack_after_nak_pct = 70;
+    set_traffic_groups(0, 8);
+    traffic_on = 1;
+    wait_cycles(1500);
+    wait_quiet(3000);
+    nak_pct           = 0;
+    bad_budget        = 0;
+    ack_after_nak_pct = 0;
 
     // two or more channels with one line in one cycle
     intake_gap_pct = 50;
@@ -2191,6 +2228,34 @@ module rce_tb;
       end
     end
 
+    // the same with the second line acknowledged two cycles before the first
+    for (int shift = -3; shift <= 3; shift++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int g = 0; g < groups; g++) begin
+          intake_line_t item;
+          int           key = next_key(g);
+          if (k == 0) line_delay[key] = 2 * groups - 8 + shift;
+          if (k == 1) line_delay[key] = groups - 10 + shift;
+          item.group = g;
+          item.data  = random_line();
+          item.last  = (k != 0);
+          intake_queue.push_back(item);
+        end
+      end
+      wait_quiet(3000);
+    end
+
+    // all acks of a write together, then in reverse order, so that every
+    // group retires several lines back to back
+    for (int order = 0; order < 2; order++) begin
+      for (int g = 0; g < groups; g++) begin
+        for (int k = 0; k < 4; k++) line_delay[next_key(g) + k] = (order == 0) ? 40 - k : 40 - 3 * k;
+        queue_write(g, 4);
+      end
+      wait_quiet(3000);
+    end
+    line_delay.delete();
+
     // ack and stamp of one group in every cycle
     set_traffic_groups(3, 1);
     traffic_min_length = 1;
@@ -2204,7 +2269,7 @@ module rce_tb;
   endtask
 
   // ============================================================================
-  // Test: backpressure
+  // Backpressure
   // ============================================================================
 
   task automatic test_backpressure();
@@ -2281,7 +2346,7 @@ module rce_tb;
   endtask
 
   // ============================================================================
-  // Test: BIST
+  // Memory BIST
   // ============================================================================
 
   task automatic bist_run(input bit first_run);
@@ -2368,7 +2433,7 @@ module rce_tb;
   endtask
 
   // ============================================================================
-  // Test: configuration
+  // Configuration
   // ============================================================================
 
   task automatic config_registers();
@@ -2471,6 +2536,8 @@ module rce_tb;
     // a group at its limit with back-to-back lines
     config_limit(4, 12);
     config_limit(1, 6);
+    config_limit(31, 40);
+    config_limit(200, 210);
     set_group(7, 1, 512, 4'd0);
 
     // a group disabled and enabled during traffic
@@ -2515,7 +2582,7 @@ module rce_tb;
   endtask
 
   // ============================================================================
-  // Test: long writes
+  // Long writes
   // ============================================================================
 
   task automatic test_longwrite();
@@ -2544,7 +2611,7 @@ module rce_tb;
   endtask
 
   // ============================================================================
-  // Test: full journal
+  // Full journal
   // ============================================================================
 
   // An ack that lands while the engine holds the slot, with the journal full
@@ -2561,6 +2628,8 @@ module rce_tb;
     wait_cycles(50);
     reg_read(REG_ENGINE, data);
     if (data[9:0] != 512) fail($sformatf("ENGINE holds %0d lines, expected a full journal", data[9:0]));
+    expect_outstanding(3, 32);
+    expect_outstanding(12, 32);
 
     // lines taken from here on are nakked once
     threshold = model.line_count;
@@ -2621,6 +2690,7 @@ module rce_tb;
     int          bank_count[2];
     int          full_bank;
     int          bound;
+    int          in_start;
     longint      start;
 
     blocker_key = next_key(0);
@@ -2630,7 +2700,8 @@ module rce_tb;
       queue_write(1, 1);
     end
     start = cycle;
-    while (model.group_state[1].waiting.size() != 0 && cycle < start + 4000) @(posedge clk);
+    while ((intake_queue.size() != 0 || intake_presenting || model.group_state[1].waiting.size() != 0) &&
+           cycle < start + 4000) @(posedge clk);
     wait_cycles(60);
     blocker = model.by_key[blocker_key];
 
@@ -2641,6 +2712,7 @@ module rce_tb;
       if (model.group_state[0].live[k].sent) bank_count[model.group_state[0].live[k].tag % 2]++;
     end
     full_bank = (bank_count[0] > bank_count[1]) ? 0 : 1;
+    expect_outstanding(0, model.group_state[0].live.size());
     $display("INFO fulljournal: blocked group holds %0d lines in bank 0 and %0d in bank 1", bank_count[0], bank_count[1]);
     if (bank_count[full_bank] < 250) $display("INFO fulljournal: no bank is full, so the readers are not starved");
 
@@ -2658,8 +2730,11 @@ module rce_tb;
     lost = model.by_key[lost_key];
     while (!lost.sent) @(posedge clk);
     start = lost.send_present[0];
+    in_start = lines_in;
     bound = ((model.timeout_epochs + 2) << model.epoch_shift) + 512 * 34;
     while (lost.send_present.size() < 2 && cycle <= start + bound) @(posedge clk);
+    $display("INFO fulljournal: intake took %0d lines in the %0d cycles until the lost line was sent again",
+             lines_in - in_start, cycle - start);
     if (lost.tag % 2 == full_bank) $display("INFO fulljournal: the lost line sat in the full bank (tag %0d)", lost.tag);
     if (lost.send_present.size() < 2) fail($sformatf("lost ack not answered by a timeout within %0d cycles", bound));
     else $display("INFO fulljournal: lost ack with one bank full sent again after %0d cycles (bound %0d)",
@@ -2684,11 +2759,12 @@ module rce_tb;
     logic [31:0] data;
     set_timing(7, 12, 16);
     hold_groups = '1;
-    for (int k = 0; k < 520; k++) queue_write(k % 16, 1);
+    for (int k = 0; k < 520; k++) queue_write(9, 1);
     while (model.held_total() < 512) @(posedge clk);
     wait_cycles(100);
     reg_read(REG_ENGINE, data);
     if (data[9:0] != 512) fail($sformatf("ENGINE holds %0d lines after a second fill, expected 512", data[9:0]));
+    expect_outstanding(9, 512);
     hold_groups = '0;
     release_held(8);
     wait_quiet(4000);
@@ -2707,7 +2783,7 @@ module rce_tb;
   endtask
 
   // ============================================================================
-  // Test: random mix
+  // Random mix
   // ============================================================================
 
   task automatic test_random();
@@ -2748,6 +2824,7 @@ module rce_tb;
       cross_pct          = $urandom_range(0, 5);
       cross_mode         = $urandom_range(CROSS_SAME, CROSS_ACK_LOW);
       nak_after_ack_pct  = $urandom_range(0, 5);
+      ack_after_nak_pct  = $urandom_range(0, 50);
       traffic_interleave = $urandom_range(0, 1);
       traffic_long_pct   = $urandom_range(0, 5);
       traffic_on         = 1;

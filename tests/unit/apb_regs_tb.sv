@@ -229,8 +229,8 @@ module apb_regs_tb;
 
     // APB-domain registers and their reset values
     apb_read(12'h000, 32'h5243_4501, 1'b0);
-    if (wait_states != 0) begin
-      $display("BENCH FAIL ID took %0d wait states", wait_states);
+    if (wait_states != 1) begin
+      $display("BENCH FAIL ID took %0d wait states, expected 1", wait_states);
       errors++;
     end
     apb_read(12'h004, {12'd0, 12'd512, 8'(GROUPS)}, 1'b0);
