@@ -1,0 +1,72 @@
+# ==============================================================================
+# pdn.tcl : power grid from the cell rails to the bump straps
+# ==============================================================================
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set die   [$block getDieArea]
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Corridor
+# ------------------------------------------------------------------------------
+
+# The pass-through bus owns the M5 and M7 tracks of the corridor. Obstructions
+# there keep straps and via stacks out while the grid is built, and are
+# removed afterwards so the router can use the tracks.
+set stage    [[$block findRegion north_stage] getBoundaries]
+set keep_out {}
+foreach layer {M5 M7} {
+    lappend keep_out [odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [[lindex $stage 0] xMin] [$die yMin] [[lindex $stage 0] xMax] [$die yMax]]
+}
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# M8 and M9 carry nothing but power, so they are wide (1.6 um, under the 2 um
+# maximum) and dense (1 um spacing, the rule for that width).
+define_pdn_grid -name core -voltage_domains CORE
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.80 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch  5.20 -offset 0.800
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch  5.20 -offset 0.800
+
+# Via arrays above M5 are spread to the spacing rules of V6 to V8.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The SRAM supplies are M4 bars, tied to the M5 straps that cross them.
+define_pdn_grid -name rams -macro -voltage_domains CORE \
+    -cells {fakeram_256x64 fakeram7_256x34 fakeram7_64x28} \
+    -halo  {1.0 1.0 1.0 1.0}
+
+add_pdn_connect -grid rams -layers {M4 M5}
+
+pdngen
+
+foreach obstruction $keep_out {
+    odb::dbObstruction_destroy $obstruction
+}

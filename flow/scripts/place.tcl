@@ -1,0 +1,166 @@
+# ==============================================================================
+# place.tcl : placement, scan stitch, repair and placed timing
+# ==============================================================================
+
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# The SRAMs have one view, read into both corners (STA-1140), and the FF and
+# SS views of a few XOR and half-adder cells list different arcs (STA-1111).
+suppress_message STA 1140
+suppress_message STA 1111
+
+# Every object that the SDC names must exist.
+proc read_constraints {mode} {
+    set ::SIGNOFF_MODE $mode
+    utl::teeStringBegin
+    read_sdc $::env(SDC_FILE)
+    set log [utl::teeStringEnd]
+    foreach line [split $log \n] {
+        if {[regexp {WARNING STA-\d+\].*(not found|no valid objects)} $line]} {
+            utl::error FLW 30 "$mode constraints name a missing object: $line"
+        }
+    }
+}
+
+# Every cell must have its supply pins on VDD and VSS.
+proc check_supplies {block} {
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+                utl::warn FLW 31 "[$inst getName] [[$iterm getMTerm] getName] is not on its supply"
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        utl::error FLW 32 "$open supply pins unconnected"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# PLACE_STEP: global (to 2_gplace), detail (to 3_place) or report (timing of
+# 3_place in the mode TIMING_MODE).
+set step $::env(PLACE_STEP)
+set mode [expr {$step eq "report" ? $::env(TIMING_MODE) : "func"}]
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+read_db $::env(PNR_DIR)/[dict get {global 1_floorplan detail 2_gplace report 3_place} $step].odb
+set block [ord::get_db_block]
+
+read_constraints $mode
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+# The core is sized at 53% with the macros, so the free rows hold the cells
+# and their one-site padding at about 0.7: the target density sits above
+# that. Timing-driven placement repairs a virtual copy only, so the database
+# keeps the netlist that the floorplan was sized for. The scan chains are
+# stitched by location once the flops have settled.
+if {$step eq "global"} {
+    buffer_ports
+    global_connect
+
+    global_placement -timing_driven -routability_driven \
+        -density                    0.75 \
+        -pad_left                   1 \
+        -pad_right                  1 \
+        -keep_resize_below_overflow 0
+
+    set ::env(SCAN_CHAINS_FILE) $::env(PNR_DIR)/scan_chains.txt
+    source flow/scripts/scan_stitch.tcl
+
+    # Legalized here, so the first placement is judged cell by cell.
+    detailed_placement
+    check_placement -verbose
+    check_supplies $block
+
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints
+    set log [utl::teeStringEnd]
+    if {[regexp -nocase {unconstrained endpoint} $log]} {
+        utl::error FLW 33 "unconstrained endpoints after the scan stitch"
+    }
+
+    write_db $::env(PNR_DIR)/2_gplace.odb
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair and detailed placement
+# ------------------------------------------------------------------------------
+
+if {$step eq "detail"} {
+    estimate_parasitics -placement
+    repair_design
+
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+
+    global_connect
+    check_supplies $block
+    foreach net {VDD VSS} {
+        check_power_grid -net $net -dont_require_terminals
+    }
+
+    write_db $::env(PNR_DIR)/3_place.odb
+
+    save_image -width 1600 \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        $::env(PNR_DIR)/reports/3_place.png
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Placed timing
+# ------------------------------------------------------------------------------
+
+# Setup at the slow corner, hold at both
+estimate_parasitics -placement
+
+set report $::env(PNR_DIR)/reports/3_place_$mode.rpt
+set slow   [sta::find_scene slow]
+set fast   [sta::find_scene fast]
+set lines  [list [format "%-6s %-9s %12s %12s" mode check "slack (ps)" "TNS (ps)"]]
+foreach {check scene bound} [list "setup SS" $slow max "hold SS" $slow min "hold FF" $fast min] {
+    set slack [expr {[sta::worst_slack_scene $scene $bound] * 1e12}]
+    set tns   [expr {[sta::total_negative_slack_scene_cmd $scene $bound] * 1e12}]
+    lappend lines [format "%-6s %-9s %12.1f %12.1f" $mode $check $slack $tns]
+}
+set file [open $report w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+
+report_checks -scenes slow -path_delay max -group_path_count 5 -format end         >> $report
+report_checks -scenes fast -path_delay min -group_path_count 5 -format end         >> $report
+report_checks -scenes slow -path_delay max -fields {slew capacitance fanout}       >> $report
+report_checks -scenes fast -path_delay min -fields {slew capacitance fanout}       >> $report
+report_check_types -violators -scenes slow -max_count 20                           >> $report
+report_check_types -violators -scenes fast -max_count 20                           >> $report
+
+# Congestion once, with the functional constraints
+if {$mode eq "func"} {
+    global_route -allow_congestion -congestion_report_file $::env(PNR_DIR)/reports/3_place_congestion.rpt
+}
