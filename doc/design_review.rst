@@ -9,8 +9,10 @@ The architecture plan was reviewed before any design work by reviewers who had n
 the requirements and the plan alone. They worked concrete cases through the plan step by step and reported only
 faults that they could show. Their findings are DR-1 to DR-10. A second reading of the plan found six more cases,
 R2-1 to R2-6. Every fix below is part of the Figbird-RCE Specification and the Figbird-RCE Interface document.
-The runs named in the last column are the testbench runs (``+test=NAME``), the protocol models, the floorplan check
-in CI and the records in ``runs/``.
+The runs named in the last column are the testbench runs (``+test=NAME``), the protocol models of ``model/``
+(``make model``), the floorplan check in CI and the records in ``runs/``. The testbench has twelve runs:
+``workload``, ``latency``, ``resets``, ``retx``, ``acks``, ``backpressure``, ``bist``, ``config``, ``longwrite``,
+``fulljournal``, and ``random`` with seeds 1 and 2.
 
 2. Findings
 ===========
@@ -45,13 +47,13 @@ The findings, their fixes and the runs that cover them are given in the followin
        hang the bus or take a line's read.
      - low
      - The APB access has priority and the intake stalls for that cycle.
-     - ``config``
+     - ``config``, ``random``
    * - DR-4
      - An ack freed a slot while the retransmit engine held it, the slot went to a new line, and the engine's
        write-back then gave the new line's entry the old group and sequence number.
      - high
      - A slot held by the engine does not retire, and slots are freed only at retirement.
-     - protocol models, ``fulljournal``
+     - protocol models, ``fulljournal``, ``acks``
    * - DR-5
      - After a core reset, acks of lines sent before it matched new lines with the restarted sequence numbers and
        slots, and a line could be cut between its first and last beat.
@@ -71,23 +73,25 @@ The findings, their fixes and the runs that cover them are given in the followin
        every pass and never timed out. While one bank had no free slot, the other bank's readers could wait
        without bound.
      - high
-     - The minimum epoch was raised (to 512 cycles after R2-4), and once a reader has waited 16 cycles the
-       intake stalls for one cycle.
+     - The minimum epoch was raised (to 512 cycles after R2-4). Once a reader has waited 16 cycles the intake
+       stalls in one cycle of every four until the reader is served, which takes at most 22 cycles of waiting.
      - ``fulljournal``
    * - DR-8
      - About 45 mW over 0.028 mm2, fed by a checkerboard of bumps with none over the journal rows and one feed
        point a bump, scaled to about 3.8% against the 2.4% limit.
      - high
      - A bump row over each journal row, feed points along the M9 straps under each pad, and wide, dense M8 and
-       M9 straps. Scaling still gives about 2.6%, so the fix stays open until measured.
-     - IR estimate at placement, ``ir`` at the first route, ``runs/``
+       M9 straps. Scaling with the measured cell count still gives about 2.4%, at the limit, so the fix stays open
+       until measured.
+     - none yet. The IR estimate at placement and ``ir`` at the first route will be recorded in ``runs/``.
    * - DR-9
      - The unit estimates with hold buffers on the macro inputs and shift paths and the clock trees came to about
        60,000 instances at 64 groups, against about 50,000.
      - medium
      - The plan carries those cells, and GROUPS is set from the first synthesis to bring the final count nearest
-       50,000.
-     - first synthesis and placed counts in ``runs/``
+       50,000. The first synthesis gave 84,311 cells even at 32 groups, so GROUPS is 32 and the planned size is
+       corrected.
+     - R01 (``runs/r01_synth_group_count.rst``). The placed count is not yet recorded.
    * - DR-10
      - A journal row with its pin channels needed about 90 um against the 64 um of the die's middle third, and a
        15 um corridor gave 273 pin slots for 290 north-edge pins.
@@ -122,7 +126,7 @@ The findings, their fixes and the runs that cover them are given in the followin
        ages that alias below the timeout for about 160,000 cycles.
      - high
      - The minimum EPOCH_SHIFT is 9 (512 cycles). With both readers served in round robin a sweep takes at most
-       17,408 cycles, or 34 epochs, and an overdue entry is read at an age of at most 98.
+       12,288 cycles, or 24 epochs, and an overdue entry is read at an age of at most 88.
      - ``fulljournal``
    * - R2-5
      - A joint core and APB reset returned DRAIN to 0, so the drain ended before software could write it, and a
@@ -161,3 +165,32 @@ The review also noted three points without a failing case. They are given in the
    * - BIST could start while a line is still in the intake pipeline.
      - A start is refused while any line is held or in the intake pipeline.
      - ``bist``
+
+4. Changes Since the Review
+===========================
+
+The following changes to the architecture were made after the first synthesis and have not yet had a review of
+their own. Each is stated in the Figbird-RCE Specification, and the bench runs named pass with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Change
+     - Reason
+     - Covered by
+   * - GROUPS is 32, and a group's next sequence number is its oldest plus its count.
+     - The first synthesis at 64 groups was three times the planned size.
+     - R01, every bench run
+   * - The ack checks are registered and applied a cycle later, corrected for the retire and acks in between.
+     - Four window checks through group selects in one cycle.
+     - ``acks``, ``random``
+   * - A retired slot is freed in the cycle after its retire.
+     - The 512-way decodes of the free were on the retire path.
+     - ``fulljournal``, ``backpressure``
+   * - A waiting bank reader stalls the intake in one cycle of every four until served.
+     - A single stall can be taken by the other reader of the bank.
+     - ``fulljournal``
+   * - The APB response is registered, with one wait state on every access.
+     - A path from an APB input to an APB output has no time in shift mode.
+     - ``config``, ``bist``, ``resets``

@@ -8,8 +8,9 @@ Figbird-RCE Integration Notes
 Figbird-RCE is delivered as one flat hard block in the ASAP7 PDK. It sits between the controller's write path on
 its west edge and the transport block on its east edge, and a neighbour's 288-bit pass-through bus crosses it from
 north to south. Signals use M2 to M7. M8 and M9 carry power only, and the block is fed from its own bumps on a
-50 um pitch. The core is 192 by 144 um as a plan estimate, and the final size is fixed at RTL freeze. Ports and
-registers are given in the Figbird-RCE Interface document, and the design in the Figbird-RCE Specification.
+50 um pitch. Derived from the first synthesis at 32 groups, the core is 221.0 by 168.5 um and the die 230.5 by
+172.8 um (Figbird-RCE Specification, section 9.1). The final size is fixed at RTL freeze. Ports and registers are
+given in the Figbird-RCE Interface document, and the design in the Figbird-RCE Specification.
 
 2. Clocks and Resets
 ====================
@@ -52,6 +53,13 @@ section 7, counted from the mean clock arrival at the block's port registers. Th
 ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on each output. The ack inputs leave the block the least time,
 so the transport must not take more than its share there.
 
+No path runs from an input port to an output port, which the scan shift mode needs, since it gives every port half
+of the tester period on each side. For this reason the APB response comes from registers. An access to an
+APB-domain register ends after one wait state, and a write to it takes effect at the end of the cycle in which
+``apb_pready`` is 1. An access to a core-domain register holds ``apb_pready`` low while the request crosses to the
+core and back, about three APB cycles and a few core cycles, and ends one APB cycle later. The bus master must
+accept wait states on every access.
+
 4. Pin Edges and Order
 ======================
 
@@ -82,7 +90,7 @@ The engine relies on the transport block for the following:
 After power-up, software must bring the block up in the following order:
 
 1. Release the three resets after their minimum lengths.
-2. Read ID, and read CONFIG to learn GROUPS.
+2. Read ID, and read CONFIG to learn GROUPS (32).
 3. Write DRAIN with a drain time longer than the transport's longest ack delay. Until this write the intake stays
    closed and acks are dropped, and the drain is counted from it.
 4. Write RETRY and TIMEOUT if the reset values do not suit.

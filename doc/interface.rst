@@ -220,9 +220,10 @@ occupies slice i of each vector, for example ``lnk_seq[16i+15:16i]``.
 ===============
 
 The intake is an AXI4-Stream slave. A line transfers on a rising edge of ``clk`` at which ``wr_tvalid`` and
-``wr_tready`` are both 1. The group is ``wr_tuser[GROUP_BITS-1:0]``, with GROUP_BITS = log2(GROUPS), and the
-higher bits of ``wr_tuser`` are ignored and must be 0. Completions and link sideband carry the group zero-extended
-to 6 bits.
+``wr_tready`` are both 1. The block has GROUPS = 32 consistency groups, read back in CONFIG[7:0]. The group is
+``wr_tuser[4:0]``, and ``wr_tuser[5]`` is ignored and must be 0. Completions and link sideband carry the group
+zero-extended to 6 bits, so ``cpl_data[29]`` and bit 5 of each link's ``lnk_grp`` slice are always 0. GCFG and
+GSTAT of groups 32 and above end with ``apb_pslverr`` (section 9.1).
 
 A write is the run of one group's lines up to and including its line with ``wr_tlast`` = 1, and is 1 to 256 lines
 long. A longer write is outside this specification. Lines of writes to different groups may interleave on the
@@ -322,17 +323,25 @@ presents one when ``ack_valid[i]`` is 1, with ``ack_nak[i]``, ``ack_tag``, ``ack
 The transport must echo the tag, group and sequence number of the line unchanged. The engine does not check that
 they agree with each other, so a triple that no line ever carried has no defined effect.
 
-An ack or nak is live when all of the following hold, judged on the state before the cycle's own updates:
+An ack or nak at the pins in cycle p is checked in cycle p + 1, against the group's window and the slot's state as
+they stand in that cycle, before that cycle's stamp. It is live when all of the following hold:
 
-* its group is below GROUPS,
-* its sequence number lies in [oldest unretired, next to stamp) of its group, modulo 65536,
-* the slot named by its tag is written, not acked and not unsent,
-* no core reset or drain is in progress.
+* no core reset or drain is in progress in cycle p,
+* no lower channel carries the same group and sequence number in cycle p,
+* its group is below GROUPS (``ack_grp`` bit 5 is 0),
+* its sequence number lies in [oldest unretired, oldest unretired + lines outstanding) of its group, modulo
+  65536, in cycle p + 1,
+* the slot named by its tag has its table entry written and is neither acked nor unsent in cycle p + 1,
+* the line does not retire in cycle p + 1,
+* no live ack of the same slot takes effect at the end of cycle p + 1.
 
-Anything that is not live changes nothing, whether it is a duplicate, a stale ack or an ack for a line that was
-never sent. A live ack marks the line acked and cancels any retransmission that is still wanted for it. A live
-nak asks for a retransmission of the line (section 6). An acked line retires in sequence order within its group.
-The bounds on the transport's ack delay are given in the Figbird-RCE Integration Notes, section 5.
+A live ack or nak takes effect at the end of cycle p + 2. Anything that is not live changes nothing, whether it is
+a duplicate, a stale ack or an ack for a line that was never sent. A live ack marks the line acked and cancels any
+retransmission that is still wanted for it, and the line can retire from cycle p + 3. A live nak asks for a
+retransmission of the line (section 6). An acked line retires in sequence order within its group. A line's table
+entry is written before its beat 0 is presented, so every ack that the transport echoes for a line that was sent
+meets the written condition. The bounds on the transport's ack delay are given in the Figbird-RCE Integration
+Notes, section 5.
 
 6. Retransmission, Timeouts and Failure
 =======================================
@@ -343,14 +352,15 @@ retransmitted RETRY times, nothing is sent and the group fails.
 
 A timeout is counted in epochs of 2^EPOCH_SHIFT core cycles, from the last write of the line's table entry. With
 every link ready, a line that was sent and has no live ack is marked for retransmission no earlier than
-TIMEOUT x 2^EPOCH_SHIFT - 2 cycles and no later than (TIMEOUT + 36) x 2^EPOCH_SHIFT cycles after its stamp, or
-after beat 0 of its latest retransmission is presented. The retransmission itself follows when the retransmit
-engine is free and the line's link is ready, and the engine serves one line at a time. The derivation is in the
-Figbird-RCE Specification, section 5.2.
+TIMEOUT x 2^EPOCH_SHIFT - 2 cycles and no later than (TIMEOUT + 26) x 2^EPOCH_SHIFT cycles after beat 0 of its
+latest send, first or retransmitted, is presented. The retransmission itself follows when the retransmit engine
+is free and the line's link is ready. The engine serves one line at a time, and among the lines that wait it takes
+the one with the lowest tag first. The derivation is in the Figbird-RCE Specification, section 5.2.
 
-While a group is failed, its unretired lines retire one a cycle in sequence order without waiting for acks, and
-its new lines are stamped unsent. A line that was sent and retires while its group is failed reports status bit 0,
-acked or not. A write to GCLEAR sets the group's clear-pending flag, whether or not the group is failed. In the
+While a group is failed, its unretired lines retire one a cycle in sequence order without waiting for acks, and its
+new lines are stamped unsent. A line that retires while its group is failed, and whose ack had not taken effect by
+then, reports status bit 0. A line whose ack took effect before it retired reports no error, even when its group
+has failed since. A write to GCLEAR sets the group's clear-pending flag, whether or not the group is failed. In the
 first cycle in which the group holds no lines, its failed flag and its clear-pending flag are cleared. A clear that
 is still pending when the group fails therefore clears that failure once the group is empty.
 
@@ -387,7 +397,7 @@ be set.
    * - 00
      - every line of the write was acknowledged by the peer
    * - bit 0 set
-     - some line was sent and retired while its group was failed
+     - some line retired without its ack because its group had failed
    * - bit 1 set
      - some line was not sent because its group was disabled or failed when it was stamped
 
@@ -561,9 +571,10 @@ The fields that need more than the map are given in the following table.
    * - Field
      - Behaviour
    * - DRAIN[15:0]
-     - After a core reset every ack is dropped and ``wr_tready`` is held low for DRAIN x 16 core cycles, counted
-       from the end of the reset or, if later, from the first DRAIN write since the last APB reset (Figbird-RCE
-       Specification, section 6.3). The maximum is 1,048,560 cycles (989 us).
+     - After a core reset every ack is dropped for DRAIN x 16 + 1 core cycles, counted from the first core cycle
+       after the reset or, if later, from the first DRAIN write since the last APB reset as seen through its
+       synchronizer (Figbird-RCE Specification, section 6.3). ``wr_tready`` is low throughout and can rise two
+       cycles after the last cycle of the drain. The maximum is 1,048,561 cycles (989 us).
    * - DRAIN[31]
      - Set by a DRAIN write, cleared by APB reset.
    * - RETRY[2:0]
@@ -578,7 +589,7 @@ The fields that need more than the map are given in the following table.
    * - ENGINE[11]
      - 1 when no line is in the intake pipeline.
    * - GCLEAR[5:0]
-     - Section 6. Bits at and above GROUP_BITS are ignored.
+     - Section 6. Bit 5 is ignored, so a write of g + 32 acts on group g.
    * - BIST_CTRL[0]
      - Starts BIST when no line is held or in the intake pipeline. Otherwise the start is refused, no run
        takes place and BIST_STATUS[2] is set. A start while BIST runs is ignored.
@@ -651,8 +662,8 @@ that either order may be seen and a test must accept both.
 
    * - Requests
      - Outcome
-   * - a stamp and acks for one group in one cycle
-     - Each ack is judged on the state before the stamp.
+   * - a stamp of a group in the check cycle of its acks (the cycle after they are at the pins)
+     - Each ack is judged on the state before the stamp. An ack for the line stamped in that cycle is not live.
    * - two or more channels carrying the same group and sequence number in one cycle
      - They count once, as the lowest such channel's ack or nak.
    * - acks for different lines of one group in one cycle
@@ -674,10 +685,18 @@ that either order may be seen and a test must accept both.
    * - the timeout scanner against the retransmit engine on one slot
      - The scanner skips the held slot and discards any read of it issued before the engine's write-back, so one
        timeout costs one retry and a resent line gets a full timeout.
-   * - an ack and the retire of one slot in one cycle
+   * - an ack and the retire of its line in the check cycle or in the cycle after it
      - The ack changes nothing.
+   * - a live ack of a slot, and an ack or nak of the same slot at the pins in the next cycle
+     - The later one is not live.
+   * - a live nak of a slot, and an ack of the same slot at the pins in the next cycle
+     - Both are applied in that order, and the ack cancels the retransmission unless the retransmit engine
+       already holds the slot.
+   * - an ack at the pins before the line's table entry is written
+     - Not live. The write falls two cycles after the stamp and before beat 0 is presented.
    * - a failure while other lines of the group wait for retransmission
-     - Whether such a line is resent before it retires is free. It retires with status bit 0 either way.
+     - Whether such a line is resent before it retires is free. It retires with status bit 0 unless its ack took
+       effect before its retire.
    * - GCLEAR against lines still held by the group
      - The clear waits, and GSTAT[28] shows it pending. New lines are stamped unsent until it takes effect.
    * - GCLEAR and a failure of the same group in one cycle

@@ -11,18 +11,19 @@ group and with a CRC-32C, kept in a journal and sent to the peer array over four
 lines retire strictly in sequence order once the peer has acknowledged them, and only then does the host get a
 completion. A line that is not acknowledged is sent again from the journal after a nak or a timeout.
 
-The block is one flat level, ``figbird_rce``, in the ASAP7 PDK. It holds about 50,000 standard-cell instances
-and 11 SRAM macros, and runs at 943 ps (1.06 GHz) at the slow corner. It takes one line in and sends one line
-out in every core cycle, which is 33.9 GB/s, when no line is retransmitted. Ports, registers and every rule
-that can be observed at them are given in the Figbird-RCE Interface document. This document describes how the
-block is built and derives its main sizes and margins. Figures marked as plan estimates come from the
-architecture and are replaced by the figures of named runs as they are made.
+The block is one flat level, ``figbird_rce``, in the ASAP7 PDK. It has 32 consistency groups, 11 SRAM macros and
+84,311 cells after synthesis (macros included, run 3 of ``runs/r01_synth_group_count.rst``), and runs at 943 ps
+(1.06 GHz) at the slow corner. It takes one line in and sends one line out in every core cycle, which is 33.9 GB/s,
+when no line is retransmitted. The bench run ``test=workload`` measures ``line_rate_pct`` = 100.00 over 2,000
+cycles. Ports, registers and every rule that can be observed at them are given in the Figbird-RCE Interface
+document. This document describes how the block is built and derives its main sizes and margins. Figures marked as
+plan estimates come from the architecture, and the others name the run that made them.
 
 1.1 Units
 ---------
 
-Each unit is one module in one file under ``rtl/``. The following table lists the units with their cell
-estimates at 64 groups.
+Each unit is one module in one file under ``rtl/``. The following table lists the units with the plan's cell
+estimates at 64 groups. No synthesis has yet been split by unit at 32 groups.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,7 @@ estimates at 64 groups.
      - CRC-32C of one 256-bit line in two stages, one copy in the intake and one in the retransmit path
      - 2 x 2,000
    * - ``rce_slot_alloc``
-     - 512-bit in-use map, one allocation and one free a cycle, banks alternating
+     - 512-bit free map with two ready rows a bank, one allocation and one free a cycle, banks alternating
      - 2,500
    * - ``rce_journal``
      - eight 256x64 macros in two banks, BIST multiplexers and compare
@@ -53,13 +54,13 @@ estimates at 64 groups.
      - link choice, new line against retransmission, four line framers
      - 5,000
    * - ``rce_gstate``
-     - per-group state in flops: stamp, four ack checks, retire, failure, settings mirror
+     - per-group state in flops: stamp lookup, retire, failure, settings mirror
      - 250 a group
    * - ``rce_slot_state``
-     - per-slot state in flops: next slot of the group, acked, last, written, unsent, pending
+     - per-slot state in flops: next slot of the group with its last and unsent bits, written, acked
      - 12,000
    * - ``rce_ack``, ``rce_retx``, ``rce_tscan``
-     - ack and nak intake, retransmit engine, timeout scanner and epoch counter
+     - pipelined ack and nak checks, pending map and retransmit engine, timeout scanner and epoch counter
      - 4,000
    * - ``rce_retire``
      - in-order retirement and the completion FIFO
@@ -74,8 +75,9 @@ estimates at 64 groups.
      - 288-bit pass-through bus with two ``fab_clk`` register stages
      - 600
 
-At 64 groups the table sums to about 54,200 synthesized cells. Section 10 carries the cells that synthesis does
-not show.
+At 64 groups the table sums to about 54,200 cells. The first synthesis at 64 groups gave 150,148 cells, and in
+the second the group-state file alone took about 620 cells a group. Section 10 gives the measured counts and
+the choice of 32 groups.
 
 2. Data Path
 ============
@@ -93,26 +95,27 @@ line sits in the input queue at the west edge.
    * - Cycle
      - Work
    * - 0
-     - input queue at the west edge, settings address to the 64x28 macro as the line leaves the queue
+     - line leaves the input queue, settings macro read at the line's group
    * - 1
-     - settings word from the macro, link mask registered
+     - settings word from the macro, link mask registered with the line
    * - 2
      - stamp: enable and outstanding limit checked against the mirror in the group-state file, sequence number,
-       slot from the allocator, link chosen, first CRC stage
+       slot from the allocator, link chosen from the registered mask, first CRC stage
    * - 3
      - second CRC stage
    * - 4
      - journal and table writes issued, line handed to its framer for the first send
    * - 5
-     - beat 0 in the framer's output register
+     - beat 0 in the framer's output register, presented at the link pins
 
-Beat 0 is presented at the link pins in cycle 5, so the first edge at which it can transfer is the sixth after
-the handshake edge, against a required maximum of 10.
+Beat 0 can therefore transfer at the sixth edge after the handshake edge, against a required maximum of 10. The
+bench run ``test=latency`` measures 6 cycles (``first_beat_cycles``) over 24 uncontended lines on every link.
 
 The first send is cut through from the intake pipeline, and the journal is read only to send a line again. The
-settings macro is read a cycle ahead of the stamp, so the link mask is in a flop when the link is chosen. The
-enable and the limit are still checked against flops, so a settings write between the read and the stamp takes
-effect on that line's stamp, while the line keeps the link mask that it read.
+settings macro is read as the line leaves the queue, a cycle before the stamp stage, so the link mask is in a
+flop when the link is chosen. The enable and the limit are checked against flops in the stamp cycle, so a
+settings write between the read and the stamp takes effect on that line's stamp, while the line keeps the link
+mask that it read. A line held in the stamp stage keeps its mask.
 
 The input queue holds three lines. ``wr_tready`` comes straight from a register and is computed from the queue's
 fill as if no line left in that cycle, so no stall reaches the ready flop and three entries still sustain line
@@ -121,20 +124,23 @@ rate.
 2.2 Dispatch and Framers
 ------------------------
 
-Each framer sends a line as four 64-bit beats, so it takes a new line every fourth cycle, and the four framers
-together carry one line a cycle. The dispatcher gives each line one of the links that the group's mask allows,
-and spreads consecutive lines over them. A group whose mask allows one link is limited to a line every fourth
-cycle, and the intake stalls on its lines. The chosen link is kept in the table entry so that a retransmission
-goes out on the same link.
+Each framer holds one line that it is sending and one that waits behind it. It sends a line as four 64-bit
+beats, so the four framers together carry one line a cycle. A link is given a new line only when no line is in
+flight to it, that is, when every line chosen for it has moved into its framer's sending register. The dispatcher
+gives each line one of the allowed links that is free, in round robin from the link after the last one chosen.
+A group whose mask allows one link runs at a quarter of line rate and a group with two links at half, and the
+intake stalls on its lines. The chosen link is kept in the table entry so that a retransmission goes out on the
+same link.
 
-A retransmission takes the next free framer slot of its recorded link ahead of new lines. Such a cycle is lost to
-the intake.
+A retransmission waits until nothing is in flight to its recorded link and keeps new lines off that link
+meanwhile. When it is granted, the stamp stage stalls for one cycle, and the retransmitted line takes the
+intake's empty slot two cycles later on its way to the framer.
 
 2.3 Stalls
 ----------
 
-The intake holds ``wr_tready`` low for the causes in the following table. Every cause is computed from registered
-state where possible to keep the path to the ready register short.
+The intake holds ``wr_tready`` low or holds its stamp stage for the causes in the following table. Every cause is
+computed from registered state where possible to keep the path to the ready register short.
 
 .. list-table::
    :header-rows: 1
@@ -147,24 +153,31 @@ state where possible to keep the path to the ready register short.
    * - group of the waiting line at its outstanding limit
      - until a line of the group retires (head of line)
    * - no free slot in the journal
-     - until a slot is freed
-   * - no framer of the allowed links free
-     - until one is free
+     - until a freed slot is back in the allocator
+   * - every allowed link has a line in flight or waits for a retransmission
+     - until a framer takes its line
    * - settings word written or read from APB
      - one cycle
    * - bank reader has waited 16 cycles
-     - one cycle
-   * - retransmission takes a framer slot
+     - one cycle in every four until the reader is served
+   * - retransmission granted a framer slot
      - one cycle
 
 2.4 Ack Path
 ------------
 
-Each of the four ack channels is registered at the east edge. In the next cycle the group-state file checks every
-registered ack against its group's window and the slot's flags, merges channels that carry one line, and applies
-the result. The check and the update happen in one cycle, so no later ack reads a stale bit. A slot that an ack
-marks in one cycle can retire in the next. If the four range checks through 64:1 multiplexers do not close in one
-cycle, the check is split over two cycles with a bypass of the first cycle's updates.
+Each of the four ack channels is registered at the east edge. The ack checks are pipelined over the two cycles
+that follow. In the first, every registered ack is checked against its group's window and the slot's flags,
+channels that carry one line are merged, and the results are registered. In the second, the updates are applied
+after a correction for what happened in the check cycle. An ack for the line that retired in that cycle is
+dropped, later lines of that group move up one place in the window, and an ack for a slot that a live ack marked
+in that cycle is dropped. An ack thus takes effect at the end of the second cycle after the one in which it is at
+the pins, and the line can retire in the next cycle.
+
+The window and flags are those of the check cycle, before that cycle's stamp. An ack for a line stamped in the
+check cycle is therefore not live. Such an ack can only come from a transport that echoes a line before it was
+sent, because the line's table entry is written two cycles after its stamp and the slot is not open to acks
+before that.
 
 3. Memories
 ===========
@@ -212,16 +225,20 @@ ships no model of the 64x28 macro, so the project writes it.
 The allocator hands out even and odd slots alternately, so at line rate the intake writes each bank every other
 cycle. The free cycle of each bank serves two readers, the retransmit engine and the timeout scanner, in round
 robin. When one bank has no free slot the intake writes the other bank in consecutive cycles and takes all of its
-cycles. Once a reader of that bank has waited 16 cycles the intake stalls for one cycle. A reader is therefore
-served within 17 cycles of asking, and with both readers asking, within 34 cycles.
+cycles. A reader that has waited 16 cycles then stalls the intake stamp stage in that cycle and in every fourth
+cycle after it until it is served. Each stall leaves both banks free two cycles later. The other reader of the
+bank can take the first of these free cycles, but the round robin then gives the next one to the waiting reader.
+A reader is therefore served at the latest after 22 cycles of waiting, in the free cycle that follows its second
+stall. The stall repeats every fourth cycle, and not every cycle, because a stall only shows at the banks two
+cycles later.
 
 3.3 Journal Depth Against Ack Round Trip
 ----------------------------------------
 
-A slot is held from its stamp until its line retires. At one line a cycle the number of slots in use equals the
-hold time in cycles, so the 512 slots sustain line rate while the hold time stays at or below 512 cycles. The
-hold time is the ack round trip R, counted from beat 0 at the link pins to the ack at the ack pins, plus the
-fixed part of the path in the table below.
+A slot is held from its stamp until it is back in the allocator's ready rows. At one line a cycle the number of
+slots in use equals the hold time in cycles, so the 512 slots sustain line rate while the hold time stays at or
+below 512 cycles. The hold time is the ack round trip R, counted from the cycle in which beat 0 is presented at
+the link pins to the cycle in which the ack is at the ack pins, plus the fixed part in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -229,18 +246,21 @@ fixed part of the path in the table below.
 
    * - Step
      - Cycles
-   * - stamp (cycle 2) to beat 0 at the pins
-     - 4
+   * - stamp (cycle 2) to beat 0 presented at the pins
+     - 3
    * - ack input register, check and update
+     - 3
+   * - retire, then free one cycle later
      - 2
-   * - retire and free, slot back in the allocator
-     - 2
+   * - freed slot found in the free map and loaded into a ready row
+     - 1
    * - total fixed part
-     - 8
+     - 9
 
-Line rate therefore holds for a round trip of up to 504 cycles (475 ns). The chain of slots in each group lets
+Line rate therefore holds for a round trip of up to 503 cycles (474 ns). The chain of slots in each group lets
 one group use the whole journal, so this holds for a single group with its limit at 512 as well as for many
-groups.
+groups. The bench run ``test=longwrite`` streams 256-line writes to one group with a 300-cycle ack delay and reports
+``longwrite_rate_pct`` = 100.00.
 
 4. Group-State File and Retirement
 ==================================
@@ -248,8 +268,10 @@ groups.
 4.1 Contents
 ------------
 
-The group-state file is held in flops, because it takes a stamp, four ack updates, a retire, a failure and an
-APB write in every cycle. The per-group part is given in the following table.
+The group-state file is held in flops, because it takes a stamp lookup, a stamp, four ack updates, a retire, a
+failure and an APB write in every cycle. The per-group fields are given in the following table. A group keeps no
+next sequence number of its own. The next number to stamp is the oldest unretired number plus the lines
+outstanding, modulo 65536.
 
 .. list-table::
    :header-rows: 1
@@ -258,18 +280,15 @@ APB write in every cycle. The per-group part is given in the following table.
    * - Field
      - Bits
      - Use
-   * - next sequence number
-     - 16
-     - stamped on the next line
    * - oldest unretired sequence number
      - 16
-     - lower edge of the ack window
-   * - head slot, tail slot
-     - 9 + 9
-     - ends of the group's chain
+     - lower edge of the ack window, and with the count the next number to stamp
    * - lines outstanding
      - 10
      - 0 to 512, checked against the limit
+   * - head slot, tail slot
+     - 9 + 9
+     - ends of the group's chain
    * - enable, limit minus one (mirror)
      - 1 + 9
      - written with the settings word
@@ -283,8 +302,10 @@ APB write in every cycle. The per-group part is given in the following table.
      - 2
      - sticky until the write's last line retires
 
-This is 82 flops a group, or 5,248 at 64 groups. The per-slot part, in ``rce_slot_state``, is given in the next
-table.
+This is 66 flops a group, or 2,112 at 32 groups. For the single-cycle retire each group also keeps a copy of its
+head's flags (4 bits) and its second slot with that slot's flags and a valid bit (14 bits), so the file holds 84
+flops a group, or 2,688 in all. The per-slot part, in ``rce_slot_state`` and the pending map of ``rce_retx``, is
+given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -293,48 +314,54 @@ table.
    * - Field
      - Bits
      - Use
-   * - next slot
-     - 9
-     - chain of the group's lines in stamp order
+   * - next slot, with its last and unsent bits
+     - 9 + 2
+     - chain of the group's lines in stamp order, written when the next line of the group is stamped
    * - written
      - 1
-     - table entry written, so the slot is visible to the readers and may retire
+     - table entry written, so the slot is visible to acks and readers and may retire
    * - acked
      - 1
-     - a live ack arrived
+     - a live ack arrived, or the line is unsent
    * - pending
      - 1
      - retransmission wanted (the 512-bit pending map)
-   * - unsent
-     - 1
-     - stamped while its group was disabled or failed
-   * - last
-     - 1
-     - last line of a write
 
 This is 14 flops a slot, or 7,168 in all. Each group's state and each slot's next pointer sit behind a clock gate.
 
 4.2 Stamp and Acks
 ------------------
 
-A stamp takes the group's next sequence number, links the new slot behind the group's tail and counts the line as
-outstanding. A line of a disabled or failed group is stamped and linked in the same way with its unsent bit set,
-and is not sent. The rules by which an ack is live and what it changes are given in the Figbird-RCE Interface
-document, section 5. They are applied against the state of the cycle before, so a stamp and four acks of one
-group never see each other within a cycle.
+A stamp takes the group's oldest number plus its count as the sequence number, links the new slot behind the
+group's tail and counts the line as outstanding. A line of a disabled or failed group is stamped and linked in the
+same way with its unsent bit set, and is not sent. An unsent line is marked acked in the cycle in which its table
+entry is written. That hides it from acks, from the timeout scanner and from the retransmit engine, which see
+only slots that are written and not acked.
+
+The rules by which an ack is live and what it changes are given in the Figbird-RCE Interface document, section 5.
+The check and the update are pipelined as described in section 2.4. The window and the slot flags are those of
+the check cycle, before that cycle's stamp, so a stamp and the acks of its group never see each other within a
+cycle.
 
 4.3 Retirement
 --------------
 
 Retirement picks one group in round robin among those whose head slot is eligible, advances it by one line along
-its chain and frees the head slot to the allocator. A head slot is eligible when it is written, is not held by the
-retransmit engine, and is acked, unsent or in a failed group. Freeing the slot clears its written, acked, pending,
-unsent and last bits. Retirement is the only place where a slot is freed.
+its chain and sends the head slot back to the allocator. A head slot is eligible when it is written, is not held
+by the retransmit engine, and is acked, unsent or in a failed group. The slot is freed in the cycle after its
+retire, which keeps the 512-way decodes of the free off the retire path. Freeing clears its written and pending
+bits, and its acked bit is cleared when it is stamped again. The ack window and the written bit already exclude
+the slot in the cycle between. Retirement is the only place where a slot is freed.
 
 Back-to-back retires of one group must see each other, so this update closes in one cycle. Each group keeps its
-head's successor and that slot's flags ready, and the retire loads them as the new head in the same cycle. A
-retired line with its last bit set pushes a completion built from the group's running length and write-error
-bits, and clears both. A full completion FIFO stops retirement.
+second slot and that slot's flags ready, and the retire loads them as the new head in the same cycle. The slot
+behind the new head is looked up in the next cycle. A retired line with its last bit set pushes a completion
+built from the group's running length and write-error bits, and clears both. A full completion FIFO stops
+retirement.
+
+A retiring line sets write-error bit 1 when it is unsent. It sets write-error bit 0 only when its group is failed
+as it retires and the line was not acknowledged by then, that is, when it retires without its ack because its
+group has failed. A line of a failed group whose ack took effect before its retire adds no error.
 
 4.4 Failure and Clear
 ---------------------
@@ -355,36 +382,47 @@ decided.
 5.1 Retransmit Engine
 ---------------------
 
-The engine takes one pending slot at a time and holds it until it is done with it. It reads the slot's table
-entry and journal row together in a free cycle of the slot's bank, and lets the slot go without a send if it was
-acked or freed in the meantime. If the entry's retry count has reached the retry limit, the engine marks the group
-failed and sends nothing. Otherwise it recomputes the CRC in its own ``rce_crc32c``, waits for a framer slot on
-the recorded link, sends the line with ``lnk_retry`` set and writes back the entry with the retry count plus one
-and the current epoch. A held slot does not retire, so the
-write-back never lands on the entry of a later line. The engine serves one slot at a time, so one link that is
-held not ready delays retransmissions for the other links as well. This is accepted because retransmission is
-rare and the engine is small.
+The engine takes one pending slot at a time, the lowest-numbered first, and holds it until it is done with it.
+It reads the slot's table entry and journal row together in a free cycle of the slot's bank, and lets the slot go
+without a send if it was acked or freed before that read. If the entry's retry count has reached the retry limit,
+the engine marks the group failed and sends nothing. Otherwise it recomputes the CRC in its own ``rce_crc32c``,
+waits for a framer slot on the recorded link, sends the line with ``lnk_retry`` set and writes back the entry with
+the retry count plus one and the current epoch. A held slot does not retire, so the write-back never lands on the
+entry of a later line.
+
+The engine serves one slot at a time, so one link that is held not ready delays retransmissions for the other
+links as well. This is accepted because retransmission is rare and the engine is small. A pending slot also waits
+while lower-numbered slots are pending. A line is taken at most RETRY + 1 times before its group fails, and a
+failed group's lines retire at once, so this wait is bounded by the retry limit as long as the lower slots hold
+the same lines.
 
 5.2 Timeout Scanner and Epochs
 ------------------------------
 
 The epoch counter is free-running and advances once every 2^EPOCH_SHIFT core cycles. The epoch number is 7 bits
-and is compared modulo 128. The scanner walks the 512 slots in a fixed order and reads, in the banks' free
-cycles, every entry that is written, not acked, not unsent and not held by the retransmit engine. It sets the
-slot's pending bit when the entry's age, the current epoch minus the entry's epoch modulo 128, exceeds TIMEOUT.
-It skips the held slot, and it discards a read of that slot that was issued before the engine's write-back.
+and is compared modulo 128. The scanner walks the 512 slots in a fixed order. A slot that is not written, is
+acked or unsent, or is held by the retransmit engine is passed over in one cycle. Every other slot is read in a
+free cycle of its bank, and the scanner sets its pending bit when the entry's age, the current epoch minus the
+entry's epoch modulo 128, exceeds TIMEOUT. It discards a read whose slot has been acked, freed or taken by the
+retransmit engine by the time the data returns, so a read issued before the engine's write-back never counts.
 
-The sweep bound follows from section 3.2. A scanner read is served within 34 cycles, so a full sweep of 512
-entries takes at most 512 x 34 = 17,408 cycles. Between two reads of one slot at most 512 reads take place, so
-the same bound holds between any two reads of a slot. With EPOCH_SHIFT at its minimum of 9 an epoch lasts 512
-cycles, and a sweep spans at most 17,408 / 512 = 34 epochs.
+The sweep bound follows from section 3.2. A scanner read waits at most 22 cycles, then takes its grant cycle and a
+cycle for the data, so a slot takes at most 24 cycles and a full sweep of 512 slots at most 512 x 24 = 12,288
+cycles. The same bound holds between any two reads of a slot. With EPOCH_SHIFT at its minimum of 9 an epoch lasts
+512 cycles, and a sweep spans at most 12,288 / 512 = 24 epochs.
 
-An entry becomes overdue when its age reaches TIMEOUT + 1, and it is read within the next 34 epochs, with an
-age of at most TIMEOUT + 35. With TIMEOUT at its maximum of 63 this is 98, below 128, so an overdue entry never
-reads as young. The entry is written two cycles after the stamp. The retransmit engine writes it back after it
-has handed the line to its framer, in a free cycle of the bank, so the write-back falls between two cycles before
-and 34 cycles after beat 0 is presented. One more epoch covers that offset at the upper bound, and two cycles at
-the lower. The bounds on a timeout that follow are given in the Figbird-RCE Interface document, section 6.
+An entry becomes overdue when its age reaches TIMEOUT + 1, and it is read within the next 24 epochs, with an
+age of at most TIMEOUT + 25. With TIMEOUT at its maximum of 63 this is 88, below 128, so an overdue entry never
+reads as young.
+
+The timeout bound at the ports is counted from the cycle in which beat 0 of the line's latest send is presented,
+with every link ready. A link that is chosen, or granted to a retransmission, has no line in flight, so beat 0
+follows three or four cycles after the stamp or the grant. The first send's entry is written two cycles after the
+stamp, one or two cycles before beat 0. The engine's write-back is granted one to 23 cycles after its framer grant,
+so it falls between three cycles before and 20 cycles after beat 0. An entry written in the last cycle of an epoch
+times out at the earliest TIMEOUT x 2^EPOCH_SHIFT + 1 cycles later. An entry written in the first cycle of an epoch
+is overdue (TIMEOUT + 1) x 2^EPOCH_SHIFT cycles later and is read within one more sweep of at most 24 epochs. The
+bounds that follow are given in the Figbird-RCE Interface document, section 6.
 
 6. Clocks and Resets
 ====================
@@ -472,9 +510,11 @@ be asserted together or alone, in any order. The following table gives what a re
      - everything else. ``pt_out`` is 0 until data has passed both stages.
 
 A core reset ends every write in flight without a completion, and may cut a line between ``lnk_sop`` and
-``lnk_eop``. After it ends, the engine drops every ack and holds ``wr_tready`` low for the drain time, so that
-acks of lines sent before the reset cannot match new lines. The drain counts only once DRAIN has been written
-since the last APB reset. After a joint reset, or an APB reset followed by a core reset, the engine waits for
+``lnk_eop``. After it ends, the engine drops every ack and holds ``wr_tready`` low for the drain, so that acks of
+lines sent before the reset cannot match new lines. The drain lasts DRAIN x 16 + 1 core cycles, counted from the
+first core cycle out of reset in which the DRAIN written flag is seen, and ``wr_tready`` can rise two cycles after
+its last cycle. The flag is set by a DRAIN write, cleared by an APB reset, and reaches the core through a two-flop
+synchronizer. After a joint reset, or an APB reset followed by a core reset, the engine therefore waits for
 software to write DRAIN and then counts the full drain.
 
 No port accepts a transfer while the logic behind it is in reset. The intake, completion and link ports are held
@@ -565,17 +605,21 @@ on the path's own delay.
      - 10 ns
      - 4 ns
      - 5.97 ns
-     - pin to the APB registers, read multiplexer to pin
+     - pin to the APB registers, response registers to pin
    * - ``scan_*`` in shift
      - 10 ns
      - 5 ns
      - 4.97 ns
      - pin to the first flop of a chain, last flop to pin
 
-The ack inputs have the least room, which is why they reach a register with no logic in front of it. The
-pass-through crossing from the north stage to the south stage has a whole fabric period for about 144 um of wire.
-Unbuffered on M5 (about 19 ohm/um and 0.2 fF/um) that wire adds about 40 ps, so the crossing has several hundred
-picoseconds to spare.
+The ack inputs have the least room, which is why they reach a register with no logic in front of it. In shift
+mode every port gets half of the 10 ns tester period on each side, so a path from an input port straight to an
+output port would have no time at all. The APB response (``apb_pready``, ``apb_pslverr`` and ``apb_prdata``) is
+therefore taken from registers, at the cost of one wait state on every APB access.
+
+The pass-through crossing from the north stage to the south stage has a whole fabric period for at most 168 um of
+wire. Unbuffered on M5 (about 19 ohm/um and 0.2 fF/um) that wire adds about 55 ps, so the crossing has several
+hundred picoseconds to spare.
 
 8. Test
 =======
@@ -583,13 +627,13 @@ picoseconds to spare.
 8.1 Scan
 --------
 
-Full scan uses 16 chains balanced to within one flop. At about 17,000 flops (plan estimate) a chain holds about
-1,060 flops, and one load at the 100 MHz shift clock takes about 10.6 us. Flops are swapped to ``SDFH`` cells after
-synthesis and stitched by location after global placement. A chain changes clock domain at most once, through a
-``DLLx1`` lockup latch, and never ends on the first stage of a synchronizer. ``SDFHx1`` has only an inverted
-output, so the chains invert, and the chain description written by the flow gives each chain's polarity. Clock
-gates are the kit's ``ICGx1`` behind ``rce_clock_gate``, with their test enable on ``scan_en``. ``scan_in`` is
-unused and ``scan_out`` is tied low in the RTL until the chains are stitched.
+Full scan uses 16 chains balanced to within one flop. The netlist of R01 run 3 has 16,897 flops, so a chain holds
+1,056 or 1,057 flops, and one load at the 100 MHz shift clock takes about 10.6 us. Flops are swapped to ``SDFH``
+cells after synthesis and stitched by location after global placement. A chain changes clock domain at most once,
+through a ``DLLx1`` lockup latch, and never ends on the first stage of a synchronizer. ``SDFHx1`` has only an
+inverted output, so the chains invert, and the chain description written by the flow gives each chain's polarity.
+Clock gates are the kit's ``ICGx1`` behind ``rce_clock_gate``, with their test enable on ``scan_en``. ``scan_in``
+is unused and ``scan_out`` is tied low in the RTL until the chains are stitched.
 
 8.2 Memory BIST
 ---------------
@@ -610,8 +654,8 @@ document, section 9.
 ------------
 
 The core is sized for 53% utilization (cells, taps and macros over the core area) at the first placement, from
-the scan-swapped netlist, with an aspect ratio of 4:3, wider east-west. The following table derives it from the
-plan estimates.
+the scan-swapped netlist, and the die has an aspect ratio of 4:3, wider east-west. The following table derives it
+from the netlist of R01 run 3.
 
 .. list-table::
    :header-rows: 1
@@ -619,10 +663,12 @@ plan estimates.
 
    * - Item
      - Area
-   * - flops, about 17,000 at 0.365 um2 (``SDFHx1``)
-     - 6,200 um2
-   * - other cells and taps, about 37,000 at about 0.054 um2
-     - 2,000 um2
+   * - standard cells of R01 run 3, 16,897 flops among them
+     - 11,851 um2
+   * - scan swap of the flops, ``DFFHQNx1`` (1.08 x 0.27 um) to ``SDFHx1`` (1.35 x 0.27 um)
+     - 1,232 um2
+   * - taps and end caps, one tap every 25 um of row (estimate)
+     - 197 um2
    * - eight 256x64 macros at 16.72 x 42.0 um
      - 5,618 um2
    * - two 256x34 macros at 8.93 x 42.0 um
@@ -630,13 +676,16 @@ plan estimates.
    * - one 64x28 macro at 14.63 x 6.0 um
      - 88 um2
    * - total
-     - 14,656 um2
+     - 19,736 um2
    * - core at 53%
-     - 27,650 um2
-   * - core at 4:3
-     - 192 x 144 um (533 rows)
+     - 37,230 um2
+   * - core, height in whole 2.16 um steps
+     - 220.97 x 168.48 um (624 rows)
+   * - die, margins of 2.16 um north and south and 4.75 um east and west
+     - 230.47 x 172.80 um
 
-The core is fixed at RTL freeze. The floorplan script prints the same derivation from the real netlist.
+The plan had estimated a core of 192 by 144 um from 50,000 instances. The core is fixed at RTL freeze. The
+floorplan script prints the same derivation from the netlist that it reads.
 
 9.2 Macro Placement
 -------------------
@@ -649,8 +698,8 @@ reaches from the central band. A 256x34 macro ends each row on its east side wit
 retransmit engine. The 64x28 macro stands alone in the west region beside the intake. Orientation is R0 or MY
 only.
 
-Each pin channel is 8 um wide, which leaves room for about five hold buffers on each macro input. The row length
-is derived in the following table.
+Each pin channel is 8.64 um wide, which leaves room for the read-data registers and about five hold buffers on each
+macro input. The row length is derived in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -663,13 +712,14 @@ is derived in the following table.
    * - one 256x34 macro
      - 8.9 um
    * - pin channels west of the first pair, between the pairs, and between the second pair and the table
-     - 3 x 8 um
+     - 3 x 8.64 um
    * - row
-     - 99.8 um
+     - 101.7 um
 
-Across the core's 192 um, the west region takes 50 um, the corridor 18 um, the rows 100 um and the east strip
-24 um. The two rows take 84 um of the 144 um height, which leaves a central band of 60 um. Outside the macros and
-the corridor about 18,600 um2 remain for 8,200 um2 of cells, a local density of 44%.
+Across the core's 221 um the corridor takes 18 um and the rows 101.7 um, and the remainder is split evenly between
+the west region and the east strip, about 50.6 um each. The two rows take 84 um of the 168.5 um height, which
+leaves a central band of 84.5 um. Outside the macros and the corridor about 27,700 um2 remain for about
+13,100 um2 of cells, a local density of 47%.
 
 9.3 Pass-Through Corridor
 -------------------------
@@ -702,12 +752,12 @@ Pins are grouped by interface in bit order. The edges and layers are given in th
      - ``wr_*``, ``cpl_*``, ``apb_*``, ``scan_*``, ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``
      - M4, M6
      - 417
-     - 2,625
+     - 3,071
    * - east
      - ``lnk_*``, ``ack_*``
      - M4, M6
      - 660
-     - 2,625
+     - 3,071
    * - north
      - ``pt_in``, ``fab_clk``, ``fab_rst_n``, inside the corridor
      - M5, M7
@@ -719,16 +769,18 @@ Pins are grouped by interface in bit order. The edges and layers are given in th
      - 288
      - 327
 
-The west and east slots count two-track spacing over the 144 um edge on M4 (1,500) and M6 (1,125).
+The west and east slots count two-track spacing over the 168.48 um edge on M4 (1,755) and M6 (1,316).
 
 9.5 Power Grid and Bumps
 ------------------------
 
 Signals use M2 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8
 and M9 straps under the bumps. The bumps lie on a 50 um grid with VDD and VSS alternating in a checkerboard, and
-are the grid's only feed points. The grid is offset so that bump rows lie at 21, 71 and 121 um from the south
-core edge, over the centre of bank 1's row (21 um) and within bank 0's row (102 to 144 um). Four columns give 12
-bumps, six a rail. Each bump feeds the grid at several points along the M9 straps under its pad, not at one point.
+are the grid's only feed points. The bump array is centred between the two journal rows, on whole or half
+pitches, whichever puts a 16 um pad row within each journal row. On the die of section 9.1 that gives rows at 11.4,
+61.4, 111.4 and 161.4 um from the south die edge, the first within bank 1's row (2.2 to 44.2 um) and the last
+within bank 0's row (128.6 to 170.6 um). Five columns give 20 bumps, ten a rail. Each bump feeds the grid at
+points every 2 um along the M9 straps of its net under its pad, not at one point.
 
 9.6 Peak Power
 --------------
@@ -762,20 +814,21 @@ the specification gives. The estimate is given in the following table.
      - 0.8 mW
      - estimate
    * - standard cells
-     - 50,000
+     - 84,300
      - 
-     - 16 mW
-     - plan estimate
+     - 27 mW
+     - estimate
    * - total
      - 
      - 
-     - 44 mW
+     - 55 mW
      - estimate
 
-The cell figure assumes about 1.2 fF switched per instance, an average activity of 0.25 at 0.7 V and 1.06 GHz,
-which gives 7.8 mW of switching power, about as much again of internal power, and under 1 mW of leakage at the
-typical corner. The measured figure from the workload run replaces it. The total is 1.6 W/mm2 over the core, and
-the journal rows draw 28.4 mW over 6,456 um2 of macros, which makes them the hot spots.
+The cell count is that of R01 run 3. The cell figure keeps the plan's assumptions of about 1.2 fF switched per
+instance and an average activity of 0.25 at 0.7 V and 1.06 GHz, which gives 13.1 mW of switching power, about as
+much again of internal power, and under 1 mW of leakage at the typical corner. The measured figure from the
+workload run will replace it. The total is 1.5 W/mm2 over the core of section 9.1, and the journal rows draw
+28.4 mW over 6,456 um2 of macros, which makes them the hot spots.
 
 9.7 IR-Drop Budget
 ------------------
@@ -785,10 +838,10 @@ current, so at the measured peak power the limit is 3 / 1.25 = 2.4%, or 16.8 mV 
 
 The sign-off tool's notes for this kit report 1.3% at 1.6 W/mm2 with each rail's bumps 50 um apart and feed
 points along the straps under a 16 um pad. In the checkerboard each rail's bumps are 71 um apart, so each bump
-feeds twice the area and the drop roughly doubles to 2.6%. This is above the 2.4% limit, so an ordinary strap plan
-will not do. M8 and M9 carry nothing else and are planned as wide,
-dense straps, with bump rows over the journal rows. The first IR estimate on the placed design decides whether
-this is enough, and it is recorded in ``runs/``.
+feeds twice the area. Scaled to 1.5 W/mm2 and doubled, the drop comes to about 2.4%, at the limit with no margin,
+so an ordinary strap plan will not do. M8 and M9 carry nothing else and are planned as wide, dense straps, with
+bump rows over the journal rows. The first IR estimate on the placed design decides whether this is enough, and
+it is recorded in ``runs/``. No such record exists yet.
 
 9.8 Clock Trees
 ---------------
@@ -802,35 +855,76 @@ rows, which are both port registers, against each other. The ``apb_clk`` tree st
 10. Sizing Parameter GROUPS
 ===========================
 
-GROUPS is the number of consistency groups, a power of two from 32 to 64, so either 32 or 64. It is set in
-``rce_pkg`` and read back in the CONFIG register. It is 64, to be set from the first synthesis.
+GROUPS is the number of consistency groups. The plan allowed a power of two from 32 to 64 and set it after the
+first synthesis, to the value that brings the final instance count nearest 50,000. GROUPS is 32. It is set in
+``rce_pkg`` and read back in the CONFIG register.
 
-The per-group part of the group-state file scales with GROUPS at about 250 cells a group, so 32 groups save about
-8,000 cells. The final instance count also carries what synthesis does not show, as derived in the following
-table at 64 groups.
+The first syntheses are recorded in ``runs/r01_synth_group_count.rst`` (R01). Their counts are given in the
+following table. Cells include the 11 macros, and logic cells leave out buffers and ties.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 12 40 10 13 13 12
+
+   * - R01 run
+     - RTL
+     - GROUPS
+     - Cells
+     - Logic cells
+     - Flops
+   * - 1
+     - first full RTL
+     - 64
+     - 150,148
+     - 130,970
+     - 20,697
+   * - 2
+     - engine units revised
+     - 64
+     - 124,144
+     - 110,733
+     - 20,690
+   * - 3
+     - group and slot selects as one-hot AND-OR, next sequence number derived, shared incrementers
+     - 32
+     - 84,311
+     - 74,948
+     - 16,897
+
+Run 1 came to three times the plan. In run 2 the group-state file took about 620 cells a group against the
+plan's 250, and most of the remaining excess was in wide group and slot selects. With only the package parameter
+changed, the step from 64 to 32 groups was worth 26,283 cells. Even at the bottom of its range the design stays
+well above 50,000, so GROUPS is 32, and the planned size is corrected to the measured one. The design is neither
+padded nor cut to meet the plan's figure.
+
+The final instance count also carries what synthesis does not show. The following table adds the plan's
+estimates of those cells to run 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
 
    * - Item
-     - Cells (plan estimate)
-   * - synthesized cells, section 1.1
-     - 54,200
+     - Cells
+     - Basis
+   * - synthesized cells, R01 run 3
+     - 84,311
+     - measured
    * - hold buffers on the 716 macro inputs, about five each
      - 3,600
+     - plan estimate
    * - hold buffers on shift paths, about 800 for every 2,900 flops
      - 4,700
+     - plan estimate
    * - clock trees and timing repair
      - 2,000
-   * - total at 64 groups
-     - 64,500
-   * - total at 32 groups
-     - 55,800
+     - plan estimate
+   * - total
+     - 94,600
+     - estimate
 
-After the first synthesis GROUPS is set to the value that brings the final count nearest 50,000. On these
-estimates that is 32, but the synthesized count decides. If the count is still off at the end of the range, the
-planned size is corrected, and the design is neither padded nor cut.
+The limits file sets a ceiling of 100,000 cells. The placed and routed counts will replace the estimates when
+their runs are recorded.
 
 11. Known Weaknesses
 ====================
@@ -843,15 +937,21 @@ The following weaknesses are known and accepted or still open.
 
    * - Weakness
      - Status
+   * - The design is about 1.7 times the planned 50,000 instances at the smallest group count (section 10).
+     - Accepted. The planned size is corrected, and the die is sized from the measured netlist.
    * - One link held not ready delays every retransmission, because the engine serves one slot at a time.
      - Accepted. Retransmission is rare, and new lines on the other links are not held up.
-   * - The IR drop scaled from the kit's notes is about 2.6%, above the 2.4% limit.
+   * - The retransmit engine takes the lowest pending slot first. A higher slot can wait for as long as freed lower
+       slots are refilled with new lines that are nakked or time out in turn.
+     - Accepted. Each line in a lower slot is taken at most RETRY + 1 times, and the transport is expected to nak
+       rarely.
+   * - The IR drop scaled from the kit's notes is about 2.4%, at the 2.4% limit with no margin.
      - Open until the first IR estimate on the placed design.
    * - A GCFG read after a core reset returns the old macro word, enable included, while the group is disabled.
-     - Accepted. GSTAT reports the enable that is in force.
+     - Accepted. GSTAT reports the enable in force.
    * - An APB reset alone returns RETRY and TIMEOUT to their reset values while the core may hold lines, and a
        static value that changes under a running core can be sampled half changed for a cycle.
      - Open. The integration notes ask for the APB reset only together with a core reset or while no line is
        held.
-   * - The four ack range checks through 64:1 multiplexers may not close in one cycle.
-     - Open until placed timing. The fallback is a second check cycle with a bypass (section 2.4).
+   * - The pipelined ack checks and the one-hot group and slot selects are not yet timed.
+     - Open until placed timing.
