@@ -9,7 +9,10 @@ const
   NET_SIZE    : 2;
   TAG_DEPTH   : 2;
   QUEUE_DEPTH : 1;
+
+  -- Scope of a run
   LONG_WRITES : true;
+  CORE_RESET  : true;
 
   -- Sequence numbers are kept relative to the group's oldest unretired line,
   -- which is always 0. STALE stands for any number below the window.
@@ -22,7 +25,6 @@ const
   RETIRE_WRITTEN   : true;
   HELD_NO_RETIRE   : true;
   DRAIN_WRITTEN    : true;
-  CORE_RESET       : true;
 
 type
   group_t   : scalarset(GROUPS);
@@ -358,8 +360,10 @@ ruleset outcome : outcome_t do
       send(w.slot, w.line, outcome);
     end;
 
-    if queue_count = 2 then
-      queue[0] := queue[1];
+    for i : queue_t do
+      if i + 1 < queue_count then
+        queue[i] := queue[i+1];
+      end;
     end;
     undefine queue[queue_count-1];
     queue_count := queue_count - 1;
@@ -395,12 +399,12 @@ begin
 end;
 
 -- ==============================================================================
--- Ack and nak
+-- Acks
 -- ==============================================================================
 
--- A stale ack or nak lies below the window, so it changes nothing whether it
--- arrives or is lost.
-rule "stale ack or nak arrives"
+-- A stale ack lies below the window, so it changes nothing whether it arrives
+-- or is lost.
+rule "stale ack arrives or is lost"
   stale > 0
 ==>
 begin
@@ -408,7 +412,7 @@ begin
 end;
 
 ruleset t : slot_t; d : depth_t do
-  rule "ack or nak arrives"
+  rule "ack arrives"
     net[t][d].valid
   ==>
   var m    : message;
@@ -431,7 +435,7 @@ ruleset t : slot_t; d : depth_t do
         slots[t].mirrored := true;
       else
         assert !(own & slots[t].written & !slots[t].acked & !slots[t].skipped)
-          "ack or nak dropped for a line that waits for it";
+          "ack dropped for a line that waits for it";
       end;
     end;
   end;
@@ -473,7 +477,7 @@ ruleset outcome : outcome_t do
   begin
     s := engine.slot;
     assert slots[s].busy & slots[s].held & slots[s].line = engine.head
-      "write-back lands on a later line's entry";
+      "write-back lands on a slot that its line no longer holds";
     assert !slots[s].skipped "line of a disabled or failed group sent";
     send(s, engine.head, outcome);
     table[s].retry := engine.retry + 1;
@@ -503,7 +507,7 @@ ruleset g : group_t; s : slot_t; last : boolean do
 
     if slots[s].unsent then
       groups[g].werr[1] := true;
-    elsif groups[g].failed then
+    elsif groups[g].failed & !slots[s].acked then
       groups[g].werr[0] := true;
     end;
     groups[g].lost    := groups[g].lost | !slots[s].mirrored;

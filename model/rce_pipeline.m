@@ -19,26 +19,27 @@ const
   EPOCH_MOD    : 4;
   TIMEOUT      : 1;
   SWEEP_EPOCHS : 2;
+
+  -- Scope of a run. Lines held at once, write kinds (1: every write is one
+  -- line, 2: longer writes too), settings changes from APB, completion
+  -- backpressure, and a scanner that may wait before a read.
   LINE_CAP     : SLOTS;
-
-  -- 1: every write is one line, 2: writes are longer
   WRITE_KINDS  : 1;
-
-  -- Cuts for the larger runs: groups stay enabled, the host takes every
-  -- completion at once, and the scanner reads as soon as it can.
   SETTINGS     : true;
   HOST_STALLS  : true;
   SCAN_WAITS   : true;
 
   -- Rule switches. True selects the engine's rule, false the plan's original
   -- one, which the make file uses to show each fault as a counterexample.
-  WRITE_ERROR_BITS : true;
-  UNSENT_BIT       : true;
-  RETIRE_WRITTEN   : true;
-  HELD_NO_RETIRE   : true;
-  SCAN_WRITTEN     : true;
-  SCAN_SKIPS_HELD  : true;
-  SCAN_DROPS_FREED : true;
+  -- The last three rules were added after these models found their faults.
+  WRITE_ERROR_BITS  : true;
+  UNSENT_BIT        : true;
+  RETIRE_WRITTEN    : true;
+  HELD_NO_RETIRE    : true;
+  SCAN_WRITTEN      : true;
+  SCAN_SKIPS_HELD   : true;
+  SCAN_DROPS_TAKEN  : true;
+  SCAN_DROPS_FREED  : true;
   TAKE_AFTER_RETIRE : true;
 
 type
@@ -407,15 +408,15 @@ end;
 -- none, plus GROUPS+1 for a line that is not the last of its write), the
 -- message taken by each ack channel (NET_SIZE for none), the peer's answer to
 -- each send (a first send is acked or lost, since a nak for it acts like the
--- nak for a resend), and a timing bit. With epochs the timing bit is the epoch tick
--- and the scanner reads whenever it can. Without them it lets the scanner
--- read, or gives the result of its age compare.
+-- nak for a resend), and a timing bit. With epochs the timing bit is the
+-- epoch tick, and a pause bit holds the scanner back. Without them the timing
+-- bit lets the scanner read, or gives the result of its age compare.
 ruleset input : 0..WRITE_KINDS*GROUPS; take0 : 0..NET_SIZE; take1 : 0..NET_SIZE;
-        first : boolean; resend : outcome_t; timing : boolean do
+        first : boolean; resend : outcome_t; timing : boolean; pause : boolean do
   alias offer   : (input > GROUPS ? input - GROUPS - 1 : input);
         last    : input <= GROUPS;
         overdue : timing & !EPOCHS;
-        scan    : EPOCHS | !SCAN_WAITS | timing;
+        scan    : (EPOCHS & !pause) | (!EPOCHS & (!SCAN_WAITS | timing));
         tick    : timing & EPOCHS do
   rule "cycle"
     true
@@ -424,6 +425,7 @@ ruleset input : 0..WRITE_KINDS*GROUPS; take0 : 0..NET_SIZE; take1 : 0..NET_SIZE;
     & (!first | (stage3.valid & stage3.send))
     & (resend = LOST | engine.step = SEND)
     & (!timing | EPOCHS | scanner.reading | (SCAN_WAITS & scannable(scanner.pointer)))
+    & (!pause | (EPOCHS & !scanner.reading & scannable(scanner.pointer)))
     & (!tick | (forall s : slot_t do
                   !(slots[s].busy & visible(s) & !held(s)) | slots[s].visits < SWEEP_EPOCHS
                 end))
@@ -553,9 +555,7 @@ ruleset input : 0..WRITE_KINDS*GROUPS; take0 : 0..NET_SIZE; take1 : 0..NET_SIZE;
       groups[request_to].enable := (request = SET_ENABLE);
       settings := true;
     elsif request = CLEAR_FAILED then
-      if old_groups[request_to].failed then
-        groups[request_to].clearing := true;
-      end;
+      groups[request_to].clearing := true;
     end;
     request := NO_REQUEST;
     undefine request_to;
@@ -710,7 +710,10 @@ ruleset input : 0..WRITE_KINDS*GROUPS; take0 : 0..NET_SIZE; take1 : 0..NET_SIZE;
       end;
 
     case SEND:
-      assert !old_slots[old_engine.slot].skipped "line of a disabled or failed group sent";
+      ps := old_engine.slot;
+      if old_slots[ps].busy then
+        assert !old_slots[ps].skipped "line of a disabled or failed group sent";
+      end;
       send(old_engine.slot, old_engine.entry, resend);
       engine.step := WRITE_BACK;
 
@@ -718,7 +721,7 @@ ruleset input : 0..WRITE_KINDS*GROUPS; take0 : 0..NET_SIZE; take1 : 0..NET_SIZE;
       if engine_go then
         ps := old_engine.slot;
         assert old_slots[ps].busy & old_slots[ps].line = old_engine.entry.head
-          "write-back lands on a later line's entry";
+          "write-back lands on a slot that its line no longer holds";
         table[ps].retry := old_engine.entry.retry + 1;
         table[ps].epoch := epoch;
         slots[ps].age    := 0;
@@ -737,7 +740,10 @@ ruleset input : 0..WRITE_KINDS*GROUPS; take0 : 0..NET_SIZE; take1 : 0..NET_SIZE;
 
     if old_scanner.reading then
       ps := old_scanner.slot;
+      -- A compare in the cycle in which the engine takes the slot is dropped
+      -- as well, because the read came before the engine's write-back.
       if !(SCAN_SKIPS_HELD & (old_scanner.stale | (old_engine.step != IDLE & old_engine.slot = ps)))
+         & !(SCAN_DROPS_TAKEN & held(ps))
          & !(SCAN_DROPS_FREED & !old_slots[ps].written) then
         if EPOCHS then
           live := (epoch + EPOCH_MOD - old_scanner.entry.epoch) % EPOCH_MOD > TIMEOUT;
@@ -747,10 +753,11 @@ ruleset input : 0..WRITE_KINDS*GROUPS; take0 : 0..NET_SIZE; take1 : 0..NET_SIZE;
         if live then
           assert old_slots[ps].busy & old_slots[ps].line = old_scanner.entry.head
             "timeout raised for a line that its slot no longer holds";
-          assert old_table[ps].retry = old_scanner.entry.retry
+          assert table[ps].retry = old_scanner.entry.retry
             "timeout raised from an entry older than the table";
+          assert !held(ps) "timeout raised for a slot that the retransmit engine holds";
           if EPOCHS then
-            assert old_slots[ps].age > TIMEOUT "timeout raised before the line is overdue";
+            assert slots[ps].age > TIMEOUT "timeout raised before the line is overdue";
           end;
           slots[ps].pending := true;
         end;
@@ -785,7 +792,7 @@ ruleset input : 0..WRITE_KINDS*GROUPS; take0 : 0..NET_SIZE; take1 : 0..NET_SIZE;
 
       if old_slots[rs].unsent then
         groups[rg].werr[1] := true;
-      elsif old_groups[rg].failed then
+      elsif old_groups[rg].failed & !old_slots[rs].acked then
         groups[rg].werr[0] := true;
       end;
       groups[rg].lost    := groups[rg].lost | !old_slots[rs].mirrored;
@@ -907,7 +914,7 @@ ruleset g : group_t; r : request_t do
   rule "APB request reaches the core"
     request = NO_REQUEST & r != NO_REQUEST & (SETTINGS | r = CLEAR_FAILED)
     & (r != SET_ENABLE | !groups[g].enable) & (r != SET_DISABLE | groups[g].enable)
-    & (r != CLEAR_FAILED | (groups[g].failed & !groups[g].clearing))
+    & (r != CLEAR_FAILED | !groups[g].clearing)
   ==>
   begin
     request    := r;

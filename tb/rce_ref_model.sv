@@ -91,7 +91,7 @@ package rce_ref_pkg;
     bit [27:0] write_word;
     int        limit_check;
 
-    // failure windows; a window stays open horizon software sees the flag clear
+    // failure windows, each open until software sees the flag clear
     bit        fail_open;
     bit        fail_certain;
     bit        fail_seen;
@@ -265,8 +265,7 @@ package rce_ref_pkg;
       return 0;
     endfunction
 
-    // Software read GSTAT; the failed flag either confirms or, once the group
-    // is empty, closes a window.
+    // A GSTAT read confirms a failure, or closes its window once the group is empty.
     function string observe_failed(int g, bit failed, int outstanding, longint cycle);
       rce_group state = group_state[g];
       if (failed) begin
@@ -523,12 +522,6 @@ package rce_ref_pkg;
       if (state.sent_unacked <= floor_limit) state.limit_check = floor_limit;
     endfunction
 
-    // Would an ack for this line be live now (used to aim injected acks)
-    function bit line_is_live(rce_line line);
-      if (line == null) return 0;
-      return line.sent && !line.completed && !line.acked;
-    endfunction
-
     // ==========================================================================
     // Completions
     // ==========================================================================
@@ -565,8 +558,8 @@ package rce_ref_pkg;
                          w.lines[w.lines.size() - 1].seq, w.lines.size() - 1, w.number);
       end
 
-      // A sent line retires without an ack only in a failed group; a line
-      // never seen on a link was either stamped unsent or cut by the failure.
+      // A sent line retires without an ack only in a failed group. A line never
+      // seen on a link was either stamped unsent or retired by the failure.
       required = 2'b00;
       allowed  = 2'b00;
       need_any = 0;
@@ -626,7 +619,7 @@ package rce_ref_pkg;
     // ==========================================================================
 
     // Every live, unacknowledged line must be sent again after a live nak or a
-    // timeout; it may instead fail its group once its retries are used up.
+    // timeout, unless its retries are used up and it fails its group instead.
     function string sweep(longint cycle);
       for (int g = 0; g < groups; g++) begin
         rce_group state = group_state[g];
@@ -670,19 +663,11 @@ package rce_ref_pkg;
       return count;
     endfunction
 
-    function int held_lines(int g);
-      return group_state[g].live.size();
-    endfunction
-
     function int held_total();
       int count;
       count = 0;
       for (int g = 0; g < groups; g++) count += group_state[g].live.size();
       return count;
-    endfunction
-
-    function bit in_flight(int g);
-      return group_state[g].live.size() != 0;
     endfunction
 
   endclass

@@ -1,0 +1,50 @@
+==========
+Run Table
+==========
+
+Each row is a run that decided something. Slack is the ``func`` mode at the slow corner unless the record says
+otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - R01 run 1
+     - 5cca7a1
+     - synthesis, 64 groups, 150,148 cells
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 18,494
+     - r01_synth_group_count.rst
+   * - R01 run 3
+     - 1d0dea8
+     - synthesis, 32 groups, 84,311 cells
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,851
+     - r01_synth_group_count.rst
+   * - R02
+     - 706b921
+     - detailed placement (quick script)
+     - -376
+     - -1,837
+     - +1.7
+     - \-
+     - \-
+     - 20,196
+     - r02_first_placement.rst
