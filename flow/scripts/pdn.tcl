@@ -34,17 +34,20 @@ foreach layer {M5 M7} {
 # Core grid
 # ------------------------------------------------------------------------------
 
-# M8 and M9 carry nothing but power, so they are wide (1.6 um, under the 2 um
-# maximum) and dense (1 um spacing, the rule for that width).
+# M5 and M6 straps stand at twice the kit's usual density, because the
+# rails between straps took most of the drop: 4.5% with straps every 5.4 um,
+# 2.3% every 2.7 um, in the placed estimate at 189 mW. M8 and M9 carry
+# nothing but power, so they are wide (1.6 um, under the 2 um maximum) and
+# dense (1 um spacing, the rule for that width).
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.40 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.40 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.80 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch  5.20 -offset 0.800
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch  5.20 -offset 0.800
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.70 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.40 -offset 1.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 5.20 -offset 0.800
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 5.20 -offset 0.800
 
 # Via arrays above M5 are spread to the spacing rules of V6 to V8.
 add_pdn_connect -grid core -layers {M1 M2}

@@ -73,35 +73,59 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The core is sized at 53% with the macros, so the free rows hold the cells
 # and their one-site padding at about 0.7: the target density sits above
-# that. Timing-driven placement repairs a virtual copy only, so the database
-# keeps the netlist that the floorplan was sized for. The scan chains are
-# stitched by location once the flops have settled.
+# that. Placement is not timing-driven: its virtual repair took over 40
+# minutes a call at 83,000 cells, and timing is repaired after legalization.
+# The scan chains are stitched by location once the flops have settled.
 if {$step eq "global"} {
     buffer_ports
     global_connect
 
-    global_placement -timing_driven -routability_driven \
+    global_placement -routability_driven \
         -density                    0.75 \
         -pad_left                   1 \
-        -pad_right                  1 \
-        -keep_resize_below_overflow 0
+        -pad_right                  1
 
     set ::env(SCAN_CHAINS_FILE) $::env(PNR_DIR)/scan_chains.txt
     source flow/scripts/scan_stitch.tcl
 
-    # Legalized here, so the first placement is judged cell by cell.
+    # The pin channels were kept half free for global placement. The detailed
+    # placer reads every placement blockage as a full one, so the partial ones
+    # are lifted first, and the room left in the channels serves the hold
+    # buffers later. Legalized here, so the first placement is judged cell by
+    # cell.
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] < 100} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
     detailed_placement
     check_placement -verbose
     check_supplies $block
 
+    # The database is kept for inspection even when a check below fails.
+    write_db $::env(PNR_DIR)/2_gplace.unchecked.odb
+
+    # An endpoint that only a set_max_delay bounds (an asynchronous input)
+    # has a path in report_checks, and counts as constrained.
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints
     set log [utl::teeStringEnd]
-    if {[regexp -nocase {unconstrained endpoint} $log]} {
-        utl::error FLW 33 "unconstrained endpoints after the scan stitch"
+    set loose {}
+    foreach line [split $log \n] {
+        if {![regexp {^\s+(\S+)$} $line -> name]} continue
+        set escaped [string map {[ \\[ ] \\]} $name]
+        set object  [expr {[string match */* $name] ? [get_pins $escaped] : [get_ports $escaped]}]
+        utl::redirectStringBegin
+        report_checks -through $object -path_delay max -format end
+        if {![regexp {slack|MET|VIOLATED} [utl::redirectStringEnd]]} {
+            lappend loose $name
+        }
+    }
+    if {$loose ne {}} {
+        utl::error FLW 33 "[llength $loose] unconstrained endpoints, first [lindex $loose 0]"
     }
 
-    write_db $::env(PNR_DIR)/2_gplace.odb
+    file rename -force $::env(PNR_DIR)/2_gplace.unchecked.odb $::env(PNR_DIR)/2_gplace.odb
     exit
 }
 
@@ -112,7 +136,10 @@ if {$step eq "global"} {
 if {$step eq "detail"} {
     estimate_parasitics -placement
     repair_design
+    detailed_placement
 
+    estimate_parasitics -placement
+    repair_timing -setup -skip_pin_swap -repair_tns 50
     detailed_placement
     optimize_mirroring
     check_placement -verbose
@@ -129,6 +156,11 @@ if {$step eq "detail"} {
         -display_option {Nets/Power false} \
         -display_option {Nets/Ground false} \
         $::env(PNR_DIR)/reports/3_place.png
+
+    # Congestion of the placed design, not kept in the database
+    utl::teeFileBegin $::env(PNR_DIR)/reports/3_place_congestion.rpt
+    global_route -allow_congestion
+    utl::teeFileEnd
     exit
 }
 
@@ -153,14 +185,12 @@ puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
 
-report_checks -scenes slow -path_delay max -group_path_count 5 -format end         >> $report
-report_checks -scenes fast -path_delay min -group_path_count 5 -format end         >> $report
-report_checks -scenes slow -path_delay max -fields {slew capacitance fanout}       >> $report
-report_checks -scenes fast -path_delay min -fields {slew capacitance fanout}       >> $report
-report_check_types -violators -scenes slow -max_count 20                           >> $report
-report_check_types -violators -scenes fast -max_count 20                           >> $report
+report_checks -scenes slow -path_delay max -group_path_count 5 -format end   >> $report
+report_checks -scenes fast -path_delay min -group_path_count 5 -format end   >> $report
+report_checks -scenes slow -path_delay max -fields {slew capacitance fanout} >> $report
+report_checks -scenes fast -path_delay min -fields {slew capacitance fanout} >> $report
 
-# Congestion once, with the functional constraints
-if {$mode eq "func"} {
-    global_route -allow_congestion -congestion_report_file $::env(PNR_DIR)/reports/3_place_congestion.rpt
-}
+# The clock nets have no tree yet, so most of these are theirs.
+set checks $::env(PNR_DIR)/reports/3_place_${mode}_checks.rpt
+report_check_types -violators -scenes slow  > $checks
+report_check_types -violators -scenes fast >> $checks
