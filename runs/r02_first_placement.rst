@@ -5,7 +5,7 @@ R02 First Placement at 943 ps
 1. Run
 ======
 
-The netlist of ORFS synthesis at commit 706b921 (83,298 cells, GROUPS = 32) went through ``make floorplan``
+The netlist of ORFS synthesis at commit 706b921 (83,298 cells with the registered APB response, GROUPS = 32) went through ``make floorplan``
 and then a quick placement outside the committed flow, to see the timing before the placement stage was
 settled: global placement without timing drive at a target density of 0.65, the partial pin-channel
 blockages lifted, ``repair_design``, detailed placement, ``repair_timing -setup -repair_tns 50`` and detailed

@@ -48,3 +48,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 20,196
      - r02_first_placement.rst
+   * - R03
+     - 90fc9df
+     - detailed placement, committed flow
+     - -375
+     - -1,574
+     - -8.1 (FF)
+     - \-
+     - \-
+     - 86,592 cells
+     - r03_flow_placement.rst

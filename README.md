@@ -8,7 +8,7 @@ only then does the host get a completion. A nak or a timeout sends the line agai
 is one flat level, `figbird_rce`, in ASAP7 at 943 ps (1.06 GHz) at the slow corner, with 11 SRAM macros and
 its power grid fed from its own bumps.
 
-<img src="runs/images/r02_place.png" width="520" alt="Placed layout of R02">
+<img src="runs/images/r03_place.png" width="520" alt="Placed layout of R03">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
@@ -16,32 +16,32 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. It is in its first milestone: the full RTL and its bench are done, and the
-flow reaches placement, where timing is far from closed. Figures below come from commit 4cddbe0 and the runs
+flow reaches placement, where timing is far from closed. Figures below come from commit 90fc9df and the runs
 named in each row (records in [runs/](runs/runs.rst)).
 
 The following table gives each target against its measured figure.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 943 ps | placed WNS -376 ps, TNS -1,837 ns, ideal clocks | R02 | open |
+| Core clock at SS, 5% OCV | 943 ps | placed WNS -375 ps, TNS -1,574 ns, ideal clocks | R03 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
 | First beat, uncontended | at most 10 cycles | 6 cycles | bench `test=latency` | met |
-| Synthesized cells | plan 50,000 instances | 83,298 cells at 32 groups | R01 run 3 | over, planned size corrected |
+| Synthesized cells | plan 50,000 instances | 84,311 cells at 32 groups; 86,592 instances placed | R01 run 3, R03 | over, planned size corrected |
 | Groups | 32 to 64 | 32 | R01 | set |
-| Starting utilization | 53% | 52.93% | R02 floorplan | met |
-| Aspect ratio | about 4:3 | 1.334 (230.47 x 172.80 um die) | R02 floorplan | met |
+| Starting utilization | 53% | 53.25% with taps | R03 floorplan | met |
+| Aspect ratio | about 4:3 | 1.334 (230.47 x 172.80 um die) | R03 floorplan | met |
 | SLVT share | at most 25% of cells | 16.4% at synthesis | R01 run 3 | met so far |
-| Hold at SS, `func` | 0 ps | +1.7 ps, ideal clocks | R02 | FF corner not timed |
+| Hold, every mode | 0 ps | -5.7 ps at SS, -8.1 ps at FF, ideal clocks | R03 | open (no clock tree yet) |
 | Static IR drop at peak power | at most 2.4% | not measured | none | open |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | sign-off `mutants` | met, with no margin |
 | Coverage | 90% lines and branches | not run | none | open (from RTL freeze) |
-| Scan | 16 balanced chains | 16 chains stitched by location | flow stage 2 | not simulated |
+| Scan | 16 balanced chains | 16 chains of 1,058 to 1,059 flops, 2 lockup latches | R03 | shift not simulated |
 
 Closed: specification, interface and review table; protocol models (`make model`); RTL of every unit; the
 self-checking bench with twelve runs and its reference model; constraints for the three modes; synthesis,
 floorplan, power grid, scan swap and stitch, global placement; CI through global placement.
 
-Open: setup timing (the engine's select and retire paths are about a third over the period, R02); the IR
+Open: setup timing (the engine's select and retire paths are about a third over the period, R02 and R03); the IR
 estimate; clock trees, routing, GDS and the whole sign-off run; coverage; the bench cases drawn from three
 protocol-model findings (listed in doc/protocol_models.rst section 8) are not yet in the bench.
 
