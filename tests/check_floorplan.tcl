@@ -382,11 +382,26 @@ foreach term [$block getBTerms] {
     }
 }
 set chain_ports [lsort -integer $chain_ports]
+# A port may have a buffer between it and its chain.
+proc driver_past_buffers {net} {
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
 set stitched 0
 foreach index $chain_ports {
-    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" &&
-        [string match SDF* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+    set inst [driver_past_buffers [[$block findBTerm "scan_out\[$index\]"] getNet]]
+    if {$inst ne "" && [string match SDF* [[$inst getMaster] getName]]} {
         incr stitched
     }
 }
