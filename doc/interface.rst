@@ -352,10 +352,11 @@ retransmitted RETRY times, nothing is sent and the group fails.
 
 A timeout is counted in epochs of 2^EPOCH_SHIFT core cycles, from the last write of the line's table entry. With
 every link ready, a line that was sent and has no live ack is marked for retransmission no earlier than
-TIMEOUT x 2^EPOCH_SHIFT - 2 cycles and no later than (TIMEOUT + 26) x 2^EPOCH_SHIFT cycles after beat 0 of its
+TIMEOUT x 2^EPOCH_SHIFT - 1 cycles and no later than (TIMEOUT + 26) x 2^EPOCH_SHIFT cycles after beat 0 of its
 latest send, first or retransmitted, is presented. The retransmission itself follows when the retransmit engine
-is free and the line's link is ready. The engine serves one line at a time, and among the lines that wait it takes
-the one with the lowest tag first. The derivation is in the Figbird-RCE Specification, section 5.2.
+is free and the line's link is ready. The engine serves one line at a time. When it is free it picks the waiting
+line with the lowest tag and takes it in the next cycle, so a line marked after the pick waits for the next one,
+even with a lower tag. The derivation is in the Figbird-RCE Specification, section 5.2.
 
 While a group is failed, its unretired lines retire one a cycle in sequence order without waiting for acks, and its
 new lines are stamped unsent. A line that retires while its group is failed, and whose ack had not taken effect by
@@ -675,7 +676,8 @@ that either order may be seen and a test must accept both.
    * - a retransmission against the retire of the same slot
      - The slot does not retire while the retransmit engine holds it. It retires after the engine has written
        back its entry or has failed the group.
-   * - a live ack while the retransmit engine holds the slot
+   * - a live ack that takes effect while the retransmit engine holds the slot, or in the cycle in which the
+       engine takes it
      - The ack is applied. Whether the retransmission still goes out is free, and its ack is then not live.
    * - a timeout and a live ack of one slot in one cycle
      - Free. The line may be sent once more, and its ack is then not live.

@@ -166,13 +166,21 @@ computed from registered state where possible to keep the path to the ready regi
 2.4 Ack Path
 ------------
 
-Each of the four ack channels is registered at the east edge. The ack checks are pipelined over the two cycles
-that follow. In the first, every registered ack is checked against its group's window and the slot's flags,
-channels that carry one line are merged, and the results are registered. In the second, the updates are applied
-after a correction for what happened in the check cycle. An ack for the line that retired in that cycle is
-dropped, later lines of that group move up one place in the window, and an ack for a slot that a live ack marked
-in that cycle is dropped. An ack thus takes effect at the end of the second cycle after the one in which it is at
-the pins, and the line can retire in the next cycle.
+Each of the four ack channels is registered at the east edge, and its group is registered in one-hot form as
+well. The ack checks are pipelined over the two cycles that follow. In the first, every registered ack is checked
+against its group's window and the slot's flags, channels that carry one line are merged, and the results are
+registered. The slot's open bit is read in two steps. The word of eight bits that holds it is registered in the
+first cycle and the bit is picked in the second, and both steps see the flags of the first cycle. In the second
+cycle, the updates are applied after a correction for what happened in the check cycle. An ack for the line that
+retired in that cycle is dropped, later lines of that group move up one place in the window, and an ack for a slot
+that a live ack marked in that cycle is dropped. An ack thus takes effect at the end of the second cycle after the
+one in which it is at the pins, and the line can retire in the next cycle.
+
+The acked and pending maps take an ack without the two corrections, because these settle last in the cycle. This
+changes no state. A repeated ack marks a slot that is already acked, and the slot of the line that retired in the
+check cycle is freed in the update cycle, which clears its written and pending bits. The corrections still apply
+to the group's head and second-line flags, to naks, and to the live acks that the successor lookup of section 4.3
+folds into its flags.
 
 The window and flags are those of the check cycle, before that cycle's stamp. An ack for a line stamped in the
 check cycle is therefore not live. Such an ack can only come from a transport that echoes a line before it was
@@ -303,9 +311,11 @@ outstanding, modulo 65536.
      - sticky until the write's last line retires
 
 This is 66 flops a group, or 2,112 at 32 groups. For the single-cycle retire each group also keeps a copy of its
-head's flags (4 bits) and its second slot with that slot's flags and a valid bit (14 bits), so the file holds 84
-flops a group, or 2,688 in all. The per-slot part, in ``rce_slot_state`` and the pending map of ``rce_retx``, is
-given in the next table.
+head's flags (4 bits), its second slot with that slot's flags and a valid bit (14 bits), and a bit that marks a
+head still waiting for its lookup, so the file holds 85 flops a group, or 2,720 in all. The successor lookup uses
+86 shared flops (the read slot, the registered result with its flags, and two one-hot group marks of 32 bits), and
+the copy of the round-robin mask another 32. The per-slot part, in ``rce_slot_state`` and the pending map of
+``rce_retx``, is given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +326,7 @@ given in the next table.
      - Use
    * - next slot, with its last and unsent bits
      - 9 + 2
-     - chain of the group's lines in stamp order, written when the next line of the group is stamped
+     - chain of the group's lines in stamp order, written in the cycle after the next line of the group is stamped
    * - written
      - 1
      - table entry written, so the slot is visible to acks and readers and may retire
@@ -328,6 +338,10 @@ given in the next table.
      - retransmission wanted (the 512-bit pending map)
 
 This is 14 flops a slot, or 7,168 in all. Each group's state and each slot's next pointer sit behind a clock gate.
+The stamp, the tail slot and the new link are registered before the link is written, because the stamp decision
+settles late in its cycle and the 512 clock-gate enables and next pointers would otherwise hang off it. A link is
+read at the earliest two cycles after its successor's stamp, because a lookup needs three lines in the group when
+the head retires, so the delayed write needs no bypass.
 
 4.2 Stamp and Acks
 ------------------
@@ -337,6 +351,9 @@ group's tail and counts the line as outstanding. A line of a disabled or failed 
 same way with its unsent bit set, and is not sent. An unsent line is marked acked in the cycle in which its table
 entry is written. That hides it from acks, from the timeout scanner and from the retransmit engine, which see
 only slots that are written and not acked.
+
+The intake hands the group of its stamp stage to the group-state file as a one-hot select, registered with the
+line, so the stamp lookup needs no decode.
 
 The rules by which an ack is live and what it changes are given in the Figbird-RCE Interface document, section 5.
 The check and the update are pipelined as described in section 2.4. The window and the slot flags are those of
@@ -350,12 +367,26 @@ Retirement picks one group in round robin among those whose head slot is eligibl
 its chain and sends the head slot back to the allocator. A head slot is eligible when it is written, is not held
 by the retransmit engine, and is acked, unsent or in a failed group. The slot is freed in the cycle after its
 retire, which keeps the 512-way decodes of the free off the retire path. Freeing clears its written and pending
-bits, and its acked bit is cleared when it is stamped again. The ack window and the written bit already exclude
-the slot in the cycle between. Retirement is the only place where a slot is freed.
+bits, and its acked bit is cleared in the cycle after it is stamped again. The ack window and the written bit
+already exclude the slot in between, because the written bit stays clear until the table write two cycles after
+the stamp. Retirement is the only place where a slot is freed.
+
+The round robin keeps a registered mask of the groups above the last grant. A grant goes to the lowest eligible
+group in the mask, or to the lowest eligible group when none is in it, and both are found with a log-depth prefix
+OR. ``rce_gstate`` keeps an identical copy of the mask and the grant logic, which gives the
+groups a one-hot grant without the encode and decode of the group number. Both copies see the same eligible
+groups and update on the same retire.
 
 Back-to-back retires of one group must see each other, so this update closes in one cycle. Each group keeps its
-second slot and that slot's flags ready, and the retire loads them as the new head in the same cycle. The slot
-behind the new head is looked up in the next cycle. A retired line with its last bit set pushes a completion
+second slot and that slot's flags ready, and the retire loads them as the new head in the same cycle. Each group
+also steps its own oldest sequence number, running length and write-error bits, so only the one-hot grant reaches
+the groups in the retire cycle. The slot behind the new head is looked up in the next cycle, and the result is
+registered and handed to the group in the cycle after as its second slot. A group that retires again before the
+result is handed over marks its head as waiting. The waiting head is then read from the result register, with
+its eligibility taken from the registered flags. The table write and the acks of the lookup cycle are folded into
+the registered flags, and those of the hand-over cycle are applied as to any head or second slot, so the retire
+and ack timing of a group does not change. A lookup for the successor of a waiting head takes its slot straight
+from the result of the lookup still under way. A retired line with its last bit set pushes a completion
 built from the group's running length and write-error bits, and clears both. A full completion FIFO stops
 retirement.
 
@@ -382,9 +413,16 @@ decided.
 5.1 Retransmit Engine
 ---------------------
 
-The engine takes one pending slot at a time, the lowest-numbered first, and holds it until it is done with it.
-It reads the slot's table entry and journal row together in a free cycle of the slot's bank, and lets the slot go
-without a send if it was acked or freed before that read. If the entry's retry count has reached the retry limit,
+The engine takes one pending slot at a time and holds it until it is done with it. In every idle cycle the
+lowest pending slot is found and registered, and the engine takes the registered slot in the next cycle. A slot
+that becomes pending after that search waits for the next one, even when its number is lower. The engine reads
+the slot's table entry and journal row together in a free cycle of the slot's bank. The slot's open bit is
+registered from the take onwards, so the engine lets the slot go without a send if its ack took effect two
+cycles or more before that read, or if it was freed at any time up to the read. An ack that takes effect in the
+cycle before the read does not stop the send. This is harmless, because a held slot does not retire and the ack
+of the extra send is not live. A registered slot whose pending bit an ack or a free has cleared since the search
+is still taken and then let go in the same way. A slot that retires in the cycle of the take is freed in the
+first cycle of the hold and is let go. If the entry's retry count has reached the retry limit,
 the engine marks the group failed and sends nothing. Otherwise it recomputes the CRC in its own ``rce_crc32c``,
 waits for a framer slot on the recorded link, sends the line with ``lnk_retry`` set and writes back the entry with
 the retry count plus one and the current epoch. A held slot does not retire, so the write-back never lands on the
@@ -400,14 +438,21 @@ the same lines.
 ------------------------------
 
 The epoch counter is free-running and advances once every 2^EPOCH_SHIFT core cycles. The epoch number is 7 bits
-and is compared modulo 128. The scanner walks the 512 slots in a fixed order. A slot that is not written, is
-acked or unsent, or is held by the retransmit engine is passed over in one cycle. Every other slot is read in a
-free cycle of its bank, and the scanner sets its pending bit when the entry's age, the current epoch minus the
-entry's epoch modulo 128, exceeds TIMEOUT. It discards a read whose slot has been acked, freed or taken by the
-retransmit engine by the time the data returns, so a read issued before the engine's write-back never counts.
+and is compared modulo 128. The scanner walks the 512 slots in a fixed order. The open and held bits of each slot
+are registered one cycle before the scanner reaches it. A slot that is not written, is acked or unsent, or is held
+by the retransmit engine is passed over in one cycle. Every other slot is read in a free cycle of its bank. As the
+data returns, the entry's age, the current epoch minus the entry's epoch modulo 128, is compared with TIMEOUT and
+the result is registered. When the age exceeds TIMEOUT, the scanner sets the slot's pending bit in the next cycle
+while it moves on. The read counts only if the slot is open, is not held and is not being freed when the data
+returns, and is still not held in the cycle after. A read issued before the engine's write-back, a free or a take
+therefore never counts. An ack that takes effect in the data cycle can leave a pending bit on an acked slot, and
+the retransmit engine then lets that slot go without a send. A slot that opens just as its bits are registered is
+passed over until the next sweep, and one that closes may still be read and then discarded. Neither changes the
+sweep bound, because an overdue slot has been open for more than one epoch.
 
 The sweep bound follows from section 3.2. A scanner read waits at most 22 cycles, then takes its grant cycle and a
-cycle for the data, so a slot takes at most 24 cycles and a full sweep of 512 slots at most 512 x 24 = 12,288
+cycle for the data, so a slot takes at most 24 cycles. The registered compare overlaps the walk, so it adds one
+cycle to the marking of a timeout and none to the sweep. A full sweep of 512 slots takes at most 512 x 24 = 12,288
 cycles. The same bound holds between any two reads of a slot. With EPOCH_SHIFT at its minimum of 9 an epoch lasts
 512 cycles, and a sweep spans at most 12,288 / 512 = 24 epochs.
 
@@ -419,10 +464,15 @@ The timeout bound at the ports is counted from the cycle in which beat 0 of the 
 with every link ready. A link that is chosen, or granted to a retransmission, has no line in flight, so beat 0
 follows three or four cycles after the stamp or the grant. The first send's entry is written two cycles after the
 stamp, one or two cycles before beat 0. The engine's write-back is granted one to 23 cycles after its framer grant,
-so it falls between three cycles before and 20 cycles after beat 0. An entry written in the last cycle of an epoch
-times out at the earliest TIMEOUT x 2^EPOCH_SHIFT + 1 cycles later. An entry written in the first cycle of an epoch
-is overdue (TIMEOUT + 1) x 2^EPOCH_SHIFT cycles later and is read within one more sweep of at most 24 epochs. The
-bounds that follow are given in the Figbird-RCE Interface document, section 6.
+so it falls between three cycles before and 20 cycles after beat 0. The earliest read that finds an entry overdue
+returns its data in the first cycle of the epoch in which the age exceeds TIMEOUT, and the mark follows one cycle
+later. For an entry written in the last cycle of an epoch the data returns TIMEOUT x 2^EPOCH_SHIFT + 1 cycles after
+the write, so a line is marked no earlier than TIMEOUT x 2^EPOCH_SHIFT - 1 cycles after beat 0. An entry written in
+the first cycle of an epoch is overdue (TIMEOUT + 1) x 2^EPOCH_SHIFT cycles later. The last read before that
+instant returns its data at least one cycle earlier, and the next one follows within a sweep of at most 24 epochs,
+so the mark falls at most (TIMEOUT + 25) x 2^EPOCH_SHIFT + 20 cycles after beat 0. An epoch has at least 512
+cycles, so the mark comes no later than (TIMEOUT + 26) x 2^EPOCH_SHIFT cycles after beat 0. These bounds are stated
+in the Figbird-RCE Interface document, section 6.
 
 6. Clocks and Resets
 ====================
@@ -485,7 +535,11 @@ The pass-through bus never leaves the ``fab_clk`` domain.
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Each reset
 port enters its domain through a two-flop synchronizer (``rce_reset_sync``), whose output rises and falls two
-edges after the port. Data registers without a reset are qualified by valid flags that have one. The resets may
+edges after the port. Data registers without a reset are qualified by valid flags that have one. The retransmit
+engine and the timeout scanner take a registered copy of the core reset, because they are placed at the far edge
+from its synchronizer, so they enter and leave reset one cycle after the rest of the core. In the first cycle
+after a core reset no nak, ack or timeout can reach them, because no slot is written and acks are dropped during
+the drain. What they do in the first cycle of a core reset is cleared with them in the next. The resets may
 be asserted together or alone, in any order. The following table gives what a reset of one domain alone does.
 
 .. list-table::
@@ -595,7 +649,7 @@ on the path's own delay.
      - 943 ps
      - 470 ps
      - 445 ps
-     - pin to the input register at the east edge, no logic
+     - pin to the input register at the east edge, through the one-hot decode of ``ack_grp`` only
    * - ``pt_in`` in, ``pt_out`` out
      - 1,000 ps
      - 500 ps
@@ -612,7 +666,8 @@ on the path's own delay.
      - 4.97 ns
      - pin to the first flop of a chain, last flop to pin
 
-The ack inputs have the least room, which is why they reach a register with no logic in front of it. In shift
+The ack inputs have the least room, which is why they reach a register directly. Only ``ack_grp`` passes a
+6-to-32 one-hot decode on its way, so that the window select of the check cycle starts from flops. In shift
 mode every port gets half of the 10 ns tester period on each side, so a path from an input port straight to an
 output port would have no time at all. The APB response (``apb_pready``, ``apb_pslverr`` and ``apb_prdata``) is
 therefore taken from registers, at the cost of one wait state on every APB access.

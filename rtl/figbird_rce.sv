@@ -81,6 +81,16 @@ module figbird_rce
     .rst      (core_rst)
   );
 
+  // The retransmit engine and the scanner sit at the far edge from the reset
+  // synchronizer, so they take a registered copy of the core reset and enter
+  // and leave reset one cycle after the rest of the core. No nak, ack or
+  // timeout can reach them in that cycle.
+  logic engine_rst;
+
+  always_ff @(posedge clk) begin
+    engine_rst <= core_rst;
+  end
+
   rce_reset_sync u_apb_reset_sync (
     .clk      (apb_clk),
     .rst_n_in (apb_rst_n),
@@ -176,7 +186,7 @@ module figbird_rce
   logic                  intake_settings_read;
   logic [GROUP_BITS-1:0] intake_settings_group;
   logic                  intake_empty;
-  logic [GROUP_BITS-1:0] lookup_group;
+  logic [GROUPS-1:0]     lookup_hot;
   logic                  lookup_room;
   logic                  lookup_unsent;
   logic [SEQ_BITS-1:0]   lookup_seq;
@@ -522,7 +532,7 @@ module figbird_rce
     .settings_read  (intake_settings_read),
     .settings_group (intake_settings_group),
     .settings_mask  (settings_rdata[13:10]),
-    .lookup_group   (lookup_group),
+    .lookup_hot     (lookup_hot),
     .lookup_room    (lookup_room),
     .lookup_unsent  (lookup_unsent),
     .lookup_seq     (lookup_seq),
@@ -567,7 +577,7 @@ module figbird_rce
     .clk             (clk),
     .rst             (core_rst),
     .scan_en         (scan_en),
-    .lookup_group    (lookup_group),
+    .lookup_select   (lookup_hot),
     .lookup_room     (lookup_room),
     .lookup_unsent   (lookup_unsent),
     .lookup_seq      (lookup_seq),
@@ -590,7 +600,6 @@ module figbird_rce
     .held_slot       (held_slot),
     .retire_eligible (retire_eligible),
     .retire_valid    (retire_valid),
-    .retire_group    (retire_group),
     .retire_slot     (retire_slot),
     .retire_last     (retire_last),
     .retire_status   (retire_status),
@@ -663,7 +672,7 @@ module figbird_rce
 
   rce_retx u_retx (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (engine_rst),
     .scan_en       (scan_en),
     .retry_limit   (retry_limit),
     .epoch         (epoch),
@@ -693,13 +702,15 @@ module figbird_rce
 
   rce_tscan u_tscan (
     .clk            (clk),
-    .rst            (core_rst),
+    .rst            (engine_rst),
     .epoch_shift    (epoch_shift),
     .timeout_epochs (timeout_epochs),
     .epoch          (epoch),
     .open_map       (open_map),
     .held_valid     (held_valid),
     .held_slot      (held_slot),
+    .free_valid     (free_valid),
+    .free_slot      (free_slot),
     .bank_request   (scan_request),
     .bank_slot      (scan_slot),
     .bank_grant     (scan_grant),

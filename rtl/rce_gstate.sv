@@ -10,7 +10,7 @@ module rce_gstate
   input  logic                              scan_en,
 
   // Stamp lookup for the line in the stamp stage
-  input  logic [GROUP_BITS-1:0]             lookup_group,
+  input  logic [GROUPS-1:0]                 lookup_select,
   output logic                              lookup_room,
   output logic                              lookup_unsent,
   output logic [SEQ_BITS-1:0]               lookup_seq,
@@ -45,7 +45,6 @@ module rce_gstate
   // Retirement
   output logic [GROUPS-1:0]                 retire_eligible,
   input  logic                              retire_valid,
-  input  logic [GROUP_BITS-1:0]             retire_group,
   output logic [SLOT_BITS-1:0]              retire_slot,
   output logic                              retire_last,
   output logic [1:0]                        retire_status,
@@ -73,15 +72,12 @@ module rce_gstate
 );
 
   // ============================================================================
-  // ============================================================================
   // Per-group registers
   // ============================================================================
 
   logic [GROUPS-1:0][SEQ_BITS-1:0]    oldest_seq;
   logic [GROUPS-1:0][COUNT_BITS-1:0]  count;
-  logic [GROUPS-1:0][SLOT_BITS-1:0]   head;
   logic [GROUPS-1:0][SLOT_BITS-1:0]   tail;
-  slot_flags_t [GROUPS-1:0]           head_flags;
   logic [GROUPS-1:0]                  enable;
   logic [GROUPS-1:0][LIMIT_BITS-1:0]  limit_m1;
   logic [GROUPS-1:0]                  failed;
@@ -89,16 +85,44 @@ module rce_gstate
   logic [GROUPS-1:0][LENGTH_BITS-1:0] length;
   logic [GROUPS-1:0][1:0]             write_error;
 
-  // Refill requests and held successors
-  logic [GROUPS-1:0]                refill_request;
-  logic [GROUPS-1:0][SLOT_BITS-1:0] succ;
-  logic [GROUPS-1:0]                succ_valid;
+  // Retire view of each group
+  logic [GROUPS-1:0][SLOT_BITS-1:0]   head_slot;
+  logic [GROUPS-1:0]                  head_last;
+  logic [GROUPS-1:0][1:0]             head_status;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]   succ_slot;
+  logic [GROUPS-1:0]                  succ_known;
+  logic [GROUPS-1:0]                  refill_request;
 
-  // Shared refill request, one retire a cycle
+  // ============================================================================
+  // Successor lookup
+  // ============================================================================
+
+  // The link read in rce_slot_state takes most of a cycle, so its result is
+  // registered here and handed to its group one cycle later. refill_group_q
+  // marks the group whose lookup runs this cycle, arrive_q the group whose
+  // result sits in refill_line_q and refill_flags_q.
   logic [GROUPS-1:0]    refill_group_q;
+  logic [GROUPS-1:0]    arrive_q;
   logic [SLOT_BITS-1:0] refill_slot_q;
+  logic [SLOT_BITS-1:0] refill_line_q;
+  slot_flags_t          refill_flags_q;
 
   assign refill_slot = refill_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refill_group_q <= '0;
+      arrive_q       <= '0;
+    end else begin
+      refill_group_q <= refill_request;
+      arrive_q       <= refill_group_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refill_line_q  <= refill_next;
+    refill_flags_q <= refill_flags;
+  end
 
   // ============================================================================
   // Group selects
@@ -107,14 +131,45 @@ module rce_gstate
   // The group fields are read through one-hot AND-OR selects, which map to
   // fewer and shallower cells than binary multiplexer trees
   logic [GROUPS-1:0] lookup_hot;
-  logic [GROUPS-1:0] retire_hot;
   logic [GROUPS-1:0] gstat_hot;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      lookup_hot[g] = lookup_group == GROUP_BITS'(g);
-      retire_hot[g] = retire_group == GROUP_BITS'(g);
+      lookup_hot[g] = lookup_select[g];
       gstat_hot[g]  = gstat_group == GROUP_BITS'(g);
+    end
+  end
+
+  // ============================================================================
+  // Retire grant
+  // ============================================================================
+
+  // Bit g is set when any bit below g is set, built as a log-depth prefix OR
+  function automatic logic [GROUPS-1:0] lower_any(input logic [GROUPS-1:0] bits);
+    logic [GROUPS-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < GROUPS; step *= 2) begin
+      below |= below << step;
+    end
+    return below;
+  endfunction
+
+  // This copy of the rce_retire round robin gives the group slices a one-hot
+  // grant without the encode and decode of retire_group. Both copies see the
+  // same eligible map and update on the same retire, so they stay equal.
+  logic [GROUPS-1:0] above_last;
+  logic [GROUPS-1:0] eligible_above;
+  logic [GROUPS-1:0] retire_hot;
+
+  assign eligible_above = retire_eligible & above_last;
+  assign retire_hot     = (eligible_above != '0) ? eligible_above & ~lower_any(eligible_above)
+                                                 : retire_eligible & ~lower_any(retire_eligible);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      above_last <= '1;
+    end else if (retire_valid) begin
+      above_last <= lower_any(retire_hot);
     end
   end
 
@@ -159,46 +214,33 @@ module rce_gstate
   // Retire fields of the granted group
   // ============================================================================
 
-  slot_flags_t            retire_flags;
-  logic                   retire_failed;
-  logic [1:0]             retire_written_error;
-  logic                   retire_succ_valid;
-  logic [SLOT_BITS-1:0]   retire_succ;
-  logic [1:0]             retire_error;
-  logic [SEQ_BITS-1:0]    retire_next_seq;
-  logic [LENGTH_BITS-1:0] retire_next_length;
-  logic [1:0]             retire_next_error;
+  logic                 retire_succ_known;
+  logic [SLOT_BITS-1:0] retire_succ;
 
   always_comb begin
-    retire_slot          = '0;
-    retire_flags         = '0;
-    retire_seq           = '0;
-    retire_length        = '0;
-    retire_failed        = 1'b0;
-    retire_written_error = '0;
-    retire_succ_valid    = 1'b0;
-    retire_succ          = '0;
+    retire_slot       = '0;
+    retire_last       = 1'b0;
+    retire_status     = '0;
+    retire_seq        = '0;
+    retire_length     = '0;
+    retire_succ_known = 1'b0;
+    retire_succ       = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      retire_slot          |= head[g] & {SLOT_BITS{retire_hot[g]}};
-      retire_flags         |= head_flags[g] & {4{retire_hot[g]}};
-      retire_seq           |= oldest_seq[g] & {SEQ_BITS{retire_hot[g]}};
-      retire_length        |= length[g] & {LENGTH_BITS{retire_hot[g]}};
-      retire_failed        |= failed[g] & retire_hot[g];
-      retire_written_error |= write_error[g] & {2{retire_hot[g]}};
-      retire_succ_valid    |= succ_valid[g] & retire_hot[g];
-      retire_succ          |= succ[g] & {SLOT_BITS{retire_hot[g]}};
+      retire_slot       |= head_slot[g] & {SLOT_BITS{retire_hot[g]}};
+      retire_last       |= head_last[g] & retire_hot[g];
+      retire_status     |= head_status[g] & {2{retire_hot[g]}};
+      retire_seq        |= oldest_seq[g] & {SEQ_BITS{retire_hot[g]}};
+      retire_length     |= length[g] & {LENGTH_BITS{retire_hot[g]}};
+      retire_succ_known |= succ_known[g] & retire_hot[g];
+      retire_succ       |= succ_slot[g] & {SLOT_BITS{retire_hot[g]}};
     end
   end
 
-  assign retire_last     = retire_flags.last;
-  assign retire_error[0] = retire_failed && !retire_flags.unsent && !retire_flags.acked;
-  assign retire_error[1] = retire_flags.unsent;
-  assign retire_status   = retire_written_error | retire_error;
-
-  // Retire-side state of the group after this line
-  assign retire_next_seq    = retire_seq + 1'b1;
-  assign retire_next_length = retire_last ? '0 : retire_length + 1'b1;
-  assign retire_next_error  = retire_last ? '0 : retire_status;
+  // The new head's successor is read next cycle. A new head that is still in
+  // this cycle's lookup is chained straight from the lookup result.
+  always_ff @(posedge clk) begin
+    refill_slot_q <= retire_succ_known ? retire_succ : refill_next;
+  end
 
   // ============================================================================
   // Group slices
@@ -206,23 +248,25 @@ module rce_gstate
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
 
-    logic                 stamp_here;
-    logic                 retire_here;
-    logic                 refill_here;
-    logic                 written_head;
-    logic                 written_succ;
-    logic                 fail_here;
-    logic                 settings_here;
-    logic                 clear_here;
-    logic                 clear_done;
-    logic                 empty;
-    logic                 one;
-    logic                 two;
-    slot_flags_t          head_now;
-    slot_flags_t          succ_now;
-    slot_flags_t          new_flags;
-    slot_flags_t          next_flags;
-    logic [SLOT_BITS-1:0] next_slot;
+    logic        stamp_here;
+    logic        retire_here;
+    logic        written_here;
+    logic        written_head;
+    logic        written_succ;
+    logic        succ_arriving;
+    logic        fail_here;
+    logic        settings_here;
+    logic        clear_here;
+    logic        clear_done;
+    logic        empty;
+    logic        one;
+    logic        two;
+    logic [1:0]  head_error;
+    slot_flags_t head_flags;
+    slot_flags_t succ_flags;
+    slot_flags_t head_now;
+    slot_flags_t succ_now;
+    slot_flags_t new_flags;
 
     // Registers of this group
     logic [SLOT_BITS-1:0]   tail_q;
@@ -233,6 +277,7 @@ module rce_gstate
     logic [LIMIT_BITS-1:0]  limit_m1_q;
     logic [COUNT_BITS-1:0]  count_q;
     logic [SLOT_BITS-1:0]   head_q;
+    logic                   head_wait_q;
     logic [SLOT_BITS-1:0]   succ_q;
     logic                   succ_valid_q;
     slot_flags_t            head_flags_q;
@@ -247,19 +292,12 @@ module rce_gstate
     assign enable[g]        = enable_q;
     assign limit_m1[g]      = limit_m1_q;
     assign count[g]         = count_q;
-    assign head[g]          = head_q;
-    assign head_flags[g]    = head_flags_q;
     assign failed[g]        = failed_q;
-    assign succ[g]          = succ_q;
-    assign succ_valid[g]    = succ_valid_q;
     assign clear_pending[g] = clear_pending_q;
 
     // Events of this cycle
     assign stamp_here    = stamp_valid && stamp_group == GROUP_BITS'(g);
     assign retire_here   = retire_valid && retire_hot[g];
-    assign refill_here   = refill_group_q[g];
-    assign written_head  = written_valid && written_group == GROUP_BITS'(g) && written_slot == head_q;
-    assign written_succ  = written_valid && written_group == GROUP_BITS'(g) && written_slot == succ_q && succ_valid_q;
     assign fail_here     = fail_valid && fail_group == GROUP_BITS'(g);
     assign settings_here = settings_write && settings_group == GROUP_BITS'(g);
     assign clear_here    = clear_valid && clear_group == GROUP_BITS'(g);
@@ -269,29 +307,44 @@ module rce_gstate
     assign one   = count_q == COUNT_BITS'(1);
     assign two   = count_q == COUNT_BITS'(2);
 
+    // Head and successor as seen this cycle. A registered lookup result goes
+    // to the head while the head waits for it, otherwise to the successor.
+    assign succ_arriving = arrive_q[g] && !head_wait_q;
+    assign succ_known[g] = succ_valid_q || succ_arriving;
+    assign head_slot[g]  = head_wait_q ? refill_line_q : head_q;
+    assign head_flags    = head_wait_q ? refill_flags_q : head_flags_q;
+    assign succ_slot[g]  = succ_valid_q ? succ_q : refill_line_q;
+    assign succ_flags    = succ_valid_q ? succ_flags_q : refill_flags_q;
+
+    assign written_here = written_valid && written_group == GROUP_BITS'(g);
+    assign written_head = written_here && written_slot == head_slot[g];
+    assign written_succ = written_here && written_slot == succ_slot[g] && succ_known[g];
+
     // Flags with this cycle's updates folded in
     always_comb begin
-      head_now         = head_flags_q;
-      head_now.written = head_flags_q.written || written_head;
-      head_now.acked   = head_flags_q.acked || head_acked[g];
-      succ_now         = succ_flags_q;
-      succ_now.written = succ_flags_q.written || written_succ;
-      succ_now.acked   = succ_flags_q.acked || succ_acked[g];
+      head_now         = head_flags;
+      head_now.written = head_flags.written || written_head;
+      head_now.acked   = head_flags.acked || head_acked[g];
+      succ_now         = succ_flags;
+      succ_now.written = succ_flags.written || written_succ;
+      succ_now.acked   = succ_flags.acked || succ_acked[g];
       new_flags        = '{written: 1'b0, acked: 1'b0, unsent: stamp_unsent, last: stamp_last};
     end
-
-    // The second line is either held here or arriving from the refill lookup
-    assign next_slot  = succ_valid_q ? succ_q : refill_next;
-    assign next_flags = succ_valid_q ? succ_now : refill_flags;
 
     // Refill request for the line behind the new head
     assign refill_request[g] = retire_here && !empty && !one && !two;
 
     // Eligibility needs the table write and no hold by the retransmit engine
     assign retire_eligible[g] = !empty
-                             && head_flags_q.written
-                             && (head_flags_q.acked || head_flags_q.unsent || failed_q)
-                             && !(held_valid && held_slot == head_q);
+                             && head_flags.written
+                             && (head_flags.acked || head_flags.unsent || failed_q)
+                             && !(held_valid && held_slot == head_slot[g]);
+
+    // Status of the head line if it retires now
+    assign head_error[0]  = failed_q && !head_flags.unsent && !head_flags.acked;
+    assign head_error[1]  = head_flags.unsent;
+    assign head_status[g] = write_error_q | head_error;
+    assign head_last[g]   = head_flags.last;
 
     // ==========================================================================
     // Stamp side
@@ -314,6 +367,8 @@ module rce_gstate
     // Retire side
     // ==========================================================================
 
+    // Each group steps its own sequence, length and error bits, so only the
+    // one-hot grant has to reach the slices in the retire cycle
     logic retire_gated_clk;
 
     rce_clock_gate u_retire_gate (
@@ -324,9 +379,15 @@ module rce_gstate
     );
 
     always_ff @(posedge retire_gated_clk) begin
-      oldest_seq_q  <= rst ? '0 : retire_next_seq;
-      length_q      <= rst ? '0 : retire_next_length;
-      write_error_q <= rst ? '0 : retire_next_error;
+      if (rst) begin
+        oldest_seq_q  <= '0;
+        length_q      <= '0;
+        write_error_q <= '0;
+      end else begin
+        oldest_seq_q  <= oldest_seq_q + 1'b1;
+        length_q      <= head_last[g] ? '0 : length_q + 1'b1;
+        write_error_q <= head_last[g] ? '0 : head_status[g];
+      end
     end
 
     // ==========================================================================
@@ -364,7 +425,7 @@ module rce_gstate
     assign chain_enable = rst
                        || stamp_here
                        || retire_here
-                       || refill_here
+                       || arrive_q[g]
                        || written_head
                        || written_succ
                        || head_acked[g]
@@ -381,7 +442,8 @@ module rce_gstate
     );
 
     // Head and successor need no reset, because they are read only while the
-    // count says they hold lines
+    // count and valid bits say they hold lines. A retire whose successor is
+    // still in the lookup loads a stale head and sets head_wait_q instead.
     always_ff @(posedge chain_gated_clk) begin
       case ({stamp_here, retire_here})
         2'b10: begin
@@ -389,45 +451,40 @@ module rce_gstate
             head_q       <= stamp_slot;
             head_flags_q <= new_flags;
           end else if (one) begin
+            head_q       <= head_slot[g];
             head_flags_q <= head_now;
             succ_q       <= stamp_slot;
             succ_flags_q <= new_flags;
           end else begin
+            head_q       <= head_slot[g];
             head_flags_q <= head_now;
-            if (refill_here) begin
-              succ_q       <= refill_next;
-              succ_flags_q <= refill_flags;
-            end else begin
-              succ_flags_q <= succ_now;
-            end
+            succ_q       <= succ_slot[g];
+            succ_flags_q <= succ_now;
           end
         end
         2'b01: begin
-          head_q       <= next_slot;
-          head_flags_q <= next_flags;
+          head_q       <= succ_slot[g];
+          head_flags_q <= succ_now;
         end
         2'b11: begin
           if (one) begin
             head_q       <= stamp_slot;
             head_flags_q <= new_flags;
           end else if (two) begin
-            head_q       <= next_slot;
-            head_flags_q <= next_flags;
+            head_q       <= succ_slot[g];
+            head_flags_q <= succ_now;
             succ_q       <= stamp_slot;
             succ_flags_q <= new_flags;
           end else begin
-            head_q       <= next_slot;
-            head_flags_q <= next_flags;
+            head_q       <= succ_slot[g];
+            head_flags_q <= succ_now;
           end
         end
         default: begin
+          head_q       <= head_slot[g];
           head_flags_q <= head_now;
-          if (refill_here) begin
-            succ_q       <= refill_next;
-            succ_flags_q <= refill_flags;
-          end else begin
-            succ_flags_q <= succ_now;
-          end
+          succ_q       <= succ_slot[g];
+          succ_flags_q <= succ_now;
         end
       endcase
     end
@@ -435,19 +492,24 @@ module rce_gstate
     always_ff @(posedge chain_gated_clk) begin
       if (rst) begin
         count_q         <= '0;
+        head_wait_q     <= 1'b0;
         succ_valid_q    <= 1'b0;
         failed_q        <= 1'b0;
         clear_pending_q <= 1'b0;
       end else begin
         count_q <= count_q + COUNT_BITS'(stamp_here) - COUNT_BITS'(retire_here);
 
+        // The head waits when it retires onto a successor that is still in
+        // the lookup
+        head_wait_q <= retire_here && !one && !succ_known[g];
+
         // A successor is held while the group keeps two lines or more, except
-        // in the cycle after a retire, when the refill lookup brings it
+        // while the refill lookup for it is under way
         if (stamp_here && ((one && !retire_here) || (two && retire_here))) begin
           succ_valid_q <= 1'b1;
         end else if (retire_here) begin
           succ_valid_q <= 1'b0;
-        end else if (refill_here) begin
+        end else if (succ_arriving) begin
           succ_valid_q <= 1'b1;
         end
 
@@ -468,22 +530,6 @@ module rce_gstate
     assign group_oldest[g] = oldest_seq_q;
     assign group_count[g]  = count_q;
 
-  end
-
-  // ============================================================================
-  // Shared refill request
-  // ============================================================================
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      refill_group_q <= '0;
-    end else begin
-      refill_group_q <= refill_request;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    refill_slot_q <= retire_succ_valid ? retire_succ : refill_next;
   end
 
   // ============================================================================

@@ -30,7 +30,7 @@ module rce_intake
   input  logic [LINKS-1:0]         settings_mask,
 
   // Group-state lookup
-  output logic [GROUP_BITS-1:0]    lookup_group,
+  output logic [GROUPS-1:0]        lookup_hot,
   input  logic                     lookup_room,
   input  logic                     lookup_unsent,
   input  logic [SEQ_BITS-1:0]      lookup_seq,
@@ -99,10 +99,12 @@ module rce_intake
   logic [1:0]                       write_ptr;
   logic [1:0]                       read_ptr;
   logic [1:0]                       used;
+  logic [1:0]                       read_next;
   logic                             push;
   logic                             pop;
 
-  assign push = wr_tvalid && wr_tready;
+  assign push      = wr_tvalid && wr_tready;
+  assign read_next = (read_ptr == 2'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,8 +115,8 @@ module rce_intake
     end else begin
       wr_tready <= !drain_active && !bist_running && (used + 2'(push) <= 2'(DEPTH - 1));
       write_ptr <= push ? ((write_ptr == 2'(DEPTH - 1)) ? '0 : write_ptr + 1'b1) : write_ptr;
-      read_ptr  <= pop ? ((read_ptr == 2'(DEPTH - 1)) ? '0 : read_ptr + 1'b1) : read_ptr;
-      used      <= used + 2'(push) - 2'(pop);
+      read_ptr  <= pop ? read_next : read_ptr;
+      used      <= pop ? used + 2'(push) - 1'b1 : used + 2'(push);
     end
   end
 
@@ -166,10 +168,19 @@ module rce_intake
   logic [GROUP_BITS-1:0] s1_group;
   logic                  s1_last;
   logic [LINKS-1:0]      s1_mask;
+  logic [GROUPS-1:0]     s1_hot;
   logic                  s1_gated_clk;
   logic                  go;
 
-  assign pop            = used != '0 && (!a_valid || s1_load) && !settings_busy && !bist_running;
+  // A line leaves the queue when the settings stage is empty or moves on.
+  // The stamp settles late, so the pop is formed for both outcomes of it and
+  // the stamp picks one at the end.
+  logic queue_ready;
+  logic pop_held;
+
+  assign queue_ready    = used != '0 && !settings_busy && !bist_running;
+  assign pop_held       = queue_ready && (!a_valid || !s1_valid);
+  assign pop            = go ? queue_ready : pop_held;
   assign settings_read  = pop;
   assign settings_group = queue_group[read_ptr];
 
@@ -223,6 +234,7 @@ module rce_intake
     s1_group <= a_group;
     s1_last  <= a_last;
     s1_mask  <= (a_mask == '0) ? '1 : a_mask;
+    s1_hot   <= GROUPS'(1) << a_group;
   end
 
   always_ff @(posedge clk) begin
@@ -233,7 +245,9 @@ module rce_intake
     end
   end
 
-  assign lookup_group = s1_group;
+  // The group is also given one-hot, so the group-state lookup needs no
+  // decode on the stamp path
+  assign lookup_hot   = s1_hot;
   assign link_mask    = s1_mask;
   assign link_request = s1_valid && !lookup_unsent;
 

@@ -31,26 +31,41 @@ module rce_retire
   // Round robin over groups
   // ============================================================================
 
-  // Groups above the last grant come first
-  logic [GROUPS-1:0]  above_last;
-  logic [SLOT_BITS:0] first_above;
-  logic [SLOT_BITS:0] first_any;
-  logic               queue_room;
+  // Bit g is set when any bit below g is set, built as a log-depth prefix OR
+  function automatic logic [GROUPS-1:0] lower_any(input logic [GROUPS-1:0] bits);
+    logic [GROUPS-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < GROUPS; step *= 2) begin
+      below |= below << step;
+    end
+    return below;
+  endfunction
 
-  assign first_above = first_set(SLOTS'(retire_eligible & above_last));
-  assign first_any   = first_set(SLOTS'(retire_eligible));
+  // Groups above the last grant come first. rce_gstate keeps an identical
+  // copy of this arbiter for its one-hot grant, so the two must change together.
+  logic [GROUPS-1:0] above_last;
+  logic [GROUPS-1:0] eligible_above;
+  logic [GROUPS-1:0] grant;
+  logic              queue_room;
 
-  assign retire_valid = queue_room && first_any[SLOT_BITS];
-  assign retire_group = first_above[SLOT_BITS] ? GROUP_BITS'(first_above[SLOT_BITS-1:0])
-                                               : GROUP_BITS'(first_any[SLOT_BITS-1:0]);
+  assign eligible_above = retire_eligible & above_last;
+  assign grant          = (eligible_above != '0) ? eligible_above & ~lower_any(eligible_above)
+                                                 : retire_eligible & ~lower_any(retire_eligible);
+
+  assign retire_valid = queue_room && retire_eligible != '0;
+
+  always_comb begin
+    retire_group = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      retire_group |= GROUP_BITS'(g) & {GROUP_BITS{grant[g]}};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       above_last <= '1;
     end else if (retire_valid) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        above_last[g] <= GROUP_BITS'(g) > retire_group;
-      end
+      above_last <= lower_any(grant);
     end
   end
 

@@ -60,21 +60,46 @@ module rce_retx
   // Pending map
   // ============================================================================
 
-  logic [SLOTS-1:0]   pending;
-  logic [SLOTS-1:0]   timeout_hit;
-  logic [SLOTS-1:0]   free_hit;
-  logic [SLOTS-1:0]   take_hit;
-  logic [SLOT_BITS:0] first_pending;
-  logic               take;
+  logic [SLOTS-1:0]     pending;
+  logic [SLOTS-1:0]     timeout_hit;
+  logic [SLOTS-1:0]     free_hit;
+  logic [SLOTS-1:0]     take_hit;
+  logic [SLOT_BITS:0]   first_pending;
+  logic                 look_valid;
+  logic [SLOT_BITS-1:0] look_slot;
+  logic                 take;
 
+  // The lowest pending slot is registered while the engine is idle and taken
+  // from that register, so the 512-way search never feeds the pending map in
+  // the same cycle. A candidate whose bit an ack or a free cleared meanwhile
+  // is let go by the open check below.
   assign first_pending = first_set(pending);
-  assign take          = state == IDLE && first_pending[SLOT_BITS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      look_valid <= 1'b0;
+    end else if (take) begin
+      look_valid <= 1'b0;
+    end else if (state == IDLE) begin
+      look_valid <= first_pending[SLOT_BITS];
+    end
+  end
+
+  // No reset, so that synthesis keeps this copy apart from held_slot and the
+  // open-map select does not load the held_slot outputs
+  always_ff @(posedge clk) begin
+    if (state == IDLE && !take) begin
+      look_slot <= first_pending[SLOT_BITS-1:0];
+    end
+  end
+
+  assign take = state == IDLE && look_valid;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       timeout_hit[s] = timeout_valid && timeout_slot == SLOT_BITS'(s);
-      free_hit[s]  = free_valid && free_slot == SLOT_BITS'(s);
-      take_hit[s]    = take && first_pending[SLOT_BITS-1:0] == SLOT_BITS'(s);
+      free_hit[s]    = free_valid && free_slot == SLOT_BITS'(s);
+      take_hit[s]    = take && look_slot == SLOT_BITS'(s);
     end
   end
 
@@ -93,13 +118,24 @@ module rce_retx
   entry_t               entry_q;
   logic [LINE_BITS-1:0] line_q;
   logic                 line_gated_clk;
+  logic                 held_open;
+  logic                 held_freed;
   logic                 abandon;
   logic                 at_limit;
   logic [CRC_BITS-1:0]  crc;
 
-  // A slot freed or acked since it was taken is let go
-  assign abandon  = !open_map[held_slot];
-  assign at_limit = entry_q.retry >= retry_limit;
+  // A slot freed or acked since it was taken is let go. Its open bit is
+  // registered from the take onwards, which keeps the 512-way select off the
+  // bank request. A slot retired in the cycle of the take is freed in the
+  // first READ cycle and only leaves the open map after it, so the free is
+  // also compared directly.
+  always_ff @(posedge clk) begin
+    held_open <= open_map[look_slot] && !(free_valid && free_slot == look_slot);
+  end
+
+  assign held_freed = free_valid && free_slot == held_slot;
+  assign abandon    = !held_open || held_freed;
+  assign at_limit   = entry_q.retry >= retry_limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -112,7 +148,7 @@ module rce_retx
           if (take) begin
             state      <= READ;
             held_valid <= 1'b1;
-            held_slot  <= first_pending[SLOT_BITS-1:0];
+            held_slot  <= look_slot;
           end
         end
         READ: begin

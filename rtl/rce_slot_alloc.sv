@@ -49,6 +49,21 @@ module rce_slot_alloc
     end
   end
 
+  // The row taken by a fill is cleared through a prefix OR of the map,
+  // which is shallower than decoding the index from the search tree
+  logic [1:0][ROWS-1:0] below;
+  logic [1:0][ROWS-1:0] lowest;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      below[b] = free_map[b] << 1;
+      for (int span = 1; span < ROWS; span *= 2) begin
+        below[b] |= below[b] << span;
+      end
+      lowest[b] = free_map[b] & ~below[b];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_map    <= '1;
@@ -60,7 +75,7 @@ module rce_slot_alloc
       end
       for (int b = 0; b < 2; b++) begin
         for (int r = 0; r < ROWS; r++) begin
-          if (fill[b] && search[b][ROW_BITS-1:0] == ROW_BITS'(r)) begin
+          if (fill[b] && lowest[b][r]) begin
             free_map[b][r] <= 1'b0;
           end else if (free_valid && free_slot == {ROW_BITS'(r), 1'(b)}) begin
             free_map[b][r] <= 1'b1;

@@ -41,6 +41,42 @@ module rce_slot_state
 );
 
   // ============================================================================
+  // Stamp register
+  // ============================================================================
+
+  // The stamp decision settles late, so the link write and the acked clear
+  // are applied one cycle after the stamp. The first read of a link comes two
+  // cycles after its successor's stamp, and the written bit stays clear until
+  // the table write, so neither needs a bypass.
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
+    logic                 last;
+    logic                 unsent;
+  } link_t;
+
+  logic                 stamp_valid_q;
+  logic [SLOT_BITS-1:0] stamp_slot_q;
+  logic                 link_write_q;
+  logic [SLOT_BITS-1:0] link_tail_q;
+  link_t                link_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stamp_valid_q <= 1'b0;
+      link_write_q  <= 1'b0;
+    end else begin
+      stamp_valid_q <= stamp_valid;
+      link_write_q  <= link_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stamp_slot_q <= stamp_slot;
+    link_tail_q  <= link_tail;
+    link_q       <= '{slot: stamp_slot, last: stamp_last, unsent: stamp_unsent};
+  end
+
+  // ============================================================================
   // Flags
   // ============================================================================
 
@@ -56,7 +92,7 @@ module rce_slot_state
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      stamp_hit[s]   = stamp_valid && stamp_slot == SLOT_BITS'(s);
+      stamp_hit[s]   = stamp_valid_q && stamp_slot_q == SLOT_BITS'(s);
       written_hit[s] = written_valid && written_slot == SLOT_BITS'(s);
       free_hit[s]    = free_valid && free_slot == SLOT_BITS'(s);
     end
@@ -80,19 +116,10 @@ module rce_slot_state
   // Chain links
   // ============================================================================
 
-  // Each slot keeps the slot behind it with that line's last and unsent bits,
-  // written when the line is stamped. Links need no reset: one is read only
-  // after its successor has been stamped.
-  typedef struct packed {
-    logic [SLOT_BITS-1:0] slot;
-    logic                 last;
-    logic                 unsent;
-  } link_t;
-
+  // Each slot keeps the slot behind it with that line's last and unsent bits.
+  // Links need no reset: one is read only after its successor has been
+  // stamped.
   link_t [SLOTS-1:0] next;
-  link_t             stamp_link;
-
-  assign stamp_link = '{slot: stamp_slot, last: stamp_last, unsent: stamp_unsent};
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
 
@@ -100,7 +127,7 @@ module rce_slot_state
     logic  gated_clk;
     link_t next_q;
 
-    assign link_here = link_write && link_tail == SLOT_BITS'(s);
+    assign link_here = link_write_q && link_tail_q == SLOT_BITS'(s);
 
     rce_clock_gate u_clock_gate (
       .clk         (clk),
@@ -110,7 +137,7 @@ module rce_slot_state
     );
 
     always_ff @(posedge gated_clk) begin
-      next_q <= stamp_link;
+      next_q <= link_q;
     end
 
     assign next[s] = next_q;

@@ -159,7 +159,7 @@ if {$step eq "detail"} {
 
     # Congestion of the placed design, not kept in the database
     utl::teeFileBegin $::env(PNR_DIR)/reports/3_place_congestion.rpt
-    global_route -allow_congestion
+    global_route -allow_congestion -verbose
     utl::teeFileEnd
     exit
 }
