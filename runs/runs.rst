@@ -58,3 +58,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 86,592 cells
      - r03_flow_placement.rst
+   * - R04
+     - 4589cfb
+     - detailed placement, committed flow
+     - -186
+     - -135
+     - -4.9 (FF)
+     - \-
+     - \-
+     - 92,636 cells
+     - r04_rtl_timing_repair.rst

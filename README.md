@@ -8,7 +8,7 @@ only then does the host get a completion. A nak or a timeout sends the line agai
 is one flat level, `figbird_rce`, in ASAP7 at 943 ps (1.06 GHz) at the slow corner, with 11 SRAM macros and
 its power grid fed from its own bumps.
 
-<img src="runs/images/r03_place.png" width="520" alt="Placed layout of R03">
+<img src="runs/images/r04_place.png" width="520" alt="Placed layout of R04">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
@@ -16,32 +16,32 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Status
 
 The design is **not signed off**. It is in its first milestone: the full RTL and its bench are done, and the
-flow reaches placement, where timing is far from closed. Figures below come from commit 90fc9df and the runs
+flow reaches placement, where timing is far from closed. Figures below come from commit 4589cfb and the runs
 named in each row (records in [runs/](runs/runs.rst)).
 
 The following table gives each target against its measured figure.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 943 ps | placed WNS -375 ps, TNS -1,574 ns, ideal clocks | R03 | open |
+| Core clock at SS, 5% OCV | 943 ps | placed WNS -186 ps, TNS -135 ns, ideal clocks | R04 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
 | First beat, uncontended | at most 10 cycles | 6 cycles | bench `test=latency` | met |
-| Synthesized cells | plan 50,000 instances | 84,311 cells at 32 groups; 86,592 instances placed | R01 run 3, R03 | over, planned size corrected |
+| Synthesized cells | plan 50,000 instances | 89,459 cells at 32 groups; 92,636 instances placed | R04 | over, planned size corrected |
 | Groups | 32 to 64 | 32 | R01 | set |
-| Starting utilization | 53% | 53.25% with taps | R03 floorplan | met |
-| Aspect ratio | about 4:3 | 1.334 (230.47 x 172.80 um die) | R03 floorplan | met |
-| SLVT share | at most 25% of cells | 16.4% at synthesis | R01 run 3 | met so far |
-| Hold, every mode | 0 ps | -5.7 ps at SS, -8.1 ps at FF, ideal clocks | R03 | open (no clock tree yet) |
+| Starting utilization | 53% | 52.95% with taps | R04 floorplan | met |
+| Aspect ratio | about 4:3 | 1.333 (233.17 x 174.96 um die) | R04 floorplan | met |
+| SLVT share | at most 25% of cells | 16.3% at synthesis (14,574 of 89,459) | R04 | met so far |
+| Hold, every mode | 0 ps | +2.0 ps at SS, -4.9 ps at FF, ideal clocks | R04 | open (no clock tree yet) |
 | Static IR drop at peak power | at most 2.4% | not measured | none | open |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | sign-off `mutants` | met, with no margin |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` at 4589cfb | met, at the bar |
 | Coverage | 90% lines and branches | not run | none | open (from RTL freeze) |
-| Scan | 16 balanced chains | 16 chains of 1,058 to 1,059 flops, 2 lockup latches | R03 | shift not simulated |
+| Scan | 16 balanced chains | 16 chains of 1,079 to 1,080 flops, 2 lockup latches | R04 | shift not simulated |
 
 Closed: specification, interface and review table; protocol models (`make model`); RTL of every unit; the
 self-checking bench with twelve runs and its reference model; constraints for the three modes; synthesis,
 floorplan, power grid, scan swap and stitch, global placement; CI through global placement.
 
-Open: setup timing (the engine's select and retire paths are about a third over the period, R02 and R03); the IR
+Open: setup timing (after the RTL repair of R04, the successor lookup, the retire fan-out, the stamp decision and the ack window are still up to 186 ps over); the IR
 estimate; clock trees, routing, GDS and the whole sign-off run; coverage; the bench cases drawn from three
 protocol-model findings (listed in doc/protocol_models.rst section 8) are not yet in the bench.
 
