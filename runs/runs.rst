@@ -68,3 +68,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 92,636 cells
      - r04_rtl_timing_repair.rst
+   * - R05
+     - 4589cfb
+     - static IR estimate on the R04 placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1.70% drop
+     - r05_ir_estimate.rst

@@ -32,7 +32,7 @@ The following table gives each target against its measured figure.
 | Aspect ratio | about 4:3 | 1.333 (233.17 x 174.96 um die) | R04 floorplan | met |
 | SLVT share | at most 25% of cells | 16.3% at synthesis (14,574 of 89,459) | R04 | met so far |
 | Hold, every mode | 0 ps | +2.0 ps at SS, -4.9 ps at FF, ideal clocks | R04 | open (no clock tree yet) |
-| Static IR drop at peak power | at most 2.4% | not measured | none | open |
+| Static IR drop at peak power | at most 2.4% | 1.70% at 186 mW, default activity, estimate | R05 | estimate met, sign-off not run |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` at 4589cfb | met, at the bar |
 | Coverage | 90% lines and branches | not run | none | open (from RTL freeze) |
 | Scan | 16 balanced chains | 16 chains of 1,079 to 1,080 flops, 2 lockup latches | R04 | shift not simulated |
@@ -41,9 +41,10 @@ Closed: specification, interface and review table; protocol models (`make model`
 self-checking bench with twelve runs and its reference model; constraints for the three modes; synthesis,
 floorplan, power grid, scan swap and stitch, global placement; CI through global placement.
 
-Open: setup timing (after the RTL repair of R04, the successor lookup, the retire fan-out, the stamp decision and the ack window are still up to 186 ps over); the IR
-estimate; clock trees, routing, GDS and the whole sign-off run; coverage; the bench cases drawn from three
-protocol-model findings (listed in doc/protocol_models.rst section 8) are not yet in the bench.
+Open: setup timing, where after the RTL repair of R04 the successor lookup, the retire fan-out, the stamp
+decision and the ack window are still up to 186 ps over; the IR drop at the bench's peak workload and the
+sign-off `power.sources`, which come from an earlier floorplan; clock trees, routing, GDS and the whole sign-off
+run; coverage; and the bench cases drawn from three protocol-model findings (doc/protocol_models.rst section 8).
 
 ## Tools
 
