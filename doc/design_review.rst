@@ -83,7 +83,7 @@ The findings, their fixes and the runs that cover them are given in the followin
      - A bump row over each journal row, feed points along the M9 straps under each pad, and wide, dense M8 and
        M9 straps. Scaling with the measured cell count still gives about 2.4%, at the limit, so the fix stays open
        until measured.
-     - none yet. The IR estimate at placement and ``ir`` at the first route will be recorded in ``runs/``.
+     - R05: static IR estimate at placement, 1.70% on each rail against 2.4%. The sign-off ``ir`` check at the first route is still to run.
    * - DR-9
      - The unit estimates with hold buffers on the macro inputs and shift paths and the clock trees came to about
        60,000 instances at 64 groups, against about 50,000.
