@@ -435,8 +435,9 @@ GCFG. Its fields are given in the following table.
 
 The enable and the limit are mirrored in the engine and take effect from the first line stamped after the write.
 The link mask takes effect from the first line that reads the settings word after the write.
-After a core reset and after a BIST run every group is disabled with a limit of 1, whatever its settings word
-holds, until software writes the word. GSTAT shows the enable in force, while a GCFG read returns the stored word.
+After a core reset every group is disabled with a limit of 1, whatever its settings word holds, until software
+writes the word. After a BIST run every group is disabled and keeps the limit it had, while the settings words
+read 0. GSTAT shows the enable in force, while a GCFG read returns the stored word.
 
 9. Registers
 ============
