@@ -31,8 +31,11 @@ The tool's summary is copied below.
 
 At the first grid, with M5 and M6 straps every 5.4 um, the same kind of estimate read 4.5%, most of it in the
 rails between straps. Halving the M5 and M6 pitch brought it near 2.4%, and this run on the R04 placement reads
-1.70% on both rails, within the 2.4% limit (DR-8). The default activity gives about three times the plan's
-45 mW, so the drop at the real peak workload should be lower.
+1.70% on both rails, within the 2.4% limit (DR-8). The same estimate on the earlier placement of commit 90fc9df, with M7 straps
+every 2.7 um as well, read 2.41% on VDD and 1.74% on VSS at 198 mW, the worst spot in the central band about
+41 um from the nearest VDD bump. The figure therefore moves by more than half a point with the placement, and
+the margin is not yet established. The default activity gives about three times the plan's 45 mW, so the drop
+at the real peak workload should be lower.
 
 4. Not checked
 ==============

@@ -32,7 +32,7 @@ The following table gives each target against its measured figure.
 | Aspect ratio | about 4:3 | 1.333 (233.17 x 174.96 um die) | R04 floorplan | met |
 | SLVT share | at most 25% of cells | 16.3% at synthesis (14,574 of 89,459) | R04 | met so far |
 | Hold, every mode | 0 ps | +2.0 ps at SS, -4.9 ps at FF, ideal clocks | R04 | open (no clock tree yet) |
-| Static IR drop at peak power | at most 2.4% | 1.70% at 186 mW, default activity, estimate | R05 | estimate met, sign-off not run |
+| Static IR drop at peak power | at most 2.4% | 1.70% at 186 mW (2.41% on an earlier placement), default activity, estimate | R05 | at the limit, sign-off not run |
 | Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` at 4589cfb | met, at the bar |
 | Coverage | 90% lines and branches | not run | none | open (from RTL freeze) |
 | Scan | 16 balanced chains | 16 chains of 1,079 to 1,080 flops, 2 lockup latches | R04 | shift not simulated |
