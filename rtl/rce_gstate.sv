@@ -144,16 +144,6 @@ module rce_gstate
   // Retire grant
   // ============================================================================
 
-  // Bit g is set when any bit below g is set, built as a log-depth prefix OR
-  function automatic logic [GROUPS-1:0] lower_any(input logic [GROUPS-1:0] bits);
-    logic [GROUPS-1:0] below;
-    below = bits << 1;
-    for (int step = 1; step < GROUPS; step *= 2) begin
-      below |= below << step;
-    end
-    return below;
-  endfunction
-
   // This copy of the rce_retire round robin gives the group slices a one-hot
   // grant without the encode and decode of retire_group. Both copies see the
   // same eligible map and update on the same retire, so they stay equal.

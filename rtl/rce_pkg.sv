@@ -87,4 +87,18 @@ package rce_pkg;
     return {found[0], index[0]};
   endfunction
 
+  // ============================================================================
+  // Round-robin helper
+  // ============================================================================
+
+  // Bit g is set when any bit below g is set, built as a log-depth prefix OR
+  function automatic logic [GROUPS-1:0] lower_any(input logic [GROUPS-1:0] bits);
+    logic [GROUPS-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < GROUPS; step *= 2) begin
+      below |= below << step;
+    end
+    return below;
+  endfunction
+
 endpackage

@@ -31,16 +31,6 @@ module rce_retire
   // Round robin over groups
   // ============================================================================
 
-  // Bit g is set when any bit below g is set, built as a log-depth prefix OR
-  function automatic logic [GROUPS-1:0] lower_any(input logic [GROUPS-1:0] bits);
-    logic [GROUPS-1:0] below;
-    below = bits << 1;
-    for (int step = 1; step < GROUPS; step *= 2) begin
-      below |= below << step;
-    end
-    return below;
-  endfunction
-
   // Groups above the last grant come first. rce_gstate keeps an identical
   // copy of this arbiter for its one-hot grant, so the two must change together.
   logic [GROUPS-1:0] above_last;
