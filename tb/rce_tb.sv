@@ -179,6 +179,11 @@ module rce_tb;
   localparam int POLICY_DROP_FIRST  = 3;
   localparam int POLICY_NAK_FIRST   = 4;
   localparam int POLICY_NAK_ON_RETX = 5;
+  localparam int POLICY_SCRIPT      = 6;
+
+  localparam int ANSWER_ACK  = 0;
+  localparam int ANSWER_NAK  = 1;
+  localparam int ANSWER_NONE = 2;
 
   localparam int CROSS_SAME    = 0;
   localparam int CROSS_NAK_LOW = 1;
@@ -221,6 +226,14 @@ module rce_tb;
     logic [255:0] data;
     bit           last;
   } intake_line_t;
+
+  // Answers to the first three sends of one line, each with its delay and an
+  // optional copy on the next channel that many cycles later
+  typedef struct {
+    int kind[3];
+    int delay[3];
+    int copy[3];
+  } script_t;
 
   typedef struct {
     longint due;
@@ -277,6 +290,8 @@ module rce_tb;
   int           line_delay[int];
   int           bad_count[int];
   int           sends_seen[int];
+  script_t      line_script[int];
+  int           write_status[int];
   longint       replay_until = 0;
 
   // pass-through stimulus (0 random, 1 toggle, 2 hold)
@@ -440,6 +455,7 @@ module rce_tb;
       POLICY_DROP_FIRST:  kind = (sends == 1) ? 2 : 0;
       POLICY_NAK_FIRST:   kind = (sends == 1) ? 1 : 0;
       POLICY_NAK_ON_RETX: kind = (sends == 1) ? 1 : 0;
+      POLICY_SCRIPT:      kind = line_script[key].kind[(sends < 3) ? sends - 1 : 2];
       default: begin
         if (bad_count[key] < bad_budget && $urandom_range(0, 99) < nak_pct) kind = 1;
         else if (bad_count[key] < bad_budget && $urandom_range(0, 99) < drop_pct) kind = 2;
@@ -456,6 +472,18 @@ module rce_tb;
     item.seq     = seq;
     item.era     = model.era;
     item.line_id = line.id;
+
+    if (policy == POLICY_SCRIPT) begin
+      int step = (sends < 3) ? sends - 1 : 2;
+      item.due = cycle + line_script[key].delay[step];
+      schedule(link, item, 1);
+      if (line_script[key].copy[step] != 0) begin
+        response_t copy = item;
+        copy.due = item.due + line_script[key].copy[step];
+        schedule((link + 1) % 4, copy, 1);
+      end
+      return;
+    end
 
     // two or more channels with one line in one cycle
     if (policy == POLICY_RANDOM && $urandom_range(0, 99) < cross_pct && !hold_groups[group] &&
@@ -588,6 +616,8 @@ module rce_tb;
     line_delay.delete();
     bad_count.delete();
     sends_seen.delete();
+    line_script.delete();
+    write_status.delete();
     stale_pool.delete();
     hold_below_id = 0;
     replay_until = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -658,6 +688,7 @@ module rce_tb;
           if (state.waiting.size() != 0) begin
             foreach (state.waiting[0].lines[k]) begin
               rce_line line = state.waiting[0].lines[k];
+              write_status[model.key(group, line.seq)] = cpl_data[31:30];
               if (line.sent) begin
                 response_t item;
                 item.tag = line.tag;
@@ -1564,6 +1595,69 @@ module rce_tb;
   endfunction
 
   // ============================================================================
+  // Scripted lines
+  // ============================================================================
+
+  // Queues one line whose peer answers its first three sends as given
+  function automatic int scripted_line(int group, bit last, int kind0, int delay0, int kind1, int delay1, int copy1,
+                                       int kind2, int delay2);
+    script_t      script;
+    intake_line_t item;
+    int           key;
+    key          = next_key(group);
+    script.kind  = '{kind0, kind1, kind2};
+    script.delay = '{delay0, delay1, delay2};
+    script.copy  = '{0, copy1, 0};
+    line_script[key] = script;
+    line_policy[key] = POLICY_SCRIPT;
+    item.group = group;
+    item.data  = random_line();
+    item.last  = last;
+    intake_queue.push_back(item);
+    return key;
+  endfunction
+
+  // A retransmission count of -1 means that the line must never be sent.
+  function automatic void expect_line(string name, int key, int retransmissions, int status);
+    rce_line line;
+    string   where;
+    where = $sformatf("%s: group %0d seq %0d", name, key >> 16, key & 16'hFFFF);
+    if (!model.by_key.exists(key)) begin
+      fail($sformatf("%s was never taken", where));
+      return;
+    end
+    line = model.by_key[key];
+    if (retransmissions < 0 && line.sent) fail($sformatf("%s was sent on link %0d", where, line.link));
+    if (retransmissions >= 0 && !line.sent) fail($sformatf("%s was never sent", where));
+    if (retransmissions >= 0 && line.retx_count != retransmissions) begin
+      fail($sformatf("%s was sent again %0d times, expected %0d", where, line.retx_count, retransmissions));
+    end
+    if (!write_status.exists(key)) fail($sformatf("%s has no completion", where));
+    else if (write_status[key] != status) begin
+      fail($sformatf("%s completed with status %02b, expected %02b", where, write_status[key], 2'(status)));
+    end
+  endfunction
+
+  function automatic bit line_done(int key);
+    return model.by_key.exists(key) && model.by_key[key].completed;
+  endfunction
+
+  task automatic expect_not_failed(string name, int first, int count);
+    gstat_t status;
+    for (int g = first; g < first + count; g++) begin
+      read_gstat(g, status);
+      if (status.failed) fail($sformatf("%s: group %0d failed", name, g));
+    end
+  endtask
+
+  task automatic clear_groups(int first, int count);
+    for (int g = first; g < first + count; g++) begin
+      reg_write(REG_GCLEAR, g);
+      model.clear_confirmed(g, cycle);
+    end
+  endtask
+
+  // ============================================================================
   // Workload
   // ============================================================================
 
@@ -1926,10 +2020,83 @@ module rce_tb;
     reg_write(REG_DRAIN, 8);
   endtask
 
+  // Acks from before a joint reset, replayed while the intake waits for DRAIN
+  // and through the drain. The journal starts empty both times, so the new
+  // lines take the old lines' slots and sequence numbers again.
+  task automatic resets_joint_replay();
+    response_t old_acks[$];
+    int        old_tags[int];
+    int        keys[$];
+    int        matched;
+    longint    start;
+    longint    drain_end;
+
+    set_group(20, 1, 512, 4'd0);
+    hold_groups[20] = 1;
+    for (int k = 0; k < 20; k++) queue_write(20, 1);
+    start = cycle;
+    while (held.size() < 20 && cycle < start + 1000) @(posedge clk);
+    if (held.size() != 20) fail($sformatf("%0d of 20 lines answered before the joint reset", held.size()));
+    old_acks = held;
+    held.delete();
+    hold_groups = '0;
+    foreach (old_acks[k]) old_tags[old_acks[k].seq] = old_acks[k].tag;
+
+    @(negedge apb_clk);
+    core_reset_assert();
+    apb_reset_assert();
+    #40.0;
+    apb_reset_release();
+    core_reset_release();
+    wait_core_visible();
+    set_group(20, 1, 512, 4'd0);
+    for (int k = 0; k < 20; k++) begin
+      keys.push_back(next_key(20));
+      queue_write(20, 1);
+    end
+
+    // old acks while DRAIN is unwritten
+    for (int round = 0; round < 3; round++) begin
+      foreach (old_acks[k]) begin
+        response_t item = old_acks[k];
+        item.due = cycle + 2 + k;
+        item.era = model.era;
+        schedule(k % 4, item, 1);
+      end
+      wait_cycles(80);
+    end
+    if (first_ready_cycle != 0) fail("intake opened before DRAIN was written after a joint reset");
+
+    // old acks through the drain, new acks well after it
+    ack_delay_min = 60;
+    ack_delay_max = 60;
+    reg_write(REG_DRAIN, 6);
+    drain_end = cycle + 96;
+    for (int round = 0; round < 4; round++) begin
+      foreach (old_acks[k]) begin
+        response_t item = old_acks[k];
+        item.due = cycle + 2 + k;
+        item.era = model.era;
+        if (item.due < drain_end - 12) schedule(k % 4, item, 1);
+      end
+      wait_cycles(20);
+    end
+    wait_quiet(2000);
+    matched = 0;
+    foreach (keys[k]) begin
+      expect_line("acks replayed after a joint reset", keys[k], 0, 0);
+      if (model.by_key.exists(keys[k]) && old_tags.exists(k) && model.by_key[keys[k]].tag == old_tags[k]) matched++;
+    end
+    $display("INFO resets: %0d of 20 new lines took the slot and sequence number of a replayed ack", matched);
+    if (matched == 0) fail("no new line took the slot of a replayed ack after the joint reset");
+    reg_write(REG_DRAIN, 8);
+  endtask
+
   task automatic test_resets();
     watchdog_cycles = 60000;
     start_up(1);
     reg_write(REG_DRAIN, 8);
+    resets_joint_replay();
     set_groups(0, 8, 512);
 
     resets_core_long();
@@ -1990,6 +2157,141 @@ module rce_tb;
     end
     wait_quiet(3000);
     set_timing(2, 9, 1);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Protocol-model cases
+  // ----------------------------------------------------------------------------
+
+  // A write whose first line retired unsent or failed reports it, even when
+  // its last line was acknowledged.
+  task automatic retx_case_write_errors();
+    gstat_t status;
+    int     first_key;
+    int     last_key;
+
+    set_timing(1, 9, 1);
+    set_group(3, 0, 512, 4'd0);
+    set_group(5, 1, 512, 4'd0);
+    first_key = scripted_line(3, 0, ANSWER_ACK, 4, ANSWER_ACK, 4, 0, ANSWER_ACK, 4);
+    while (!model.by_key.exists(first_key)) @(posedge clk);
+    do read_gstat(3, status); while (status.outstanding != 0 && cycle < watchdog_cycles);
+    set_group(3, 1, 512, 4'd0);
+    last_key = scripted_line(3, 1, ANSWER_ACK, 4, ANSWER_ACK, 4, 0, ANSWER_ACK, 4);
+    wait_quiet(1000);
+    expect_line("unsent line in a write", first_key, -1, 2);
+    expect_line("unsent line in a write", last_key, 0, 2);
+
+    first_key = scripted_line(5, 0, ANSWER_NONE, 0, ANSWER_NAK, 8, 0, ANSWER_ACK, 4);
+    poll_failed(5, 1, 4000);
+    do read_gstat(5, status); while (status.outstanding != 0 && cycle < watchdog_cycles);
+    group_clear(5);
+    poll_failed(5, 0, 1000);
+    last_key = scripted_line(5, 1, ANSWER_ACK, 4, ANSWER_ACK, 4, 0, ANSWER_ACK, 4);
+    wait_quiet(1000);
+    expect_line("failed line in a write", first_key, 1, 1);
+    expect_line("failed line in a write", last_key, 0, 1);
+  endtask
+
+  // A disabled group's line held behind a line that keeps timing out, and a
+  // failed group's lines held behind a full completion queue, never go out.
+  task automatic retx_case_unsent_held();
+    gstat_t status;
+    int     held_key;
+    int     unsent_key;
+    int     keys[$];
+
+    set_timing(7, 9, 1);
+    set_group(4, 1, 512, 4'd0);
+    hold_groups[4] = 1;
+    held_key = next_key(4);
+    queue_write(4, 1);
+    while (!(model.by_key.exists(held_key) && model.by_key[held_key].sent)) @(posedge clk);
+    set_group(4, 0, 512, 4'd0);
+    unsent_key = next_key(4);
+    queue_write(4, 1);
+    wait_cycles(2000);
+    read_gstat(4, status);
+    if (status.outstanding != 2) begin
+      fail($sformatf("GSTAT[4] shows %0d lines with one unanswered and one unsent, expected 2", status.outstanding));
+    end
+    hold_groups = '0;
+    release_held(4);
+    wait_quiet(1000);
+    expect_line("disabled group under timeouts", unsent_key, -1, 2);
+    expect_line("line resent under held acks", held_key, model.by_key[held_key].retx_count, 0);
+    set_group(4, 1, 512, 4'd0);
+
+    set_timing(1, 9, 1);
+    void'(scripted_line(4, 1, ANSWER_NONE, 0, ANSWER_NAK, 4, 0, ANSWER_ACK, 4));
+    poll_failed(4, 1, 4000);
+    wait_quiet(1000);
+    cpl_hold = 1;
+    for (int k = 0; k < 12; k++) begin
+      keys.push_back(next_key(4));
+      queue_write(4, 1);
+    end
+    wait_cycles(2000);
+    read_gstat(4, status);
+    if (status.outstanding == 0) fail("completion backpressure did not hold the failed group's lines");
+    cpl_hold = 0;
+    wait_quiet(1000);
+    foreach (keys[k]) expect_line("failed group behind a full completion queue", keys[k], -1, 2);
+    clear_groups(4, 1);
+  endtask
+
+  // One lost first send answered by a timeout, then the resend's answers with
+  // their delays swept over 0 to 40 cycles
+  task automatic retx_case_resend_sweep(input int retry, input int second, input string name);
+    int keys[$];
+    set_timing(retry, 9, 1);
+    set_groups(8, 8, 512);
+    for (int delay = 0; delay <= 40; delay++) begin
+      keys.push_back(scripted_line(8 + delay % 8, 1, ANSWER_NONE, 0, second, delay, 0, ANSWER_ACK, 4));
+    end
+    wait_quiet(6000);
+    foreach (keys[k]) expect_line(name, keys[k], (second == ANSWER_NAK) ? 2 : 1, 0);
+    expect_not_failed(name, 8, 8);
+  endtask
+
+  // The resend of each line is nakked, so its group fails at a retry limit of
+  // 1. Lines of other groups then reuse the freed slots and are acknowledged
+  // at once, so none of them may be sent again.
+  task automatic retx_case_failed_reuse(input bit copies, input int offset);
+    int      failed_keys[$];
+    int      reuse_keys[$];
+    int      failed_tags[int];
+    int      reused;
+
+    set_timing(1, 9, 1);
+    set_groups(8, 24, 512);
+    for (int k = 0; k < 16; k++) begin
+      int delay = copies ? offset + k / 8 * 7 : offset + 2 * k;
+      int copy  = copies ? 1 + k % 8 : 0;
+      failed_keys.push_back(scripted_line(8 + k, 1, ANSWER_NONE, 0, ANSWER_NAK, delay, copy, ANSWER_ACK, 4));
+    end
+    wait_quiet(6000);
+    foreach (failed_keys[k]) begin
+      expect_line(copies ? "nak twice at the retry limit" : "nak at the retry limit", failed_keys[k], 1, 1);
+      if (model.by_key.exists(failed_keys[k])) failed_tags[model.by_key[failed_keys[k]].tag] = 1;
+    end
+
+    for (int k = 0; k < 32; k++) begin
+      reuse_keys.push_back(scripted_line(24 + k % 8, 1, ANSWER_ACK, 1, ANSWER_ACK, 1, 0, ANSWER_ACK, 1));
+    end
+    wait_quiet(2000);
+    reused = 0;
+    foreach (reuse_keys[k]) begin
+      expect_line("slot reused after a failed line", reuse_keys[k], 0, 0);
+      if (model.by_key.exists(reuse_keys[k]) && failed_tags.exists(model.by_key[reuse_keys[k]].tag)) reused++;
+    end
+    if (reused == 0) fail("no line reused the slot of a failed line");
+    clear_groups(8, 16);
+    for (int k = 0; k < 16; k++) begin
+      reuse_keys[k] = scripted_line(8 + k, 1, ANSWER_ACK, 1, ANSWER_ACK, 1, 0, ANSWER_ACK, 1);
+    end
+    wait_quiet(2000);
+    for (int k = 0; k < 16; k++) expect_line("group after its clear", reuse_keys[k], 0, 0);
   endtask
 
   task automatic test_retx();
@@ -2134,6 +2436,15 @@ module rce_tb;
     queue_write(7, 2);
     wait_quiet(1000);
 
+    retx_case_write_errors();
+    retx_case_unsent_held();
+    retx_case_resend_sweep(1, ANSWER_ACK, "timeout during a retransmission");
+    retx_case_resend_sweep(2, ANSWER_NAK, "nak of the first resend");
+    retx_case_failed_reuse(0, 0);
+    retx_case_failed_reuse(0, 1);
+    retx_case_failed_reuse(1, 2);
+    retx_case_failed_reuse(1, 9);
+    set_timing(2, 9, 1);
     retx_fail_everywhere();
     check_idle(0, 8);
   endtask
@@ -2378,6 +2689,25 @@ module rce_tb;
     if (data[2]) fail("BIST start reported refused");
   endtask
 
+  // A disabled group still stalls at the limit that it had before BIST, once
+  // its lines can't retire behind a full completion queue.
+  task automatic bist_kept_limit(input int group, input int limit);
+    gstat_t status;
+    reg_expect(REG_GCFG + 12'(4 * group), 32'h0, '1);
+    read_gstat(group, status);
+    if (status.enabled) fail($sformatf("group %0d enabled after BIST", group));
+    cpl_hold = 1;
+    for (int k = 0; k < limit + 16; k++) queue_write(group, 1);
+    wait_cycles(200);
+    read_gstat(group, status);
+    if (status.outstanding != limit) begin
+      fail($sformatf("GSTAT[%0d] holds %0d lines behind a full completion queue after BIST, expected its limit of %0d",
+                     group, status.outstanding, limit));
+    end
+    cpl_hold = 0;
+    wait_quiet(2000);
+  endtask
+
   task automatic test_bist();
     logic [31:0] data;
     gstat_t      status;
@@ -2406,8 +2736,12 @@ module rce_tb;
     wait_quiet(2000);
 
     // a full run, with a line offered and settings accesses refused meanwhile
+    set_group(6, 1, 5, 4'd0);
+    set_group(7, 1, 2, 4'd0);
     bist_run(1);
     wait_quiet(2000);
+    bist_kept_limit(6, 5);
+    bist_kept_limit(7, 2);
     if (cpl_status_count[2][2] != 1) fail("a line taken after BIST was not reported unsent");
     for (int g = 0; g < 4; g++) begin
       read_gstat(g, status);
@@ -2523,6 +2857,27 @@ module rce_tb;
     wait_quiet(2000);
   endtask
 
+  // Every group gets its own limit, and a settings write to one group leaves
+  // the limits of the others alone
+  task automatic config_limits_apart();
+    gstat_t status;
+    for (int g = 0; g < groups; g++) set_group(g, 1, g + 2, 4'd0);
+    for (int g = 1; g < groups; g += 8) begin
+      hold_groups[g] = 1;
+      for (int k = 0; k < g + 6; k++) queue_write(g, 1);
+      wait_cycles(150);
+      read_gstat(g, status);
+      if (status.outstanding != g + 2) begin
+        fail($sformatf("group %0d holds %0d lines at its limit of %0d, after the settings of group %0d were written",
+                       g, status.outstanding, g + 2, groups - 1));
+      end
+      hold_groups[g] = 0;
+      release_held(8);
+      wait_quiet(2000);
+    end
+    set_groups(0, groups, 512);
+  endtask
+
   task automatic test_config();
     int after_change;
     watchdog_cycles = 40000;
@@ -2539,6 +2894,7 @@ module rce_tb;
     config_limit(31, 40);
     config_limit(200, 210);
     set_group(7, 1, 512, 4'd0);
+    config_limits_apart();
 
     // a group disabled and enabled during traffic
     set_traffic_groups(0, 8);
@@ -2619,12 +2975,14 @@ module rce_tb;
     logic [31:0] data;
     rce_line     head;
     int          threshold;
+    int          sends_before;
 
     set_timing(7, 12, 16);
     set_groups(0, 16, 512);
     hold_groups = '1;
+    sends_before = model.first_sends;
     for (int k = 0; k < 528; k++) queue_write(k % 16, 1);
-    while (model.first_sends < 512) @(posedge clk);
+    while (model.first_sends < sends_before + 512) @(posedge clk);
     wait_cycles(50);
     reg_read(REG_ENGINE, data);
     if (data[9:0] != 512) fail($sformatf("ENGINE holds %0d lines, expected a full journal", data[9:0]));
@@ -2636,12 +2994,12 @@ module rce_tb;
     default_policy = POLICY_NAK_FIRST;
     for (int k = 0; k < 16; k++) begin
       response_t item;
-      head = model.lookup(k, 0);
-      if (head == null) continue;
+      if (model.group_state[k].live.size() == 0) continue;
+      head = model.group_state[k].live[0];
       if (!head.sent) continue;
       item.tag     = head.tag;
       item.group   = k;
-      item.seq     = 0;
+      item.seq     = head.seq;
       item.era     = model.era;
       item.line_id = -1;
       item.nak     = 1;
@@ -2770,15 +3128,140 @@ module rce_tb;
     wait_quiet(4000);
   endtask
 
+  // Acks echoed in the two cycles between a line's stamp and its table write
+  // are not live. The journal is empty after reset and each line is alone in
+  // it, so line k takes slot k. A miss only aims the early acks at a free slot.
+  task automatic fulljournal_early_acks();
+    int     keys[$];
+    longint start;
+    set_group(30, 1, 512, 4'd0);
+    for (int k = 0; k < 4; k++) begin
+      int key = scripted_line(30, 1, ANSWER_ACK, 8, ANSWER_ACK, 8, 0, ANSWER_ACK, 8);
+      keys.push_back(key);
+      start = cycle;
+      while (!model.by_key.exists(key) && cycle < start + 200) @(posedge clk);
+      if (!model.by_key.exists(key)) break;
+      for (int step = 0; step < 2; step++) begin
+        response_t item;
+        item.due     = model.by_key[key].accept_cycle + 3 + step;
+        item.nak     = 0;
+        item.tag     = k;
+        item.group   = 30;
+        item.seq     = key & 16'hFFFF;
+        item.era     = model.era;
+        item.line_id = -1;
+        schedule((k + step) % 4, item, 1);
+      end
+      while (!line_done(key) && cycle < start + 400) @(posedge clk);
+    end
+    foreach (keys[k]) begin
+      expect_line("ack before the table write", keys[k], 0, 0);
+      if (model.by_key.exists(keys[k]) && model.by_key[keys[k]].tag != k) begin
+        $display("INFO fulljournal: line %0d took slot %0d, so its early acks named another slot", k,
+                 model.by_key[keys[k]].tag);
+      end
+    end
+  endtask
+
+  // A full journal over 26 groups, one group's scattered slots freed and
+  // taken again while every other line is held, then one nak for every line
+  task automatic fulljournal_scattered_free();
+    longint start;
+    int     freed;
+
+    set_timing(7, 12, 16);
+    set_groups(0, groups, 512);
+    default_policy = POLICY_NAK_FIRST;
+    hold_groups = '1;
+    for (int k = 0; k < 512; k++) queue_write(k % 26, 1);
+    start = cycle;
+    while (held.size() < 512 && cycle < start + 2000) @(posedge clk);
+    if (held.size() != 512) fail($sformatf("%0d of 512 lines sent with acks held", held.size()));
+    for (int g = 0; g < 26; g++) expect_outstanding(g, model.group_state[g].live.size());
+
+    // free group 22 alone and fill its slots from group 27
+    freed = model.group_state[22].live.size();
+    hold_groups[22] = 0;
+    for (int k = held.size() - 1; k >= 0; k--) begin
+      if (held[k].group == 22) begin
+        response_t item = held[k];
+        item.due = cycle + 2 + k % 16;
+        schedule(item.line_id, item, 0);
+        held.delete(k);
+      end
+    end
+    for (int k = 0; k < 24; k++) queue_write(27, 1);
+    start = cycle;
+    while (model.group_state[22].live.size() != 0 && cycle < start + 3000) @(posedge clk);
+    wait_cycles(200);
+    expect_outstanding(27, freed);
+
+    hold_groups = '0;
+    release_held(8);
+    wait_quiet(12000);
+    default_policy = POLICY_RANDOM;
+  endtask
+
+  // With one slot free, a disabled group's line takes it and retires after its
+  // table write, and the next line, of an enabled group, takes the freed slot.
+  task automatic fulljournal_reused_slot();
+    bit [511:0] used;
+    int         count;
+    int         free_tag;
+    int         unsent_key;
+    int         reuse_key;
+    longint     start;
+
+    set_timing(7, 12, 16);
+    set_group(0, 1, 512, 4'd0);
+    set_group(1, 0, 512, 4'd0);
+    set_group(2, 1, 512, 4'd0);
+    hold_groups = 64'h1;
+    for (int k = 0; k < 511; k++) queue_write(0, 1);
+    start = cycle;
+    while (held.size() < 511 && cycle < start + 2000) @(posedge clk);
+    used  = '0;
+    count = 0;
+    foreach (model.group_state[0].live[k]) begin
+      if (model.group_state[0].live[k].sent) begin
+        used[model.group_state[0].live[k].tag] = 1'b1;
+        count++;
+      end
+    end
+    if (count != 511) fail($sformatf("%0d lines of group 0 sent, expected 511", count));
+    free_tag = 0;
+    while (free_tag < 511 && used[free_tag]) free_tag++;
+
+    unsent_key = next_key(1);
+    queue_write(1, 1);
+    reuse_key = next_key(2);
+    queue_write(2, 1);
+    start = cycle;
+    while (!(line_done(unsent_key) && line_done(reuse_key)) && cycle < start + 1000) @(posedge clk);
+    expect_line("slot freed by an unsent line", unsent_key, -1, 2);
+    expect_line("slot freed by an unsent line", reuse_key, 0, 0);
+    if (model.by_key.exists(reuse_key) && model.by_key[reuse_key].sent && model.by_key[reuse_key].tag != free_tag) begin
+      fail($sformatf("line after the unsent one took slot %0d, expected the freed slot %0d", model.by_key[reuse_key].tag,
+                     free_tag));
+    end
+    hold_groups = '0;
+    release_held(8);
+    wait_quiet(4000);
+    set_group(1, 1, 512, 4'd0);
+  endtask
+
   task automatic test_fulljournal();
     watchdog_cycles = 60000;
     start_up(0);
     ack_delay_min = 8;
     ack_delay_max = 24;
+    fulljournal_early_acks();
+    fulljournal_scattered_free();
     fulljournal_held_ack();
     fulljournal_short_timeout();
     fulljournal_lost_ack();
     fulljournal_refill();
+    fulljournal_reused_slot();
     check_idle(0, 16);
   endtask
 
