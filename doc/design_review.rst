@@ -12,7 +12,8 @@ R2-1 to R2-6. Every fix below is part of the Figbird-RCE Specification and the F
 The runs named in the last column are the testbench runs (``+test=NAME``), the protocol models of ``model/``
 (``make model``), the floorplan check in CI and the records in ``runs/``. The testbench has twelve runs:
 ``workload``, ``latency``, ``resets``, ``retx``, ``acks``, ``backpressure``, ``bist``, ``config``, ``longwrite``,
-``fulljournal``, and ``random`` with seeds 1 and 2.
+``fulljournal``, and ``random`` with seeds 1 and 2. A bench case written for a finding is named by its task, with
+its run in parentheses.
 
 2. Findings
 ===========
@@ -53,7 +54,7 @@ The findings, their fixes and the runs that cover them are given in the followin
        write-back then gave the new line's entry the old group and sequence number.
      - high
      - A slot held by the engine does not retire, and slots are freed only at retirement.
-     - protocol models, ``fulljournal``, ``acks``
+     - protocol models, ``fulljournal_held_ack`` (``fulljournal``), ``acks``
    * - DR-5
      - After a core reset, acks of lines sent before it matched new lines with the restarted sequence numbers and
        slots, and a line could be cut between its first and last beat.
@@ -67,7 +68,7 @@ The findings, their fixes and the runs that cover them are given in the followin
      - high
      - A written bit per slot hides the slot from the scanner and the retransmit engine until its table write.
        The scanner frees nothing.
-     - pipeline model, ``fulljournal``
+     - pipeline model, ``fulljournal_short_timeout`` (``fulljournal``)
    * - DR-7
      - With 8-cycle epochs a 1,024-cycle sweep spanned exactly 128 epochs, so a lost line read the same age on
        every pass and never timed out. While one bank had no free slot, the other bank's readers could wait
@@ -75,7 +76,7 @@ The findings, their fixes and the runs that cover them are given in the followin
      - high
      - The minimum epoch was raised (to 512 cycles after R2-4). Once a reader has waited 16 cycles the intake
        stalls in one cycle of every four until the reader is served, which takes at most 22 cycles of waiting.
-     - ``fulljournal``
+     - ``fulljournal_lost_ack`` (``fulljournal``), at TIMEOUT 1 only
    * - DR-8
      - About 45 mW over 0.028 mm2, fed by a checkerboard of bumps with none over the journal rows and one feed
        point a bump, scaled to about 3.8% against the 2.4% limit.
@@ -104,7 +105,7 @@ The findings, their fixes and the runs that cover them are given in the followin
      - high
      - Sticky write-error bits per group, reported in the completion and cleared only when the write's last line
        retires. A clear of the failed flag does not touch them.
-     - ``retx``, message model
+     - ``retx_case_write_errors`` (``retx``), message model
    * - R2-2
      - A line of a failed group retired the cycle after its stamp, before its table write. The late write left the
        free slot marked written and unacked, so it timed out, and the engine's write-back later overwrote the
@@ -112,14 +113,14 @@ The findings, their fixes and the runs that cover them are given in the followin
      - high
      - A slot retires only after its table write, in failed groups too. Freeing a slot clears its written and
        pending bits.
-     - pipeline model, ``retx``
+     - pipeline model, ``fulljournal_reused_slot`` (``fulljournal``), ``retx``
    * - R2-3
      - A line of a disabled group could not retire, because only acked heads or failed groups retired. The scanner
        timed it out, the engine sent it, and its ack gave a success completion.
      - high
      - An unsent bit per slot, set at the stamp for a disabled or failed group, makes the slot eligible to retire,
        hides it from the scanner and the engine, and sets status bit 1.
-     - ``retx``, ``config``, protocol models
+     - ``retx_case_unsent_held`` (``retx``), ``config``, protocol models
    * - R2-4
      - A sweep can take 512 reads of up to 17 cycles each, not 1,024 cycles in all. With one bank full and the
        other busy, a sweep of about 4,000 cycles spans about 255 epochs of 16 cycles, so a lost line was read at
@@ -127,21 +128,21 @@ The findings, their fixes and the runs that cover them are given in the followin
      - high
      - The minimum EPOCH_SHIFT is 9 (512 cycles). With both readers served in round robin a sweep takes at most
        12,288 cycles, or 24 epochs, and an overdue entry is read at an age of at most 88.
-     - ``fulljournal``
+     - ``fulljournal_lost_ack`` (``fulljournal``), at TIMEOUT 1 only
    * - R2-5
      - A joint core and APB reset returned DRAIN to 0, so the drain ended before software could write it, and a
        late ack from before the reset marked a new line acked. An APB reset followed by a core reset did the same.
      - high
      - The drain after a core reset waits until DRAIN has been written since the last APB reset, and then counts
        the full drain.
-     - ``resets``
+     - ``resets_joint_replay`` (``resets``)
    * - R2-6
      - At a retry limit of 1, the scanner timed a slot out again while the engine waited for its link, so after
        the resend the engine found the slot pending at its limit and failed a healthy group.
      - medium
      - The scanner skips the slot that the engine holds and discards its reads of that slot issued before the
        write-back. Naks may still ask for a retransmission.
-     - ``retx``, pipeline model
+     - ``retx_case_resend_sweep`` (``retx``), pipeline model
 
 3. Observations
 ===============
@@ -194,3 +195,37 @@ their own. Each is stated in the Figbird-RCE Specification, and the bench runs n
    * - The APB response is registered, with one wait state on every access.
      - A path from an APB input to an APB output has no time in shift mode.
      - ``config``, ``bist``, ``resets``
+
+5. Weaknesses Found in Verification
+===================================
+
+Two more weaknesses were found after the review. They are given in the following table in the form of
+section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - The reader wait counters ``retx_wait`` and ``scan_wait`` stop at 31, where the stall condition (bit 4 set,
+       bits 1:0 zero) is false. A reader that had waited more than 28 cycles would get no further intake stall
+       and could wait as long as the intake writes its bank.
+     - low
+     - None. A reader is served within 22 cycles of waiting (Figbird-RCE Specification, section 3.2), so the
+       counters never pass 22, but the design relies on that bound.
+     - ``fulljournal_lost_ack`` (``fulljournal``) with one bank full. No check reads the counters, and a mutant
+       whose ``scan_wait`` counts to 31 after reset and stays there, which removes the scanner's stall, is not
+       caught.
+   * - V-2
+     - After a BIST run the settings words read 0, but every group keeps the limit mirror that it had. GCFG then
+       does not show the limit in force, and a disabled group with limit 5 still holds 5 lines behind a full
+       completion queue, not 1.
+     - low
+     - None in the RTL. The Figbird-RCE Interface document states the behaviour (section 8), and software writes
+       each group's settings word after BIST, which sets the enable and the limit together.
+     - ``bist_kept_limit`` (``bist``), at limits 5 and 2

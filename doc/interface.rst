@@ -230,8 +230,10 @@ long. A longer write is outside this specification. Lines of writes to different
 intake. Each group has its own 16-bit sequence number, which is 0 after a core reset, is stamped on every line of
 the group that the intake takes, and then advances by one modulo 65536.
 
-A line is outstanding from the cycle it is taken until it retires. The group's settings (section 8) in force when
-the line is stamped decide its fate. A line of an enabled group that is not failed is sent. A line of a disabled or
+A line is outstanding from the cycle in which it is stamped until it retires, and only outstanding lines count in
+GSTAT[25:16] and against the group's limit. Up to five lines that the intake has taken can wait unstamped, three
+in its input queue and two in its pipeline. The group's settings (section 8) in force when the line is stamped
+decide its fate. A line of an enabled group that is not failed is sent. A line of a disabled or
 failed group is not sent on any link, retires in order without an ack, and reports status bit 1 in its write's
 completion. A line whose group already has its limit of lines outstanding stalls the intake, and the lines behind
 it wait too.

@@ -105,6 +105,16 @@ The pipeline model frees a slot in its retire cycle and checks and applies an
 ack in the cycle in which it arrives. The RTL frees a slot one cycle after its
 retire and pipelines the ack check, and neither timing is in the model.
 
+The pipeline model's retransmit engine no longer matches the RTL. The model's
+engine takes a slot in the cycle in which it finds the slot pending, never
+takes a slot that retires in that cycle, and always reads the table entry of
+the slot that it holds. The RTL's engine takes the slot that it found pending
+in the cycle before, even when that slot retires in the take cycle or has been
+acked or freed since, and lets such a slot go without a read (section 7). This
+step is not in the model, so the model does not show that it closes the third
+finding of section 6. Only the bench covers it, in cases 7, 10 and 11 of
+section 8.
+
 A full model of either kind runs far past five minutes, so each is checked in
 runs that cut it down. The cuts are listed in the next table.
 
@@ -166,11 +176,12 @@ DR-6   Scanner ignores the written bit      plan_pipeline_dr6            Scanner
 ----------------------------------
 
 The pipeline model failed three times with the working rules. Each failure is a
-design finding, closed by a rule of section 7, and the specification now states
-rules that close all three. The switches ``SCAN_DROPS_TAKEN``,
-``SCAN_DROPS_FREED`` and ``TAKE_AFTER_RETIRE`` turn these rules off, and the
-runs ``plan_pipeline_taken_read``, ``plan_pipeline_freed_read`` and
-``plan_pipeline_retired_take`` show each failure again.
+design finding. The model closes each with a rule, which the switches
+``SCAN_DROPS_TAKEN``, ``SCAN_DROPS_FREED`` and ``TAKE_AFTER_RETIRE`` turn off,
+and the runs ``plan_pipeline_taken_read``, ``plan_pipeline_freed_read`` and
+``plan_pipeline_retired_take`` show each failure again. The RTL closes the first
+two with the model's rules. It closes the third in another way, which the model
+does not hold (sections 3 and 7).
 
 Compare in the take cycle. Group 0 holds one line in slot 0, and RETRY is 1.
 The line's first send is lost, the scanner times it out, the engine resends it
@@ -202,19 +213,27 @@ into slot 0, the engine would resend that line under whatever its entry held.
 7. Rules of the engine
 ----------------------
 
-The models were written to the rules below. The first three close the
-findings of section 6. The last two concern the drain and the transport, and
-the specification must state them.
+The RTL follows the rules below. The first three close the findings of
+section 6. The models were written to the same rules, except that they hold the
+third in an earlier form and leave out the ack and free timing of section 3.
+The last two rules concern the drain and the transport, and the specification
+must state them.
 
 * A scanner compare is dropped when the retransmit engine holds the slot, takes
   it in the same cycle, or has written the entry back since the read was
   issued.
 * A scanner compare is dropped when the slot's written bit has cleared since
   the read was issued.
-* The retransmit engine does not take a slot that retires in the same cycle.
-  The specification also lets a held slot go without a send when it was acked
-  or freed before the table read. The model does not hold that step, and its
-  engine sends such a line again.
+* The retransmit engine takes the slot that it found pending in the cycle
+  before the take, even when that slot retires in the take cycle or has been
+  acked or freed since the search. A slot that retires in the take cycle is
+  freed in the first cycle of the hold, and the engine lets it go in that
+  cycle without a bank request. The engine also lets a held slot go without a
+  send when its ack took effect two cycles or more before the table read, or
+  when it was freed at any time up to the read. A freed slot is let go at the
+  latest one cycle after its free, before a new line in that slot can have its
+  table entry written. The pipeline model instead never takes a slot that
+  retires in the take cycle, and its engine sends an acked line again.
 * A nak for a held slot sets its pending bit, so the line is sent again after
   the write-back. An ack for a held slot sets its acked bit, and the line
   retires once the engine has let the slot go.
@@ -225,8 +244,8 @@ the specification must state them.
   stamped in that cycle is still stamped unsent. In the message model the clear
   is the step that clears a failed and empty group.
 * Two channels that carry the same group and sequence number in one cycle count
-  once, for channel 0, and an ack or nak is checked against the state before
-  the cycle's stamp and retirement.
+  once, for the lowest channel, and an ack or nak is checked against the state
+  before the cycle's stamp and retirement.
 * An APB reset during the drain restarts the wait for DRAIN to be written.
 * The transport must not return an ack more than 65,024 stamps of its group
   after the line was stamped (one lap of the 16-bit sequence number less the
@@ -235,64 +254,102 @@ the specification must state them.
 8. Testbench cases
 ------------------
 
-Each counterexample becomes a case of the testbench, as listed below. Lines
-are single-line writes unless a length is given. A short timeout means
-EPOCH_SHIFT 9 and TIMEOUT 1. Where the fault needs two events in one cycle, the
-case is repeated with the bench's delay swept over 0 to 40 cycles.
+Each counterexample of sections 5 and 6, and each review finding that the
+models hold, is repeated by a case of the testbench. The cases and the bench
+runs (``+test=NAME``) that hold them are given in the following table. The
+bench's reference model checks every send, ack and completion of these runs
+as well.
 
-1. Unsent line in a write (case 1). Group 3 disabled. Line A of a two-line
-   write to group 3 (wr_tlast 0) retires unsent. Enable group 3, send line B
-   (wr_tlast 1) and ack it. One completion is expected, with status 10, group
-   3, the sequence number of B and length 1. A second run uses RETRY 1: line A
-   to group 5 loses its ack and its resend is nakked, so group 5 fails and A
-   retires. GCLEAR group 5, send and ack B. The completion has status 01.
-2. Retirement before the table write (case 2). Group 1 disabled, group 2
-   enabled, the journal filled to 510 lines of group 0 with acks held back.
-   Send a line to group 1 and then a line to group 2 in the next cycle, so the
-   second line takes the slot that the first one frees. Group 1 completes with
-   status 10, and group 2's line is sent once under its own tag, group,
-   sequence number and CRC, and completes with 00 after its ack.
-3. Disabled group under a timeout (case 3). Group 4 disabled, short timeout.
-   Send one line to group 4 and wait 2,000 cycles. No beat of that line may
-   appear on any link (neither first send nor lnk_retry), and the completion
-   has status 10. Repeat with group 4 failed instead of disabled.
-4. Lost ack at the sweep bound (case 4). EPOCH_SHIFT 9, TIMEOUT 63, bank 0
-   full with unacked lines. Drop the first ack of one line in bank 1. Its
-   retransmission must appear within TIMEOUT + 1 epochs plus the sweep bound of
-   the specification (24 epochs), that is 88 epochs or 45,056 cycles.
-5. Stale acks after a joint reset (case 5). Twenty lines to group 0 sent, acks
-   held back. Assert rst_n and apb_rst_n together for 40 ns. wr_tready must stay
-   0 until DRAIN is written. Enable group 0, write DRAIN, and replay the twenty
-   old acks (group 0, sequence numbers 0 to 19, their old tags) during and
-   after the drain while new lines of group 0 are sent. No new line may complete
-   before its own ack.
-6. Timeout during a retransmission (case 6). RETRY 1, short timeout, one line
-   to group 0 whose first ack is dropped. Ack the retransmission. Exactly one
-   beat group with lnk_retry 1 is expected, the group must not fail, and the
-   completion has status 00. Sweep the ack delay of the retransmission.
-7. Ack while the engine holds the slot (DR-4). Group 0, short timeout, the
-   journal nearly full. Hold the first ack until the retransmission's first
-   beat, deliver it then, and send new lines at once so that the slot is
-   reused. The new line's sends and any of its retransmissions carry its own
-   tag, group, sequence number and data, and the old line completes with 00.
-8. New slot before its table write (DR-6). Short timeout and full-rate
-   allocation over both banks. No retransmission may appear for a line before
-   its first send, and none under another line's identity.
-9. Scanner compare in the engine's take cycle (section 6). RETRY 2, short
-   timeout, one line to group 0 whose first send is lost and whose first
-   resend is nakked. Ack the second resend. Exactly two retransmissions are
-   expected and the completion has status 00. Sweep the nak delay.
-10. Scanner compare after retirement (section 6). RETRY 1, short timeout, one
-    line to group 0 whose first send is lost and whose resend is nakked, so the
-    group fails and the line completes with 01. Then send a line to group 1
-    into the same slot and ack its first send at once. No lnk_retry beat may
-    appear for it. Sweep the nak delay.
-11. Engine take in the retirement cycle (section 6). As case 10, with the nak
-    of the resend delivered on both channels, the second copy in the cycles in
-    which the engine holds the slot.
-    After the failed line retires, a line of group 1 in the same slot is sent
-    once under its own identity and completes with 00, and no lnk_retry beat
-    carries the old group's identity.
+====  ===================================  =============================  =====================
+Case  Counterexample                       Bench case                     Run
+====  ===================================  =============================  =====================
+1     Unsent or failed line in a write     ``retx_case_write_errors``     ``+test=retx``
+2     Retirement before the table write    ``fulljournal_reused_slot``    ``+test=fulljournal``
+3     Unsent line under timeouts           ``retx_case_unsent_held``      ``+test=retx``
+4     Lost ack at the sweep bound          ``fulljournal_lost_ack``       ``+test=fulljournal``
+5     Stale acks after a joint reset       ``resets_joint_replay``        ``+test=resets``
+6     Timeout during a retransmission      ``retx_case_resend_sweep``     ``+test=retx``
+7     Ack while the engine holds the slot  ``fulljournal_held_ack``       ``+test=fulljournal``
+8     New slot before its table write      ``fulljournal_short_timeout``  ``+test=fulljournal``
+9     Scanner compare in the take cycle    ``retx_case_resend_sweep``     ``+test=retx``
+10    Scanner compare after retirement     ``retx_case_failed_reuse``     ``+test=retx``
+11    Engine take in the retirement cycle  ``retx_case_failed_reuse``     ``+test=retx``
+====  ===================================  =============================  =====================
+
+Cases 1 to 6 are the second review's cases of section 5, cases 7 and 8 are
+DR-4 and DR-6, and cases 9 to 11 are the findings of section 6. Each case is
+described below. Writes are one line long unless a length is given, and a
+short timeout means EPOCH_SHIFT 9 and TIMEOUT 1.
+
+1. Group 3 is disabled, and line A of a two-line write to group 3 (wr_tlast 0)
+   retires unsent. Group 3 is enabled, and line B (wr_tlast 1) is sent and
+   acked. Exactly one completion is expected, with status 10, group 3, the
+   sequence number of B and length 1, and A never appears on a link. The case
+   is repeated at RETRY 1 with group 5. Line A loses its first send and its
+   resend is nakked, so group 5 fails and A retires. After GCLEAR, line B is
+   sent and acked, and the completion has status 01.
+2. The journal holds 511 lines of group 0 with their acks held back, so one
+   slot is free. A line of disabled group 1 and then a line of group 2 are
+   taken. Group 1's line takes the free slot, is never sent, and completes with
+   status 10. Group 2's line must take the same slot once the unsent line has
+   left it, is sent once under its own tag, group, sequence number and CRC,
+   and completes with 00.
+3. At RETRY 7 and a short timeout, a line of group 4 is sent with its acks
+   held, group 4 is disabled, and a second line is taken. For 2,000 cycles
+   the first line is resent on timeouts, the second must never appear on a
+   link, and GSTAT[4] must show 2 lines. They complete with 00 and 10. Group 4
+   is then failed at RETRY 1, and 12 lines of it are held behind a full
+   completion queue for 2,000 cycles. None may be sent, and each completes
+   with 10.
+4. At a short timeout, the first line of group 0 is never answered, so the
+   other 255 lines of group 0, which share its bank, are acked but can't
+   retire. The intake then writes the other bank in every cycle under traffic
+   over groups 2 to 15, and one line of group 5 loses its first ack. Its
+   retransmission must be presented within (TIMEOUT + 2) x 2^EPOCH_SHIFT +
+   512 x 34 cycles of its first beat 0, that is 18,944 cycles. Note that this
+   is looser than the interface's bound of (TIMEOUT + 26) x 2^EPOCH_SHIFT
+   cycles to the mark (13,824 cycles), so a sweep up to about ten epochs
+   slower than the specification's would still pass. The case is not run at
+   TIMEOUT 63, because the line can't time out before 63 x 512 = 32,256
+   cycles, about 4.5 s of the bench's 40 s budget. At the largest timeout only
+   the absence of epoch aliasing is checked, by the scaled ``pipeline_epochs``
+   run.
+5. Twenty lines of group 20 are sent with their acks held, and rst_n and
+   apb_rst_n are asserted together for 40 ns. The old acks are replayed for
+   240 cycles while DRAIN is unwritten, and ``wr_tready`` must stay 0. DRAIN
+   is then written for a 96-cycle drain, and the old acks are replayed through
+   it while twenty new lines of group 20 are taken. They reuse the old lines'
+   slots and sequence numbers, and the case fails if none does. Each new line
+   must complete with 00, and only after its own ack.
+6. At RETRY 1 and a short timeout, 41 lines over groups 8 to 15 lose their
+   first send, and each resend is acked after 0 to 40 cycles. Each line must
+   be resent exactly once and complete with 00, and no group may fail.
+7. At RETRY 7, EPOCH_SHIFT 12 and TIMEOUT 16, where no line times out, 528
+   lines over groups 0 to 15 are taken with every ack held, so the journal is
+   full (ENGINE[9:0] = 512) and 16 lines wait. The oldest line of each group
+   is nakked and then acked two to 17 cycles after the nak, so over the 16
+   groups the ack takes effect from the engine's take of the slot to after its
+   write-back. The freed slots are reused by the waiting lines, which are
+   nakked once each and so are resent from reused slots. Every send and
+   retransmission must carry its own line's tag, group, sequence number and
+   data.
+8. At RETRY 7 and a short timeout, 160 lines of groups 0 to 3 are held
+   unanswered for 1,700 cycles, so they time out and are resent. Their acks
+   are then released, and traffic over groups 4 to 11 takes the freed slots at
+   full rate. No line may be resent before its first send or under another
+   line's identity.
+9. As case 6 at RETRY 2, with the first resend nakked after 0 to 40 cycles and
+   the second acked. Each line must be resent exactly twice and complete with
+   00.
+10. At RETRY 1 and a short timeout, 16 lines of groups 8 to 23 lose their first
+    send, and each resend is nakked after a delay swept over 0 to 31 cycles in
+    two calls. Each group fails, and its line completes with 01 after exactly
+    one resend. Then 32 lines of groups 24 to 31, each acked one cycle after
+    its last beat, take the freed slots, and at least one must reuse a failed
+    line's slot. None may be resent, and each completes with 00. After GCLEAR
+    each of the 16 failed groups completes a line with 00.
+11. As case 10, in two more calls, with a copy of each nak on the next channel
+    1 to 8 cycles later, inside the engine's hold.
 
 9. Running the models
 ---------------------
