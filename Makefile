@@ -12,6 +12,7 @@ OPENROAD       := openroad -no_init -no_splash -exit
 SIGNOFF_CONFIG := signoff/figbird_rce.toml
 
 include flow/synth.mk
+include flow/checks.mk
 
 # ------------------------------------------------------------------------------
 # Kit
@@ -79,7 +80,8 @@ MODES          := func shift mbist
 
 floorplan: $(PNR)/1_floorplan.odb
 gplace:    $(PNR)/2_gplace.odb
-place:     $(PNR)/3_place.odb $(foreach mode,$(MODES),$(PNR)/reports/3_place_$(mode).rpt)
+place:     $(PNR)/3_place.odb $(foreach mode,$(MODES),$(PNR)/reports/3_place_$(mode).rpt) \
+           $(PNR)/reports/3_place_congestion.rpt
 ir:        $(PNR)/reports/ir.rpt
 
 $(PNR)/floorplan.stamp: FORCE | synth
@@ -109,6 +111,9 @@ $(PNR)/3_place.odb: $(PNR)/place.stamp
 $(PNR)/reports/3_place_%.rpt: $(PNR)/3_place.odb
 	PLACE_STEP=report TIMING_MODE=$* $(OPENROAD) -log $(LOGS)/3_place_$*.log flow/scripts/place.tcl
 
+$(PNR)/reports/3_place_congestion.rpt: $(PNR)/3_place.odb
+	PLACE_STEP=congestion $(OPENROAD) -log $(LOGS)/3_place_congestion.log flow/scripts/place.tcl
+
 $(PNR)/reports/ir.rpt: $(PNR)/ir.stamp
 	@mkdir -p $(LOGS) $(PNR)/reports
 	$(OPENROAD) -log $(LOGS)/ir_estimate.log flow/scripts/ir_estimate.tcl
@@ -121,11 +126,70 @@ bumps: $(PNR)/1_floorplan.odb
 # Later stages
 # ------------------------------------------------------------------------------
 
-.PHONY: cts route final views signoff
+CTS_IN         := $(PNR)/3_place.odb flow/scripts/cts.tcl flow/scripts/stage.tcl $(SDC_FILE)
+GRT_IN         := $(PNR)/4_cts.odb flow/scripts/route.tcl flow/scripts/stage.tcl $(SDC_FILE)
+ROUTE_IN       := $(PNR)/5_1_grt.odb flow/scripts/route.tcl flow/scripts/stage.tcl
+FINAL_IN       := $(PNR)/5_route.odb flow/scripts/final.tcl flow/scripts/stage.tcl $(SDC_FILE)
 
-cts route final views signoff:
-	@echo "make $@: this stage has no script yet (the flow ends at make place)" >&2
-	@exit 1
+.PHONY: cts grt route final gds
+
+cts:   $(PNR)/4_cts.odb
+grt:   $(PNR)/5_1_grt.odb
+route: $(PNR)/5_route.odb
+final: $(PNR)/6_final.odb
+gds:   $(PNR)/6_final.gds
+
+$(PNR)/cts.stamp: $(PNR)/3_place.odb FORCE
+	$(call stamp,$(CTS_IN))
+
+$(PNR)/grt.stamp: $(PNR)/4_cts.odb FORCE
+	$(call stamp,$(GRT_IN))
+
+$(PNR)/route.stamp: $(PNR)/5_1_grt.odb FORCE
+	$(call stamp,$(ROUTE_IN))
+
+$(PNR)/final.stamp: $(PNR)/5_route.odb FORCE
+	$(call stamp,$(FINAL_IN))
+
+$(PNR)/4_cts.odb: $(PNR)/cts.stamp
+	$(OPENROAD) -log $(LOGS)/4_cts.log flow/scripts/cts.tcl
+
+$(PNR)/5_1_grt.odb: $(PNR)/grt.stamp
+	ROUTE_STEP=global $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/scripts/route.tcl
+
+$(PNR)/5_route.odb: $(PNR)/route.stamp
+	ROUTE_STEP=detail $(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
+
+$(PNR)/6_final.odb: $(PNR)/final.stamp
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/scripts/final.tcl
+
+# The technology file for the stream-out names the LEFs relative to the DEF.
+# The SRAM abstracts have no layout in the kit, so their cells stay empty.
+GDS_FILES      := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $< --output $@ \
+	    --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --reference-dir $(abspath $(PNR))
+
+$(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	    -rd design_name=$(DESIGN) -rd in_def=$(PNR)/6_final.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" \
+	    -rd out_file=$@ -rd tech_file=$(PNR)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Every check of the sign-off command, then the project's own scripts
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory own-checks
 
 # ------------------------------------------------------------------------------
 # Checks

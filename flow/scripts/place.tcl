@@ -46,8 +46,8 @@ proc check_supplies {block} {
 # Views
 # ------------------------------------------------------------------------------
 
-# PLACE_STEP: global (to 2_gplace), detail (to 3_place) or report (timing of
-# 3_place in the mode TIMING_MODE).
+# PLACE_STEP: global (to 2_gplace), detail (to 3_place), report (timing of
+# 3_place in the mode TIMING_MODE) or congestion (global route of 3_place).
 set step $::env(PLACE_STEP)
 set mode [expr {$step eq "report" ? $::env(TIMING_MODE) : "func"}]
 
@@ -59,7 +59,7 @@ foreach lib $::env(FAST_LIBS) {
     read_liberty -corner fast $lib
 }
 
-read_db $::env(PNR_DIR)/[dict get {global 1_floorplan detail 2_gplace report 3_place} $step].odb
+read_db $::env(PNR_DIR)/[dict get {global 1_floorplan detail 2_gplace report 3_place congestion 3_place} $step].odb
 set block [ord::get_db_block]
 
 read_constraints $mode
@@ -134,9 +134,14 @@ if {$step eq "global"} {
 # ------------------------------------------------------------------------------
 
 if {$step eq "detail"} {
+    # scan_en is held by case analysis in every mode, and repair_design leaves
+    # a constant net alone, which left its 17,900 loads on one wire. The
+    # analysis is lifted while the nets are repaired.
+    unset_case_analysis [get_ports scan_en]
     estimate_parasitics -placement
     repair_design
     detailed_placement
+    read_constraints func
 
     estimate_parasitics -placement
     repair_timing -setup -skip_pin_swap -repair_tns 50
@@ -157,7 +162,15 @@ if {$step eq "detail"} {
         -display_option {Nets/Ground false} \
         $::env(PNR_DIR)/reports/3_place.png
 
-    # Congestion of the placed design, not kept in the database
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Placed congestion
+# ------------------------------------------------------------------------------
+
+# A global route of the placed design, not kept in the database
+if {$step eq "congestion"} {
     utl::teeFileBegin $::env(PNR_DIR)/reports/3_place_congestion.rpt
     global_route -allow_congestion -verbose
     utl::teeFileEnd

@@ -1,0 +1,114 @@
+# ==============================================================================
+# cts.tcl : clock trees and timing repair on the built trees
+# ==============================================================================
+
+source flow/scripts/stage.tcl
+
+read_db $::env(PNR_DIR)/3_place.odb
+set block [ord::get_db_block]
+
+read_constraints func
+set_rc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder puts macros on a tree of their own, clocked well ahead of
+# the registers. Their clock pins are taken off before the tree is built and
+# hung on the register tree after it, on the nearest leaf that drives
+# registers of the same net.
+set rams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin   [$inst findITerm clk]
+    set net   [$pin getNet]
+    set peers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+        lappend peers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    if {$peers eq {}} {
+        utl::error FLW 40 "[$inst getName] shares its clock net [$net getName] with no register"
+    }
+    lappend rams [list $inst $peers]
+    $pin disconnect
+}
+utl::info FLW 41 "[llength $rams] SRAM clock pins taken off the tree"
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# SLVT buffers keep the insertion delay and its spread across corners low.
+# The clock-pin slew limit is met at the slow corner with a tenth to spare.
+set_max_transition -clock_path 75 [all_clocks]
+
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf              BUFx24_ASAP7_75t_SL \
+    -buf_list              {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+    -sink_clustering_enable \
+    -sink_clustering_size  20 \
+    -sink_clustering_max_diameter 40 \
+    -balance_levels \
+    -repair_clock_nets
+
+# Each SRAM joins the leaf net of the nearest buffer that drives its peers.
+foreach entry $rams {
+    lassign $entry inst peers
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    set distance 1e18
+    foreach peer $peers {
+        set net [[[$block findInst [lindex $peer 0]] findITerm [lindex $peer 1]] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] dx dy
+        set d [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set best $net
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 42 "no leaf net found for [$inst getName]"
+    }
+    $pin connect $best
+    utl::info FLW 43 "[$inst getName] clocked from [$best getName], [format %.1f [expr {$distance / 1000.0}]] um away"
+}
+
+detailed_placement
+write_db $::env(PNR_DIR)/4_1_tree.odb
+estimate_parasitics -placement
+report_clock_skew
+
+# ------------------------------------------------------------------------------
+# Repair on the built trees
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the mean clock arrival, so the constraints are
+# read again once the trees exist.
+set ::clock_tree_built 1
+read_constraints func
+set_max_transition -clock_path 75 [all_clocks]
+estimate_parasitics -placement
+
+# Setup repair waits for global route, where the wires are known. Here it
+# stalled at one endpoint for 800 iterations with the clock skew of the
+# gated branches in its path. Hold is repaired in full.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies $block
+write_db $::env(PNR_DIR)/4_cts.odb
+
+estimate_parasitics -placement
+report_slack $::env(PNR_DIR)/reports/4_cts.rpt func
+report_clock_skew >> $::env(PNR_DIR)/reports/4_cts.rpt
+report_checks -scenes slow -path_delay max -group_path_count 5 -format end >> $::env(PNR_DIR)/reports/4_cts.rpt

@@ -1,0 +1,61 @@
+# ==============================================================================
+# final.tcl : fill, final database, netlist and DEF
+# ==============================================================================
+
+source flow/scripts/stage.tcl
+
+read_db $::env(PNR_DIR)/5_route.odb
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Decaps go first, so that the largest gaps take charge storage, and fillers
+# close what remains.
+filler_placement -prefix FILLER_ {
+    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+global_connect
+check_placement -verbose
+check_supplies $block
+
+# ------------------------------------------------------------------------------
+# Outputs
+# ------------------------------------------------------------------------------
+
+write_db      $::env(PNR_DIR)/6_final.odb
+write_def     $::env(PNR_DIR)/6_final.def
+write_verilog $::env(PNR_DIR)/6_final.v
+
+# The layout picture of the routed design
+save_image -width 1600 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(PNR_DIR)/reports/6_final.png
+
+# ------------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ------------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_constraints func
+set_rc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(PNR_DIR)/6_final.spef
+read_spef -corner slow $::env(PNR_DIR)/6_final.spef
+read_spef -corner fast $::env(PNR_DIR)/6_final.spef
+
+set report $::env(PNR_DIR)/reports/6_final.rpt
+report_slack $report func
+set channel [open $report a]
+puts $channel ""
+close $channel
+report_clock_skew                                                          >> $report
+report_checks -scenes slow -path_delay max -group_path_count 5 -format end >> $report
+report_checks -scenes fast -path_delay min -group_path_count 5 -format end >> $report
+report_checks -scenes slow -path_delay max -fields {slew capacitance fanout} >> $report
+report_check_types -max_slew -max_capacitance -violators                  >> $report
+report_design_area                                                         >> $report

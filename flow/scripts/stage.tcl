@@ -1,0 +1,80 @@
+# ==============================================================================
+# stage.tcl : views and checks shared by the later stages
+# ==============================================================================
+
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+
+# The SRAMs have one view, read into both corners (STA-1140), and the FF and
+# SS views of a few XOR and half-adder cells list different arcs (STA-1111).
+suppress_message STA 1140
+suppress_message STA 1111
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+# Every object that the SDC names must exist.
+proc read_constraints {mode} {
+    set ::SIGNOFF_MODE $mode
+    utl::teeStringBegin
+    read_sdc $::env(SDC_FILE)
+    set log [utl::teeStringEnd]
+    foreach line [split $log \n] {
+        if {[regexp {WARNING STA-\d+\].*(not found|no valid objects)} $line]} {
+            utl::error FLW 30 "$mode constraints name a missing object: $line"
+        }
+    }
+}
+
+# Every cell must have its supply pins on VDD and VSS.
+proc check_supplies {block} {
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+                utl::warn FLW 31 "[$inst getName] [[$iterm getMTerm] getName] is not on its supply"
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        utl::error FLW 32 "$open supply pins unconnected"
+    }
+}
+
+# M8 and M9 carry no resistance in the platform, which stops the drop
+# analysis (PSM-0021). The values are those of the extraction rules.
+proc set_rc {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                       -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Setup at the slow corner and hold at both, one line each
+proc report_slack {file mode} {
+    set slow  [sta::find_scene slow]
+    set fast  [sta::find_scene fast]
+    set lines [list [format "%-6s %-9s %12s %12s %8s" mode check "slack (ps)" "TNS (ps)" failing]]
+    # The count of failing endpoints is taken over both corners.
+    foreach {check scene bound} [list "setup SS" $slow max "hold SS" $slow min "hold FF" $fast min] {
+        set slack [expr {[sta::worst_slack_scene $scene $bound] * 1e12}]
+        set tns   [expr {[sta::total_negative_slack_scene_cmd $scene $bound] * 1e12}]
+        set count [sta::endpoint_violation_count $bound]
+        lappend lines [format "%-6s %-9s %12.1f %12.1f %8d" $mode $check $slack $tns $count]
+    }
+    set channel [open $file w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
