@@ -435,11 +435,12 @@ GCFG. Its fields are given in the following table.
      - spare
      - stored and read back, no function
 
-The enable and the limit are mirrored in the engine and take effect from the first line stamped after the write.
-The link mask takes effect from the first line that reads the settings word after the write.
-After a core reset every group is disabled with a limit of 1, whatever its settings word holds, until software
-writes the word. After a BIST run every group is disabled and keeps the limit it had, while the settings words
-read 0. GSTAT shows the enable in force, while a GCFG read returns the stored word.
+The enable and the limit are mirrored in the engine and take effect from the first line stamped after the write. A
+line of the written group can be held for one more cycle. The link mask takes effect from the first line that reads
+the settings word after the write. After a core reset every group is disabled with a limit of 1, whatever its
+settings word holds, until software writes the word. After a BIST run every group is disabled and keeps the limit
+it had, while the settings words read 0. GSTAT shows the enable in force, while a GCFG read returns the stored
+word.
 
 9. Registers
 ============
@@ -575,10 +576,11 @@ The fields that need more than the map are given in the following table.
    * - Field
      - Behaviour
    * - DRAIN[15:0]
-     - After a core reset every ack is dropped for DRAIN x 16 + 1 core cycles, counted from the first core cycle
-       after the reset or, if later, from the first DRAIN write since the last APB reset as seen through its
-       synchronizer (Figbird-RCE Specification, section 6.3). ``wr_tready`` is low throughout and can rise two
-       cycles after the last cycle of the drain. The maximum is 1,048,561 cycles (989 us).
+     - After a core reset every ack is dropped until the drain has ended. The drain lasts DRAIN x 16 + 1 core
+       cycles, counted from the second core cycle after the reset or, if later, from the first DRAIN write since
+       the last APB reset as seen through its synchronizer (Figbird-RCE Specification, section 6.3). ``wr_tready``
+       is low throughout and can rise two cycles after the last cycle of the drain. With DRAIN written before the
+       reset, the drain ends at most 1,048,562 cycles (989 us) after it.
    * - DRAIN[31]
      - Set by a DRAIN write, cleared by APB reset.
    * - RETRY[2:0]

@@ -99,10 +99,11 @@ line sits in the input queue at the west edge.
    * - 1
      - settings word from the macro, link mask registered with the line
    * - 2
-     - stamp: enable and outstanding limit checked against the mirror in the group-state file, sequence number,
-       slot from the allocator, link chosen from the registered mask, first CRC stage
+     - stamp: enable and room below the limit checked against flops of the group-state file, oldest sequence
+       number and line count registered, slot from the allocator, link chosen from the registered mask, first
+       CRC stage
    * - 3
-     - second CRC stage
+     - second CRC stage, sequence number added from the registered oldest number and count
    * - 4
      - journal and table writes issued, line handed to its framer for the first send
    * - 5
@@ -116,6 +117,10 @@ settings macro is read as the line leaves the queue, a cycle before the stamp st
 flop when the link is chosen. The enable and the limit are checked against flops in the stamp cycle, so a
 settings write between the read and the stamp takes effect on that line's stamp, while the line keeps the link
 mask that it read. A line held in the stamp stage keeps its mask.
+
+The write stage keeps registered flags beside its slot number. A flag set for a valid line that is sent selects
+the first send into the framer feed, and one write flag a bank selects the macros, so neither select waits on a
+decode of the write stage's slot.
 
 The input queue holds three lines. ``wr_tready`` comes straight from a register and is computed from the queue's
 fill as if no line left in that cycle, so no stall reaches the ready flop and three entries still sustain line
@@ -131,6 +136,12 @@ gives each line one of the allowed links that is free, in round robin from the l
 A group whose mask allows one link runs at a quarter of line rate and a group with two links at half, and the
 intake stalls on its lines. The chosen link is kept in the table entry so that a retransmission goes out on the
 same link.
+
+Each framer has an output register for the beat on the link. It is loaded with beat 0 when a line starts and
+with the next beat on every transfer, so ``lnk_data`` comes from a flop like the sideband. Which of the two it
+loads is known from flops and from the line waiting or offered, so ``lnk_ready`` reaches only the register's
+clock gate. On a transfer of the last beat the register reloads that beat, so the data holds while the link is
+idle.
 
 A retransmission waits until nothing is in flight to its recorded link and keeps new lines off that link
 meanwhile. When it is granted, the stamp stage stalls for one cycle, and the retransmitted line takes the
@@ -157,7 +168,7 @@ computed from registered state where possible to keep the path to the ready regi
    * - every allowed link has a line in flight or waits for a retransmission
      - until a framer takes its line
    * - settings word written or read from APB
-     - one cycle
+     - one cycle, and one more for a line of the written group (section 4.2)
    * - bank reader has waited 16 cycles
      - one cycle in every four until the reader is served
    * - retransmission granted a framer slot
@@ -169,18 +180,29 @@ computed from registered state where possible to keep the path to the ready regi
 Each of the four ack channels is registered at the east edge, and its group is registered in one-hot form as
 well. The ack checks are pipelined over the two cycles that follow. In the first, every registered ack is checked
 against its group's window and the slot's flags, channels that carry one line are merged, and the results are
-registered. The slot's open bit is read in two steps. The word of eight bits that holds it is registered in the
-first cycle and the bit is picked in the second, and both steps see the flags of the first cycle. In the second
-cycle, the updates are applied after a correction for what happened in the check cycle. An ack for the line that
-retired in that cycle is dropped, later lines of that group move up one place in the window, and an ack for a slot
-that a live ack marked in that cycle is dropped. An ack thus takes effect at the end of the second cycle after the
-one in which it is at the pins, and the line can retire in the next cycle.
+registered.
 
-The acked and pending maps take an ack without the two corrections, because these settle last in the cycle. This
-changes no state. A repeated ack marks a slot that is already acked, and the slot of the line that retired in the
-check cycle is freed in the update cycle, which clears its written and pending bits. The corrections still apply
-to the group's head and second-line flags, to naks, and to the live acks that the successor lookup of section 4.3
-folds into its flags.
+The window test splits the sequence number at bit 10. A count of at most 512 lets only offsets below 1024 be
+live, so the upper six bits of the number must equal those of the oldest number, or exceed them by one when the
+lower ten bits borrow. The lower difference minus the count must be negative, or below -1024 after a borrow. The
+upper compares run beside a 12-bit carry-save sum with a log-depth carry, so no carry runs into the upper six
+bits. The line's place in its group (first, second, third or later) comes from equality tests of the oldest
+number against seq, seq - 1 and seq - 2, which are formed from flops while the window is selected.
+
+The slot's open bit is read in two steps. The word of eight bits that holds it is registered in the first cycle and
+the bit is picked in the second, and both steps see the flags of the first cycle. The bit position, the line's
+place and its group are registered one-hot, so the update stage picks the bit, corrects the place and decodes the
+group with single gates. In the second cycle, the updates are applied after a correction for what happened in the
+check cycle. An ack for the line that retired in that cycle is dropped, later lines of that group move up one place
+in the window, and an ack for a slot that a live ack marked in that cycle is dropped. An ack thus takes effect at
+the end of the second cycle after the one in which it is at the pins, and the line can retire in the next cycle.
+
+The acked and pending maps take an ack without the two corrections, and the pending map takes a nak without the
+retire correction, because these settle last in the cycle. This changes no state. A repeated ack marks a slot that
+is already acked, and the slot of the line that retired in the check cycle is freed in the update cycle, which
+clears its written and pending bits. The corrections still apply to the group's head and second-line flags and to
+the live acks that the successor lookup of section 4.3 folds into its flags, and the repeat correction applies to
+naks as well.
 
 The window and flags are those of the check cycle, before that cycle's stamp. An ack for a line stamped in the
 check cycle is therefore not live. Such an ack can only come from a transport that echoes a line before it was
@@ -230,6 +252,10 @@ ships no model of the 64x28 macro, so the project writes it.
 3.2 Bank Access
 ---------------
 
+Each bank has its own 256 bits of the free map and two ready rows in flops. The lowest free row of a bank is found
+through a prefix OR of its map, and its number is an OR encode of that one-hot row. The ready rows and counts are
+formed from flops for both outcomes of the stamp, and the stamp picks one.
+
 The allocator hands out even and odd slots alternately, so at line rate the intake writes each bank every other
 cycle. The free cycle of each bank serves two readers, the retransmit engine and the timeout scanner, in round
 robin. When one bank has no free slot the intake writes the other bank in consecutive cycles and takes all of its
@@ -238,7 +264,8 @@ cycle after it until it is served. Each stall leaves both banks free two cycles 
 bank can take the first of these free cycles, but the round robin then gives the next one to the waiting reader.
 A reader is therefore served at the latest after 22 cycles of waiting, in the free cycle that follows its second
 stall. The stall repeats every fourth cycle, and not every cycle, because a stall only shows at the banks two
-cycles later.
+cycles later. The wait counters run one cycle behind a registered miss flag, and the stall is formed from the
+counter and that flag, which gives the same stall cycles as a counter that is up to date.
 
 3.3 Journal Depth Against Ack Round Trip
 ----------------------------------------
@@ -300,6 +327,9 @@ outstanding, modulo 65536.
    * - enable, limit minus one (mirror)
      - 1 + 9
      - written with the settings word
+   * - room below the limit
+     - 1
+     - registered compare of the count with the limit, picked by the stamp and retire
    * - failed, clear pending
      - 1 + 1
      - failure and its clear
@@ -310,12 +340,14 @@ outstanding, modulo 65536.
      - 2
      - sticky until the write's last line retires
 
-This is 66 flops a group, or 2,112 at 32 groups. For the single-cycle retire each group also keeps a copy of its
-head's flags (4 bits), its second slot with that slot's flags and a valid bit (14 bits), and a bit that marks a
-head still waiting for its lookup, so the file holds 85 flops a group, or 2,720 in all. The successor lookup uses
-86 shared flops (the read slot, the registered result with its flags, and two one-hot group marks of 32 bits), and
-the copy of the round-robin mask another 32. The per-slot part, in ``rce_slot_state`` and the pending map of
-``rce_retx``, is given in the next table.
+This is 67 flops a group, or 2,144 at 32 groups. For the single-cycle retire each group also keeps a copy of its
+head's flags (4 bits), its second slot with that slot's flags and a valid bit (14 bits), its third slot with that
+line's last and unsent bits and a valid bit (12 bits), a bit that marks a head still waiting for its lookup, and
+two bits that hold the head's eligibility for the next cycle. The file therefore holds 100 flops a group, or 3,200
+in all. The successor lookup uses 99 shared flops (the slot being read with its last and unsent bits, the
+registered result with its flags and the link behind it, and two one-hot group marks of 32 bits), and the copy of
+the round-robin mask another 32. The per-slot part, in ``rce_slot_state`` and the pending map of ``rce_retx``, is
+given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +369,17 @@ the copy of the round-robin mask another 32. The per-slot part, in ``rce_slot_st
      - 1
      - retransmission wanted (the 512-bit pending map)
 
-This is 14 flops a slot, or 7,168 in all. Each group's state and each slot's next pointer sit behind a clock gate.
-The stamp, the tail slot and the new link are registered before the link is written, because the stamp decision
-settles late in its cycle and the 512 clock-gate enables and next pointers would otherwise hang off it. A link is
-read at the earliest two cycles after its successor's stamp, because a lookup needs three lines in the group when
-the head retires, so the delayed write needs no bypass.
+This is 14 flops a slot, or 7,168 in all. The table write reaches the 512 written and acked flags decoded in two
+parts, both registered in the intake. The upper five slot bits are one-hot with the valid bit folded in (and, for
+the acked flag, the unsent bit), and the lower four bits are one-hot, so each flag takes a two-input AND.
+
+Each group's state and each slot's next pointer sit behind a clock gate. The stamp, the tail slot and the new link
+are registered before the link is written, because the stamp decision settles late in its cycle and the 512
+clock-gate enables and next pointers would otherwise hang off it. A lookup uses the link that it reads only when
+the group held four lines at the retire, so the line that the link points to was stamped at least two cycles
+before the read. A third line stamped later is taken from its stamp instead. The slot read by a lookup was
+stamped at least two cycles before as well, so neither the delayed link write nor the delayed acked clear needs a
+bypass.
 
 4.2 Stamp and Acks
 ------------------
@@ -351,6 +389,12 @@ group's tail and counts the line as outstanding. A line of a disabled or failed 
 same way with its unsent bit set, and is not sent. An unsent line is marked acked in the cycle in which its table
 entry is written. That hides it from acks, from the timeout scanner and from the retransmit engine, which see
 only slots that are written and not acked.
+
+Each group registers whether it has room below its limit. The count moves by at most one line a cycle, so the
+compares for the count after a stamp, after a retire and for an unchanged count are made ahead from flops, and
+the stamp and retire of the cycle pick one. The stamp decision then selects one bit. A settings write to a group
+clears its room for one cycle, and the next cycle compares against the new limit, so a line of the written group
+waits one cycle more.
 
 The intake hands the group of its stamp stage to the group-state file as a one-hot select, registered with the
 line, so the stamp lookup needs no decode.
@@ -364,31 +408,41 @@ cycle.
 --------------
 
 Retirement picks one group in round robin among those whose head slot is eligible, advances it by one line along
-its chain and sends the head slot back to the allocator. A head slot is eligible when it is written, is not held
-by the retransmit engine, and is acked, unsent or in a failed group. The slot is freed in the cycle after its
-retire, which keeps the 512-way decodes of the free off the retire path. Freeing clears its written and pending
-bits, and its acked bit is cleared in the cycle after it is stamped again. The ack window and the written bit
-already exclude the slot in between, because the written bit stays clear until the table write two cycles after
-the stamp. Retirement is the only place where a slot is freed.
+its chain and sends the head slot back to the allocator. A head slot is eligible when it is written, is not held by
+the retransmit engine, and is acked, unsent or in a failed group. Eligibility is prepared a cycle ahead. Each group
+registers whether the head that it will have in the next cycle is written and acked, unsent or failed, and whether
+that head is the slot that the retransmit engine will hold, which ``rce_retx`` also gives out one cycle early. The
+round robin therefore starts from flops. The slot is freed in the cycle after its retire, which keeps the 512-way
+decodes of the free off the retire path. Freeing clears its written and pending bits, and its acked bit is cleared
+in the cycle after it is stamped again. The ack window and the written bit already exclude the slot in between,
+because the written bit stays clear until the table write two cycles after the stamp. Retirement is the only place
+where a slot is freed.
 
 The round robin keeps a registered mask of the groups above the last grant. A grant goes to the lowest eligible
 group in the mask, or to the lowest eligible group when none is in it, and both are found with a log-depth prefix
 OR. ``rce_gstate`` keeps an identical copy of the mask and the grant logic, which gives the
 groups a one-hot grant without the encode and decode of the group number. Both copies see the same eligible
-groups and update on the same retire.
+groups and update on the same retire. The completion FIFO's room reaches the groups from the fill register of
+``rce_retire``, and a group's clock gates open for a ready head rather than for the grant.
 
 Back-to-back retires of one group must see each other, so this update closes in one cycle. Each group keeps its
 second slot and that slot's flags ready, and the retire loads them as the new head in the same cycle. Each group
 also steps its own oldest sequence number, running length and write-error bits, so only the one-hot grant reaches
-the groups in the retire cycle. The slot behind the new head is looked up in the next cycle, and the result is
-registered and handed to the group in the cycle after as its second slot. A group that retires again before the
-result is handed over marks its head as waiting. The waiting head is then read from the result register, with
-its eligibility taken from the registered flags. The table write and the acks of the lookup cycle are folded into
-the registered flags, and those of the hand-over cycle are applied as to any head or second slot, so the retire
-and ack timing of a group does not change. A lookup for the successor of a waiting head takes its slot straight
-from the result of the lookup still under way. A retired line with its last bit set pushes a completion
-built from the group's running length and write-error bits, and clears both. A full completion FIFO stops
-retirement.
+the groups in the retire cycle.
+
+Behind the second slot each group keeps its third, with that line's last and unsent bits. A retire makes the third
+slot the second, and in the next cycle ``rce_slot_state`` reads that slot's written and acked bits and its link
+side by side, so no 512-way select waits on another. The result is registered and handed to the group in the cycle
+after, the flags with the second slot and the link as the new third slot. A group that retires again before the
+result is handed over marks its head as waiting. The waiting head is then read from the result register, with its
+eligibility taken from the registered flags. The table write and the acks of the lookup cycle are folded into the
+registered flags, and those of the hand-over cycle are applied as to any head or second slot, so the retire and ack
+timing of a group does not change. When the third slot of a retiring group is still in the lookup, the next lookup
+takes its slot straight from the link that the current lookup reads. That link select must close in one cycle for a
+group that retires in every cycle.
+
+A retired line with its last bit set pushes a completion built from the group's running length and write-error
+bits, and clears both. A full completion FIFO stops retirement.
 
 A retiring line sets write-error bit 1 when it is unsent. It sets write-error bit 0 only when its group is failed
 as it retires and the line was not acknowledged by then, that is, when it retires without its ack because its
@@ -413,20 +467,20 @@ decided.
 5.1 Retransmit Engine
 ---------------------
 
-The engine takes one pending slot at a time and holds it until it is done with it. In every idle cycle the
-lowest pending slot is found and registered, and the engine takes the registered slot in the next cycle. A slot
-that becomes pending after that search waits for the next one, even when its number is lower. The engine reads
-the slot's table entry and journal row together in a free cycle of the slot's bank. The slot's open bit is
-registered from the take onwards, so the engine lets the slot go without a send if its ack took effect two
-cycles or more before that read, or if it was freed at any time up to the read. An ack that takes effect in the
-cycle before the read does not stop the send. This is harmless, because a held slot does not retire and the ack
-of the extra send is not live. A registered slot whose pending bit an ack or a free has cleared since the search
-is still taken and then let go in the same way. A slot that retires in the cycle of the take is freed in the
-first cycle of the hold and is let go. If the entry's retry count has reached the retry limit,
-the engine marks the group failed and sends nothing. Otherwise it recomputes the CRC in its own ``rce_crc32c``,
-waits for a framer slot on the recorded link, sends the line with ``lnk_retry`` set and writes back the entry with
-the retry count plus one and the current epoch. A held slot does not retire, so the write-back never lands on the
-entry of a later line.
+The engine takes one pending slot at a time and holds it until it is done with it. In every idle cycle the lowest
+pending slot is found and registered, and the engine takes the registered slot in the next cycle. A slot that
+becomes pending after that search waits for the next one, even when its number is lower. The engine reads the
+slot's table entry and journal row together in a free cycle of the slot's bank. The slot's open bit is registered
+from the take onwards, as the word of eight that holds it, and the bit is picked from that register in the next
+cycle, so the engine lets the slot go without a send if its ack took effect two cycles or more before that read, or
+if it was freed at any time up to the read. An ack that takes effect in the cycle before the read does not stop the
+send. This is harmless, because a held slot does not retire and the ack of the extra send is not live. A registered
+slot whose pending bit an ack or a free has cleared since the search is still taken and then let go in the same
+way. A slot that retires in the cycle of the take is freed in the first cycle of the hold and is let go. If the
+entry's retry count has reached the retry limit, the engine marks the group failed and sends nothing. Otherwise it
+recomputes the CRC in its own ``rce_crc32c``, waits for a framer slot on the recorded link, sends the line with
+``lnk_retry`` set and writes back the entry with the retry count plus one and the current epoch. A held slot does
+not retire, so the write-back never lands on the entry of a later line.
 
 The engine serves one slot at a time, so one link that is held not ready delays retransmissions for the other
 links as well. This is accepted because retransmission is rare and the engine is small. A pending slot also waits
@@ -535,12 +589,50 @@ The pass-through bus never leaves the ``fab_clk`` domain.
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. Each reset
 port enters its domain through a two-flop synchronizer (``rce_reset_sync``), whose output rises and falls two
-edges after the port. Data registers without a reset are qualified by valid flags that have one. The retransmit
-engine and the timeout scanner take a registered copy of the core reset, because they are placed at the far edge
-from its synchronizer, so they enter and leave reset one cycle after the rest of the core. In the first cycle
-after a core reset no nak, ack or timeout can reach them, because no slot is written and acks are dropped during
-the drain. What they do in the first cycle of a core reset is cleared with them in the next. The resets may
-be asserted together or alone, in any order. The following table gives what a reset of one domain alone does.
+edges after the port. Data registers without a reset are qualified by valid flags that have one.
+
+The synchronized core reset is distributed through a tree of flops. Each unit behind the pins takes a registered
+copy, placed among its flops, so it enters and leaves reset one cycle after the synchronizer output. The registers
+that drive the pins and the core side of the APB crossing stay on the synchronizer output, so every output still
+takes its reset value on the second ``clk`` edge after ``rst_n`` falls and keeps it until the second edge after
+``rst_n`` rises. The copies are kept apart in synthesis. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Reset
+     - Logic
+   * - synchronizer output
+     - ``wr_tready``, ``rce_retire`` (completion FIFO and its round robin), the four framers (``rce_framer``),
+       core side of ``rce_apb_regs``
+   * - ``intake_rst``
+     - ``rce_intake`` except ``wr_tready``, and the drain counter in it
+   * - ``alloc_rst``
+     - ``rce_slot_alloc``
+   * - ``gstate_rst``
+     - ``rce_gstate``
+   * - ``slot_rst``
+     - ``rce_slot_state``
+   * - ``ack_rst``
+     - ``rce_ack``
+   * - ``engine_rst``
+     - ``rce_retx`` and ``rce_tscan`` with the epoch counter
+   * - ``dispatch_rst``
+     - ``rce_dispatch``
+   * - ``bist_rst``
+     - ``rce_mbist``
+   * - ``local_rst``
+     - bank arbitration and reader wait counters, BIST running flag, settings access flags and free register of the
+       top level
+
+The whole core behind the pins is in reset for at least 41 cycles together with the pin registers, and the pin
+registers leave reset first, so no unit sees another unit's traffic in the cycle between. The framers get no line
+while the dispatcher and the intake are still in reset, and no line retires while the group-state file is in
+reset. What the units do in the first cycle of a core reset is cleared with them in the next.
+
+The resets may be asserted together or alone, in any order. The following table gives what a reset of one domain
+alone does.
 
 .. list-table::
    :header-rows: 1
@@ -566,10 +658,11 @@ be asserted together or alone, in any order. The following table gives what a re
 A core reset ends every write in flight without a completion, and may cut a line between ``lnk_sop`` and
 ``lnk_eop``. After it ends, the engine drops every ack and holds ``wr_tready`` low for the drain, so that acks of
 lines sent before the reset cannot match new lines. The drain lasts DRAIN x 16 + 1 core cycles, counted from the
-first core cycle out of reset in which the DRAIN written flag is seen, and ``wr_tready`` can rise two cycles after
-its last cycle. The flag is set by a DRAIN write, cleared by an APB reset, and reaches the core through a two-flop
-synchronizer. After a joint reset, or an APB reset followed by a core reset, the engine therefore waits for
-software to write DRAIN and then counts the full drain.
+first cycle in which the intake is out of reset and sees the DRAIN written flag, and ``wr_tready`` can rise two
+cycles after its last cycle. The intake leaves reset one cycle after the synchronizer output, so the drain starts
+at the earliest in the second core cycle after the reset. The flag is set by a DRAIN write, cleared by an APB
+reset, and reaches the core through a two-flop synchronizer. After a joint reset, or an APB reset followed by a
+core reset, the engine therefore waits for software to write DRAIN and then counts the full drain.
 
 No port accepts a transfer while the logic behind it is in reset. The intake, completion and link ports are held
 by the core reset as stated above. The ack channels have no ready, and acks are dropped during core reset and the

@@ -81,16 +81,6 @@ module figbird_rce
     .rst      (core_rst)
   );
 
-  // The retransmit engine and the scanner sit at the far edge from the reset
-  // synchronizer, so they take a registered copy of the core reset and enter
-  // and leave reset one cycle after the rest of the core. No nak, ack or
-  // timeout can reach them in that cycle.
-  logic engine_rst;
-
-  always_ff @(posedge clk) begin
-    engine_rst <= core_rst;
-  end
-
   rce_reset_sync u_apb_reset_sync (
     .clk      (apb_clk),
     .rst_n_in (apb_rst_n),
@@ -111,6 +101,70 @@ module figbird_rce
 
   // Scan outputs
   assign scan_out = '0;
+
+  // ============================================================================
+  // Core reset tree
+  // ============================================================================
+
+  // Every unit behind the pins takes its own registered copy of the core
+  // reset, placed among its flops, and enters and leaves reset one cycle after
+  // the synchronizer. The registers that drive wr_tready, the completion port
+  // and the links stay on the synchronizer output, so the pins keep their
+  // reset timing. The keep attribute stops synthesis merging the copies.
+  logic intake_rst;
+  logic alloc_rst;
+  logic gstate_rst;
+  logic slot_rst;
+  logic ack_rst;
+  logic engine_rst;
+  logic dispatch_rst;
+  logic bist_rst;
+  logic local_rst;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    intake_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    alloc_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    gstate_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    slot_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    ack_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    engine_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    dispatch_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bist_rst <= core_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_rst <= core_rst;
+  end
 
   // ============================================================================
   // Pass-through bus
@@ -189,7 +243,8 @@ module figbird_rce
   logic [GROUPS-1:0]     lookup_hot;
   logic                  lookup_room;
   logic                  lookup_unsent;
-  logic [SEQ_BITS-1:0]   lookup_seq;
+  logic [SEQ_BITS-1:0]   lookup_oldest;
+  logic [COUNT_BITS-1:0] lookup_count;
   logic                  stamp_valid;
   logic [GROUP_BITS-1:0] stamp_group;
   logic [SLOT_BITS-1:0]  stamp_slot;
@@ -201,10 +256,14 @@ module figbird_rce
   logic                  link_ok;
   logic [LINK_BITS-1:0]  link_choice;
   logic                  s3_valid;
-  logic                  s3_sent;
+  logic                  s3_send;
+  logic [1:0]            s3_bank;
   logic [SLOT_BITS-1:0]  s3_slot;
   entry_t                s3_entry;
   frame_t                s3_frame;
+  logic [SLOTS/16-1:0]   s3_upper_hot;
+  logic [SLOTS/16-1:0]   s3_unsent_hot;
+  logic [15:0]           s3_lower_hot;
 
   // Allocator
   logic                 slot_available;
@@ -217,8 +276,9 @@ module figbird_rce
   logic                              link_write;
   logic [SLOT_BITS-1:0]              link_tail;
   logic [SLOT_BITS-1:0]              refill_slot;
-  logic [SLOT_BITS-1:0]              refill_next;
-  slot_flags_t                       refill_flags;
+  logic                              refill_written;
+  logic                              refill_acked;
+  logic [SLOT_BITS+1:0]              refill_link;
   logic [SLOTS-1:0]                  open_map;
   logic [COUNT_BITS-1:0]             lines_held;
 
@@ -231,6 +291,7 @@ module figbird_rce
   logic [LINKS-1:0][SLOT_BITS-1:0] ack_slot;
 
   // Retirement
+  logic                   retire_room;
   logic                   retire_valid;
   logic [GROUP_BITS-1:0]  retire_group;
   logic [SLOT_BITS-1:0]   retire_slot;
@@ -244,6 +305,8 @@ module figbird_rce
   // Retransmission and timeouts
   logic                  held_valid;
   logic [SLOT_BITS-1:0]  held_slot;
+  logic                  held_next_valid;
+  logic [SLOT_BITS-1:0]  held_next;
   logic                  fail_valid;
   logic [5:0]            fail_group;
   logic                  retx_request;
@@ -318,7 +381,7 @@ module figbird_rce
 
   rce_mbist u_mbist (
     .clk           (clk),
-    .rst           (core_rst),
+    .rst           (bist_rst),
     .start         (bist_start),
     .idle          (lines_held == '0 && intake_empty),
     .bist_mismatch ({settings_mismatch, table_mismatch, journal_mismatch}),
@@ -339,7 +402,7 @@ module figbird_rce
   logic bist_finished;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       bist_running_q <= 1'b0;
     end else begin
       bist_running_q <= bist_running;
@@ -372,7 +435,7 @@ module figbird_rce
   assign gcfg_write  = gcfg_access && gcfg_wr_req;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       gcfg_served <= 1'b0;
       gcfg_read_q <= 1'b0;
     end else begin
@@ -416,6 +479,11 @@ module figbird_rce
   // scanner share the remaining cycles round robin. A reader that has waited
   // 16 cycles stalls the intake every fourth cycle until it is served, since
   // a second reader of the same bank can take the first bubble.
+  //
+  // The grants settle late at the east edge, so a missed request is
+  // registered first and the wait counters run a cycle behind it. The stall
+  // is formed from the counter and the registered miss together, which gives
+  // exactly the stall of a counter that is up to date.
   logic [1:0] bank_write;
   logic [1:0] retx_wants;
   logic [1:0] scan_wants;
@@ -424,10 +492,12 @@ module figbird_rce
   logic [1:0] scan_first;
   logic [4:0] retx_wait;
   logic [4:0] scan_wait;
+  logic       retx_missed;
+  logic       scan_missed;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_write[b] = s3_valid && (s3_slot[0] == 1'(b));
+      bank_write[b] = s3_bank[b];
       retx_wants[b] = retx_request && (retx_slot[0] == 1'(b));
       scan_wants[b] = scan_request && (scan_slot[0] == 1'(b));
       retx_wins[b]  = !bank_write[b] && !bist_running && retx_wants[b] && !(scan_wants[b] && scan_first[b]);
@@ -439,10 +509,12 @@ module figbird_rce
   assign scan_grant = |scan_wins;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
-      scan_first <= '0;
-      retx_wait  <= '0;
-      scan_wait  <= '0;
+    if (local_rst) begin
+      scan_first  <= '0;
+      retx_wait   <= '0;
+      scan_wait   <= '0;
+      retx_missed <= 1'b0;
+      scan_missed <= 1'b0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (retx_wins[b]) begin
@@ -451,12 +523,21 @@ module figbird_rce
           scan_first[b] <= 1'b0;
         end
       end
-      retx_wait <= (retx_request && !retx_grant) ? retx_wait + 5'(retx_wait != 5'd31) : '0;
-      scan_wait <= (scan_request && !scan_grant) ? scan_wait + 5'(scan_wait != 5'd31) : '0;
+      retx_missed <= retx_request && !retx_grant;
+      scan_missed <= scan_request && !scan_grant;
+      retx_wait   <= retx_missed ? retx_wait + 5'(retx_wait != 5'd31) : '0;
+      scan_wait   <= scan_missed ? scan_wait + 5'(scan_wait != 5'd31) : '0;
     end
   end
 
-  assign reader_stall = (retx_wait[4] && retx_wait[1:0] == 2'd0) || (scan_wait[4] && scan_wait[1:0] == 2'd0);
+  // The up-to-date count is one above the counter after a miss, and its
+  // stall values 16, 20, 24 and 28 are the counter values 15, 19, 23 and 27
+  logic retx_due;
+  logic scan_due;
+
+  assign retx_due     = retx_wait == 5'd15 || (retx_wait[4] && retx_wait[1:0] == 2'd3 && retx_wait != 5'd31);
+  assign scan_due     = scan_wait == 5'd15 || (scan_wait[4] && scan_wait[1:0] == 2'd3 && scan_wait != 5'd31);
+  assign reader_stall = (retx_missed && retx_due) || (scan_missed && scan_due);
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -517,7 +598,8 @@ module figbird_rce
 
   rce_intake u_intake (
     .clk            (clk),
-    .rst            (core_rst),
+    .rst            (intake_rst),
+    .ready_rst      (core_rst),
     .scan_en        (scan_en),
     .wr_tvalid      (wr_tvalid),
     .wr_tready      (wr_tready),
@@ -535,7 +617,8 @@ module figbird_rce
     .lookup_hot     (lookup_hot),
     .lookup_room    (lookup_room),
     .lookup_unsent  (lookup_unsent),
-    .lookup_seq     (lookup_seq),
+    .lookup_oldest  (lookup_oldest),
+    .lookup_count   (lookup_count),
     .slot_available (slot_available),
     .slot_free      (slot_free),
     .link_mask      (link_mask),
@@ -552,16 +635,20 @@ module figbird_rce
     .stamp_unsent   (stamp_unsent),
     .stamp_link     (stamp_link),
     .s3_valid       (s3_valid),
-    .s3_sent        (s3_sent),
+    .s3_send        (s3_send),
+    .s3_bank        (s3_bank),
     .s3_slot        (s3_slot),
     .s3_entry       (s3_entry),
     .s3_frame       (s3_frame),
+    .s3_upper_hot   (s3_upper_hot),
+    .s3_unsent_hot  (s3_unsent_hot),
+    .s3_lower_hot   (s3_lower_hot),
     .intake_empty   (intake_empty)
   );
 
   rce_slot_alloc u_slot_alloc (
     .clk        (clk),
-    .rst        (core_rst),
+    .rst        (alloc_rst),
     .take       (stamp_valid),
     .available  (slot_available),
     .slot       (slot_free),
@@ -575,12 +662,13 @@ module figbird_rce
 
   rce_gstate u_gstate (
     .clk             (clk),
-    .rst             (core_rst),
+    .rst             (gstate_rst),
     .scan_en         (scan_en),
     .lookup_select   (lookup_hot),
     .lookup_room     (lookup_room),
     .lookup_unsent   (lookup_unsent),
-    .lookup_seq      (lookup_seq),
+    .lookup_oldest   (lookup_oldest),
+    .lookup_count    (lookup_count),
     .stamp_valid     (stamp_valid),
     .stamp_group     (stamp_group),
     .stamp_slot      (stamp_slot),
@@ -594,12 +682,13 @@ module figbird_rce
     .head_acked      (head_acked),
     .succ_acked      (succ_acked),
     .refill_slot     (refill_slot),
-    .refill_next     (refill_next),
-    .refill_flags    (refill_flags),
-    .held_valid      (held_valid),
-    .held_slot       (held_slot),
+    .refill_written  (refill_written),
+    .refill_acked    (refill_acked),
+    .refill_link     (refill_link),
+    .held_next_valid (held_next_valid),
+    .held_next       (held_next),
     .retire_eligible (retire_eligible),
-    .retire_valid    (retire_valid),
+    .retire_room     (retire_room),
     .retire_slot     (retire_slot),
     .retire_last     (retire_last),
     .retire_status   (retire_status),
@@ -622,7 +711,7 @@ module figbird_rce
 
   rce_slot_state u_slot_state (
     .clk            (clk),
-    .rst            (core_rst),
+    .rst            (slot_rst),
     .scan_en        (scan_en),
     .stamp_valid    (stamp_valid),
     .stamp_slot     (stamp_slot),
@@ -632,15 +721,18 @@ module figbird_rce
     .link_tail      (link_tail),
     .written_valid  (s3_valid),
     .written_slot   (s3_slot),
-    .written_unsent (!s3_sent),
+    .written_upper  (s3_upper_hot),
+    .unsent_upper   (s3_unsent_hot),
+    .written_lower  (s3_lower_hot),
     .ack_set        (ack_set),
     .ack_live       (ack_live),
     .ack_slot       (ack_slot),
     .free_valid     (free_valid),
     .free_slot      (free_slot),
     .refill_slot    (refill_slot),
-    .refill_next    (refill_next),
-    .refill_flags   (refill_flags),
+    .refill_written (refill_written),
+    .refill_acked   (refill_acked),
+    .refill_link    (refill_link),
     .open_map       (open_map)
   );
 
@@ -650,7 +742,7 @@ module figbird_rce
 
   rce_ack u_ack (
     .clk          (clk),
-    .rst          (core_rst),
+    .rst          (ack_rst),
     .drain_active (drain_active),
     .ack_valid    (ack_valid),
     .ack_nak      (ack_nak),
@@ -671,33 +763,35 @@ module figbird_rce
   );
 
   rce_retx u_retx (
-    .clk           (clk),
-    .rst           (engine_rst),
-    .scan_en       (scan_en),
-    .retry_limit   (retry_limit),
-    .epoch         (epoch),
-    .nak_set       (nak_set),
-    .ack_set       (ack_set),
-    .timeout_valid (timeout_valid),
-    .timeout_slot  (timeout_slot),
-    .free_valid    (free_valid),
-    .free_slot     (free_slot),
-    .open_map      (open_map),
-    .held_valid    (held_valid),
-    .held_slot     (held_slot),
-    .bank_request  (retx_request),
-    .bank_write    (retx_write),
-    .bank_slot     (retx_slot),
-    .bank_entry    (retx_entry),
-    .bank_grant    (retx_grant),
-    .journal_rdata (journal_rdata),
-    .table_rdata   (table_rdata),
-    .fail_valid    (fail_valid),
-    .fail_group    (fail_group),
-    .send_request  (retx_send_request),
-    .send_link     (retx_send_link),
-    .send_grant    (retx_send_grant),
-    .send_frame    (retx_frame)
+    .clk             (clk),
+    .rst             (engine_rst),
+    .scan_en         (scan_en),
+    .retry_limit     (retry_limit),
+    .epoch           (epoch),
+    .nak_set         (nak_set),
+    .ack_set         (ack_set),
+    .timeout_valid   (timeout_valid),
+    .timeout_slot    (timeout_slot),
+    .free_valid      (free_valid),
+    .free_slot       (free_slot),
+    .open_map        (open_map),
+    .held_valid      (held_valid),
+    .held_slot       (held_slot),
+    .held_next_valid (held_next_valid),
+    .held_next       (held_next),
+    .bank_request    (retx_request),
+    .bank_write      (retx_write),
+    .bank_slot       (retx_slot),
+    .bank_entry      (retx_entry),
+    .bank_grant      (retx_grant),
+    .journal_rdata   (journal_rdata),
+    .table_rdata     (table_rdata),
+    .fail_valid      (fail_valid),
+    .fail_group      (fail_group),
+    .send_request    (retx_send_request),
+    .send_link       (retx_send_link),
+    .send_grant      (retx_send_grant),
+    .send_frame      (retx_frame)
   );
 
   rce_tscan u_tscan (
@@ -727,6 +821,7 @@ module figbird_rce
     .clk             (clk),
     .rst             (core_rst),
     .retire_eligible (retire_eligible),
+    .retire_room     (retire_room),
     .retire_valid    (retire_valid),
     .retire_group    (retire_group),
     .retire_last     (retire_last),
@@ -743,7 +838,7 @@ module figbird_rce
   // already ignore the slot in that cycle, and it cannot be allocated again
   // before it is back in the free map.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (local_rst) begin
       free_valid <= 1'b0;
     end else begin
       free_valid <= retire_valid;
@@ -760,7 +855,7 @@ module figbird_rce
 
   rce_dispatch u_dispatch (
     .clk          (clk),
-    .rst          (core_rst),
+    .rst          (dispatch_rst),
     .link_request (link_request),
     .link_mask    (link_mask),
     .link_ok      (link_ok),
@@ -772,8 +867,7 @@ module figbird_rce
     .retx_link    (retx_send_link),
     .retx_grant   (retx_send_grant),
     .retx_frame   (retx_frame),
-    .s3_valid     (s3_valid),
-    .s3_sent      (s3_sent),
+    .s3_send      (s3_send),
     .s3_link      (s3_entry.link),
     .s3_frame     (s3_frame),
     .framer_load  (framer_load),

@@ -24,8 +24,7 @@ module rce_dispatch
   input  frame_t               retx_frame,
 
   // Lines leaving the intake
-  input  logic                 s3_valid,
-  input  logic                 s3_sent,
+  input  logic                 s3_send,
   input  logic [LINK_BITS-1:0] s3_link,
   input  frame_t               s3_frame,
 
@@ -114,7 +113,7 @@ module rce_dispatch
 
   always_comb begin
     framer_load = '0;
-    if (s3_valid && s3_sent) begin
+    if (s3_send) begin
       framer_load[s3_link] = 1'b1;
       framer_frame         = s3_frame;
     end else begin

@@ -13,7 +13,8 @@ module rce_gstate
   input  logic [GROUPS-1:0]                 lookup_select,
   output logic                              lookup_room,
   output logic                              lookup_unsent,
-  output logic [SEQ_BITS-1:0]               lookup_seq,
+  output logic [SEQ_BITS-1:0]               lookup_oldest,
+  output logic [COUNT_BITS-1:0]             lookup_count,
 
   // Stamp
   input  logic                              stamp_valid,
@@ -35,16 +36,17 @@ module rce_gstate
 
   // Successor lookup after a retire
   output logic [SLOT_BITS-1:0]              refill_slot,
-  input  logic [SLOT_BITS-1:0]              refill_next,
-  input  slot_flags_t                       refill_flags,
+  input  logic                              refill_written,
+  input  logic                              refill_acked,
+  input  logic [SLOT_BITS+1:0]              refill_link,
 
-  // Slot held by the retransmit engine
-  input  logic                              held_valid,
-  input  logic [SLOT_BITS-1:0]              held_slot,
+  // Slot that the retransmit engine holds next cycle
+  input  logic                              held_next_valid,
+  input  logic [SLOT_BITS-1:0]              held_next,
 
   // Retirement
   output logic [GROUPS-1:0]                 retire_eligible,
-  input  logic                              retire_valid,
+  input  logic                              retire_room,
   output logic [SLOT_BITS-1:0]              retire_slot,
   output logic                              retire_last,
   output logic [1:0]                        retire_status,
@@ -75,12 +77,19 @@ module rce_gstate
   // Per-group registers
   // ============================================================================
 
+  // Chain entry, a slot with the last and unsent bits of its line
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
+    logic                 last;
+    logic                 unsent;
+  } link_t;
+
   logic [GROUPS-1:0][SEQ_BITS-1:0]    oldest_seq;
   logic [GROUPS-1:0][COUNT_BITS-1:0]  count;
   logic [GROUPS-1:0][SLOT_BITS-1:0]   tail;
   logic [GROUPS-1:0]                  enable;
-  logic [GROUPS-1:0][LIMIT_BITS-1:0]  limit_m1;
   logic [GROUPS-1:0]                  failed;
+  logic [GROUPS-1:0]                  room;
   logic [GROUPS-1:0]                  clear_pending;
   logic [GROUPS-1:0][LENGTH_BITS-1:0] length;
   logic [GROUPS-1:0][1:0]             write_error;
@@ -91,23 +100,32 @@ module rce_gstate
   logic [GROUPS-1:0][1:0]             head_status;
   logic [GROUPS-1:0][SLOT_BITS-1:0]   succ_slot;
   logic [GROUPS-1:0]                  succ_known;
+  link_t [GROUPS-1:0]                 third;
+  logic [GROUPS-1:0]                  third_known;
   logic [GROUPS-1:0]                  refill_request;
 
   // ============================================================================
   // Successor lookup
   // ============================================================================
 
-  // The link read in rce_slot_state takes most of a cycle, so its result is
-  // registered here and handed to its group one cycle later. refill_group_q
-  // marks the group whose lookup runs this cycle, arrive_q the group whose
-  // result sits in refill_line_q and refill_flags_q.
+  // After a retire the group's new second line is read in rce_slot_state,
+  // its flags and its link side by side. The result is registered here and
+  // handed to its group one cycle later, the line as the second slot and its
+  // link as the third. refill_group_q marks the group whose lookup runs this
+  // cycle, arrive_q the group whose result sits in the refill registers.
   logic [GROUPS-1:0]    refill_group_q;
   logic [GROUPS-1:0]    arrive_q;
-  logic [SLOT_BITS-1:0] refill_slot_q;
+  link_t                refill_q;
   logic [SLOT_BITS-1:0] refill_line_q;
   slot_flags_t          refill_flags_q;
+  link_t                refill_after_q;
 
-  assign refill_slot = refill_slot_q;
+  assign refill_slot = refill_q.slot;
+
+  // A head still in the lookup is the lookup's slot next cycle
+  logic refill_held;
+
+  assign refill_held = held_next == refill_q.slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,8 +138,12 @@ module rce_gstate
   end
 
   always_ff @(posedge clk) begin
-    refill_line_q  <= refill_next;
-    refill_flags_q <= refill_flags;
+    refill_line_q  <= refill_q.slot;
+    refill_flags_q <= '{written: refill_written,
+                        acked:   refill_acked,
+                        unsent:  refill_q.unsent,
+                        last:    refill_q.last};
+    refill_after_q <= refill_link;
   end
 
   // ============================================================================
@@ -146,19 +168,23 @@ module rce_gstate
 
   // This copy of the rce_retire round robin gives the group slices a one-hot
   // grant without the encode and decode of retire_group. Both copies see the
-  // same eligible map and update on the same retire, so they stay equal.
+  // same eligible map and update on the same retire, so they stay equal. The
+  // completion queue's room comes from a register in rce_retire, so the
+  // slices need not wait for its retire_valid.
   logic [GROUPS-1:0] above_last;
   logic [GROUPS-1:0] eligible_above;
   logic [GROUPS-1:0] retire_hot;
+  logic              retire_any;
 
   assign eligible_above = retire_eligible & above_last;
   assign retire_hot     = (eligible_above != '0) ? eligible_above & ~lower_any(eligible_above)
                                                  : retire_eligible & ~lower_any(retire_eligible);
+  assign retire_any     = retire_room && retire_eligible != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       above_last <= '1;
-    end else if (retire_valid) begin
+    end else if (retire_any) begin
       above_last <= lower_any(retire_hot);
     end
   end
@@ -167,34 +193,29 @@ module rce_gstate
   // Stamp lookup
   // ============================================================================
 
-  logic [COUNT_BITS-1:0] lookup_count;
-  logic [LIMIT_BITS-1:0] lookup_limit_m1;
-  logic [SEQ_BITS-1:0]   lookup_oldest;
-  logic                  lookup_enable;
-  logic                  lookup_failed;
+  logic lookup_enable;
+  logic lookup_failed;
 
   always_comb begin
-    lookup_count    = '0;
-    lookup_limit_m1 = '0;
-    lookup_oldest   = '0;
-    lookup_enable   = 1'b0;
-    lookup_failed   = 1'b0;
-    link_tail       = '0;
+    lookup_count  = '0;
+    lookup_oldest = '0;
+    lookup_room   = 1'b0;
+    lookup_enable = 1'b0;
+    lookup_failed = 1'b0;
+    link_tail     = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      lookup_count    |= count[g] & {COUNT_BITS{lookup_hot[g]}};
-      lookup_limit_m1 |= limit_m1[g] & {LIMIT_BITS{lookup_hot[g]}};
-      lookup_oldest   |= oldest_seq[g] & {SEQ_BITS{lookup_hot[g]}};
-      lookup_enable   |= enable[g] & lookup_hot[g];
-      lookup_failed   |= failed[g] & lookup_hot[g];
-      link_tail       |= tail[g] & {SLOT_BITS{lookup_hot[g]}};
+      lookup_count  |= count[g] & {COUNT_BITS{lookup_hot[g]}};
+      lookup_oldest |= oldest_seq[g] & {SEQ_BITS{lookup_hot[g]}};
+      lookup_room   |= room[g] & lookup_hot[g];
+      lookup_enable |= enable[g] & lookup_hot[g];
+      lookup_failed |= failed[g] & lookup_hot[g];
+      link_tail     |= tail[g] & {SLOT_BITS{lookup_hot[g]}};
     end
   end
 
-  // The next sequence number is the oldest plus the lines held, so it needs
-  // no register of its own
-  assign lookup_room   = lookup_count <= COUNT_BITS'(lookup_limit_m1);
+  // The next sequence number is the oldest plus the lines held, added by the
+  // intake a cycle after the stamp, so it needs no register of its own
   assign lookup_unsent = !lookup_enable || lookup_failed;
-  assign lookup_seq    = lookup_oldest + SEQ_BITS'(lookup_count);
 
   // A tail is linked only while its group holds lines, because the tail of an
   // empty group may already belong to another group
@@ -204,32 +225,36 @@ module rce_gstate
   // Retire fields of the granted group
   // ============================================================================
 
-  logic                 retire_succ_known;
-  logic [SLOT_BITS-1:0] retire_succ;
+  logic  retire_third_known;
+  link_t retire_third;
 
   always_comb begin
-    retire_slot       = '0;
-    retire_last       = 1'b0;
-    retire_status     = '0;
-    retire_seq        = '0;
-    retire_length     = '0;
-    retire_succ_known = 1'b0;
-    retire_succ       = '0;
+    retire_slot        = '0;
+    retire_last        = 1'b0;
+    retire_status      = '0;
+    retire_seq         = '0;
+    retire_length      = '0;
+    retire_third_known = 1'b0;
+    retire_third       = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      retire_slot       |= head_slot[g] & {SLOT_BITS{retire_hot[g]}};
-      retire_last       |= head_last[g] & retire_hot[g];
-      retire_status     |= head_status[g] & {2{retire_hot[g]}};
-      retire_seq        |= oldest_seq[g] & {SEQ_BITS{retire_hot[g]}};
-      retire_length     |= length[g] & {LENGTH_BITS{retire_hot[g]}};
-      retire_succ_known |= succ_known[g] & retire_hot[g];
-      retire_succ       |= succ_slot[g] & {SLOT_BITS{retire_hot[g]}};
+      retire_slot        |= head_slot[g] & {SLOT_BITS{retire_hot[g]}};
+      retire_last        |= head_last[g] & retire_hot[g];
+      retire_status      |= head_status[g] & {2{retire_hot[g]}};
+      retire_seq         |= oldest_seq[g] & {SEQ_BITS{retire_hot[g]}};
+      retire_length      |= length[g] & {LENGTH_BITS{retire_hot[g]}};
+      retire_third_known |= third_known[g] & retire_hot[g];
+      retire_third       |= third[g] & {$bits(link_t){retire_hot[g]}};
     end
   end
 
-  // The new head's successor is read next cycle. A new head that is still in
-  // this cycle's lookup is chained straight from the lookup result.
+  // The third line becomes the second and is read next cycle. A third line
+  // that is still in this cycle's lookup is chained straight from its link.
   always_ff @(posedge clk) begin
-    refill_slot_q <= retire_succ_known ? retire_succ : refill_next;
+    if (retire_third_known) begin
+      refill_q <= retire_third;
+    end else begin
+      refill_q <= refill_link;
+    end
   end
 
   // ============================================================================
@@ -251,12 +276,18 @@ module rce_gstate
     logic        empty;
     logic        one;
     logic        two;
+    logic        three;
     logic [1:0]  head_error;
     slot_flags_t head_flags;
     slot_flags_t succ_flags;
     slot_flags_t head_now;
     slot_flags_t succ_now;
     slot_flags_t new_flags;
+    link_t       new_link;
+    slot_flags_t next_flags;
+    logic        next_failed;
+    logic        next_ready;
+    logic        next_held;
 
     // Registers of this group
     logic [SLOT_BITS-1:0]   tail_q;
@@ -272,22 +303,27 @@ module rce_gstate
     logic                   succ_valid_q;
     slot_flags_t            head_flags_q;
     slot_flags_t            succ_flags_q;
+    link_t                  third_q;
+    logic                   third_valid_q;
+    logic                   ready_q;
+    logic                   held_q;
     logic                   failed_q;
     logic                   clear_pending_q;
+    logic                   room_q;
 
     assign tail[g]          = tail_q;
     assign oldest_seq[g]    = oldest_seq_q;
     assign length[g]        = length_q;
     assign write_error[g]   = write_error_q;
     assign enable[g]        = enable_q;
-    assign limit_m1[g]      = limit_m1_q;
     assign count[g]         = count_q;
     assign failed[g]        = failed_q;
+    assign room[g]          = room_q;
     assign clear_pending[g] = clear_pending_q;
 
     // Events of this cycle
     assign stamp_here    = stamp_valid && stamp_group == GROUP_BITS'(g);
-    assign retire_here   = retire_valid && retire_hot[g];
+    assign retire_here   = retire_room && retire_hot[g];
     assign fail_here     = fail_valid && fail_group == GROUP_BITS'(g);
     assign settings_here = settings_write && settings_group == GROUP_BITS'(g);
     assign clear_here    = clear_valid && clear_group == GROUP_BITS'(g);
@@ -296,6 +332,7 @@ module rce_gstate
     assign empty = count_q == COUNT_BITS'(0);
     assign one   = count_q == COUNT_BITS'(1);
     assign two   = count_q == COUNT_BITS'(2);
+    assign three = count_q == COUNT_BITS'(3);
 
     // Head and successor as seen this cycle. A registered lookup result goes
     // to the head while the head waits for it, otherwise to the successor.
@@ -305,6 +342,10 @@ module rce_gstate
     assign head_flags    = head_wait_q ? refill_flags_q : head_flags_q;
     assign succ_slot[g]  = succ_valid_q ? succ_q : refill_line_q;
     assign succ_flags    = succ_valid_q ? succ_flags_q : refill_flags_q;
+
+    // The third line arrives with the second as the link of the lookup
+    assign third_known[g] = third_valid_q || succ_arriving;
+    assign third[g]       = third_valid_q ? third_q : refill_after_q;
 
     assign written_here = written_valid && written_group == GROUP_BITS'(g);
     assign written_head = written_here && written_slot == head_slot[g];
@@ -319,16 +360,46 @@ module rce_gstate
       succ_now.written = succ_flags.written || written_succ;
       succ_now.acked   = succ_flags.acked || succ_acked[g];
       new_flags        = '{written: 1'b0, acked: 1'b0, unsent: stamp_unsent, last: stamp_last};
+      new_link         = '{slot: stamp_slot, last: stamp_last, unsent: stamp_unsent};
     end
 
     // Refill request for the line behind the new head
     assign refill_request[g] = retire_here && !empty && !one && !two;
 
-    // Eligibility needs the table write and no hold by the retransmit engine
-    assign retire_eligible[g] = !empty
-                             && head_flags.written
-                             && (head_flags.acked || head_flags.unsent || failed_q)
-                             && !(held_valid && held_slot == head_slot[g]);
+    // Eligibility needs the table write and no hold by the retransmit engine.
+    // Both parts are prepared a cycle ahead from the values that the head
+    // registers take, so the round robin starts from flops.
+    assign retire_eligible[g] = ready_q && !held_q;
+
+    always_comb begin
+      if (!retire_here) begin
+        next_flags = head_now;
+      end else if (succ_known[g]) begin
+        next_flags = succ_now;
+      end else begin
+        next_flags = '{written: refill_written, acked: refill_acked, unsent: refill_q.unsent, last: refill_q.last};
+      end
+    end
+
+    // A head taken from a stamp is not written yet
+    assign next_failed = fail_here || (failed_q && !clear_done);
+    assign next_ready  = (retire_here ? !one : !empty)
+                      && next_flags.written
+                      && (next_flags.acked || next_flags.unsent || next_failed);
+
+    always_comb begin
+      if (!retire_here) begin
+        next_held = held_next == head_slot[g];
+      end else if (succ_known[g]) begin
+        next_held = held_next == succ_slot[g];
+      end else begin
+        next_held = refill_held;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      held_q <= held_next_valid && next_held;
+    end
 
     // Status of the head line if it retires now
     assign head_error[0]  = failed_q && !head_flags.unsent && !head_flags.acked;
@@ -358,12 +429,14 @@ module rce_gstate
     // ==========================================================================
 
     // Each group steps its own sequence, length and error bits, so only the
-    // one-hot grant has to reach the slices in the retire cycle
+    // one-hot grant has to reach the slices in the retire cycle. The gate
+    // opens for a ready head rather than for the grant, which keeps the late
+    // grant off the gate enable.
     logic retire_gated_clk;
 
     rce_clock_gate u_retire_gate (
       .clk         (clk),
-      .enable      (rst || retire_here),
+      .enable      (rst || ready_q),
       .test_enable (scan_en),
       .gated_clk   (retire_gated_clk)
     );
@@ -373,7 +446,7 @@ module rce_gstate
         oldest_seq_q  <= '0;
         length_q      <= '0;
         write_error_q <= '0;
-      end else begin
+      end else if (retire_here) begin
         oldest_seq_q  <= oldest_seq_q + 1'b1;
         length_q      <= head_last[g] ? '0 : length_q + 1'b1;
         write_error_q <= head_last[g] ? '0 : head_status[g];
@@ -406,15 +479,49 @@ module rce_gstate
     end
 
     // ==========================================================================
+    // Room below the limit
+    // ==========================================================================
+
+    // Room is registered, so the stamp decision selects one bit. The count
+    // moves by at most one a cycle, so the three compares for the next
+    // count are made ahead from flops and the late stamp and retire pick
+    // one. A settings write clears room for a cycle, and the next cycle
+    // compares against the new limit.
+    logic [COUNT_BITS:0] headroom;
+    logic                room_stay;
+    logic                room_up;
+    logic                room_down;
+
+    assign headroom  = {2'b00, limit_m1_q} - {1'b0, count_q};
+    assign room_stay = !headroom[COUNT_BITS];
+    assign room_up   = !headroom[COUNT_BITS] && headroom != '0;
+    assign room_down = !headroom[COUNT_BITS] || headroom == '1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        room_q <= 1'b1;
+      end else if (settings_here) begin
+        room_q <= 1'b0;
+      end else begin
+        case ({stamp_here, retire_here})
+          2'b10:   room_q <= room_up;
+          2'b01:   room_q <= room_down;
+          default: room_q <= room_stay;
+        endcase
+      end
+    end
+
+    // ==========================================================================
     // Count, head and successor
     // ==========================================================================
 
     logic chain_enable;
     logic chain_gated_clk;
 
+    // A ready head opens the gate in place of the grant, as on the retire side
     assign chain_enable = rst
                        || stamp_here
-                       || retire_here
+                       || ready_q
                        || arrive_q[g]
                        || written_head
                        || written_succ
@@ -431,52 +538,50 @@ module rce_gstate
       .gated_clk   (chain_gated_clk)
     );
 
-    // Head and successor need no reset, because they are read only while the
-    // count and valid bits say they hold lines. A retire whose successor is
-    // still in the lookup loads a stale head and sets head_wait_q instead.
+    // Head, successor and third line need no reset, because they are read
+    // only while the count and valid bits say they hold lines. A retire whose
+    // successor is still in the lookup loads a stale head and sets
+    // head_wait_q instead. A retire makes the third line the successor, whose
+    // flags the next lookup reads. The stamp slot is loaded wherever a stamp
+    // would land, with or without a stamp, since the count and valid bits
+    // then ignore it. That keeps the late stamp decision off these registers.
     always_ff @(posedge chain_gated_clk) begin
-      case ({stamp_here, retire_here})
-        2'b10: begin
-          if (empty) begin
-            head_q       <= stamp_slot;
-            head_flags_q <= new_flags;
-          end else if (one) begin
-            head_q       <= head_slot[g];
-            head_flags_q <= head_now;
-            succ_q       <= stamp_slot;
-            succ_flags_q <= new_flags;
-          end else begin
-            head_q       <= head_slot[g];
-            head_flags_q <= head_now;
-            succ_q       <= succ_slot[g];
-            succ_flags_q <= succ_now;
-          end
-        end
-        2'b01: begin
+      if (retire_here) begin
+        if (one) begin
+          head_q       <= stamp_slot;
+          head_flags_q <= new_flags;
+        end else begin
           head_q       <= succ_slot[g];
           head_flags_q <= succ_now;
         end
-        2'b11: begin
-          if (one) begin
-            head_q       <= stamp_slot;
-            head_flags_q <= new_flags;
-          end else if (two) begin
-            head_q       <= succ_slot[g];
-            head_flags_q <= succ_now;
-            succ_q       <= stamp_slot;
-            succ_flags_q <= new_flags;
-          end else begin
-            head_q       <= succ_slot[g];
-            head_flags_q <= succ_now;
-          end
+        if (two) begin
+          succ_q       <= stamp_slot;
+          succ_flags_q <= new_flags;
         end
-        default: begin
+        if (three) begin
+          third_q <= new_link;
+        end
+      end else begin
+        if (empty) begin
+          head_q       <= stamp_slot;
+          head_flags_q <= new_flags;
+        end else begin
           head_q       <= head_slot[g];
           head_flags_q <= head_now;
+        end
+        if (one) begin
+          succ_q       <= stamp_slot;
+          succ_flags_q <= new_flags;
+        end else begin
           succ_q       <= succ_slot[g];
           succ_flags_q <= succ_now;
         end
-      endcase
+        if (two) begin
+          third_q <= new_link;
+        end else begin
+          third_q <= third[g];
+        end
+      end
     end
 
     always_ff @(posedge chain_gated_clk) begin
@@ -484,10 +589,13 @@ module rce_gstate
         count_q         <= '0;
         head_wait_q     <= 1'b0;
         succ_valid_q    <= 1'b0;
+        third_valid_q   <= 1'b0;
+        ready_q         <= 1'b0;
         failed_q        <= 1'b0;
         clear_pending_q <= 1'b0;
       end else begin
         count_q <= count_q + COUNT_BITS'(stamp_here) - COUNT_BITS'(retire_here);
+        ready_q <= next_ready;
 
         // The head waits when it retires onto a successor that is still in
         // the lookup
@@ -501,6 +609,18 @@ module rce_gstate
           succ_valid_q <= 1'b0;
         end else if (succ_arriving) begin
           succ_valid_q <= 1'b1;
+        end
+
+        // A third line is held from its stamp or from the lookup of the line
+        // in front of it. The lookup result counts only while the group holds
+        // three lines, and a third line stamped after that lookup is taken
+        // from the stamp.
+        if (retire_here) begin
+          third_valid_q <= stamp_here && three;
+        end else if (stamp_here && two) begin
+          third_valid_q <= 1'b1;
+        end else if (succ_arriving && !empty && !one && !two) begin
+          third_valid_q <= 1'b1;
         end
 
         // Failure and clear
@@ -532,7 +652,7 @@ module rce_gstate
     if (rst) begin
       lines_held_q <= '0;
     end else begin
-      lines_held_q <= lines_held_q + COUNT_BITS'(stamp_valid) - COUNT_BITS'(retire_valid);
+      lines_held_q <= lines_held_q + COUNT_BITS'(stamp_valid) - COUNT_BITS'(retire_any);
     end
   end
 

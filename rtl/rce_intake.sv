@@ -7,6 +7,7 @@ module rce_intake
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     ready_rst,
   input  logic                     scan_en,
 
   // AXI4-Stream intake
@@ -33,7 +34,8 @@ module rce_intake
   output logic [GROUPS-1:0]        lookup_hot,
   input  logic                     lookup_room,
   input  logic                     lookup_unsent,
-  input  logic [SEQ_BITS-1:0]      lookup_seq,
+  input  logic [SEQ_BITS-1:0]      lookup_oldest,
+  input  logic [COUNT_BITS-1:0]    lookup_count,
 
   // Slot
   input  logic                     slot_available,
@@ -61,10 +63,14 @@ module rce_intake
 
   // Journal and table write, first send
   output logic                     s3_valid,
-  output logic                     s3_sent,
+  output logic                     s3_send,
+  output logic [1:0]               s3_bank,
   output logic [SLOT_BITS-1:0]     s3_slot,
   output entry_t                   s3_entry,
   output frame_t                   s3_frame,
+  output logic [SLOTS/16-1:0]      s3_upper_hot,
+  output logic [SLOTS/16-1:0]      s3_unsent_hot,
+  output logic [15:0]              s3_lower_hot,
 
   output logic                     intake_empty
 );
@@ -106,14 +112,24 @@ module rce_intake
   assign push      = wr_tvalid && wr_tready;
   assign read_next = (read_ptr == 2'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
 
+  // wr_tready takes the reset straight from the synchronizer, a cycle ahead
+  // of the rest of the intake, so the pin drops on the same edge as the
+  // other core outputs. The drain flag is set under reset and keeps it low
+  // until the intake runs.
+  always_ff @(posedge clk) begin
+    if (ready_rst) begin
+      wr_tready <= 1'b0;
+    end else begin
+      wr_tready <= !drain_active && !bist_running && (used + 2'(push) <= 2'(DEPTH - 1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      wr_tready <= 1'b0;
       write_ptr <= '0;
       read_ptr  <= '0;
       used      <= '0;
     end else begin
-      wr_tready <= !drain_active && !bist_running && (used + 2'(push) <= 2'(DEPTH - 1));
       write_ptr <= push ? ((write_ptr == 2'(DEPTH - 1)) ? '0 : write_ptr + 1'b1) : write_ptr;
       read_ptr  <= pop ? read_next : read_ptr;
       used      <= pop ? used + 2'(push) - 1'b1 : used + 2'(push);
@@ -285,7 +301,8 @@ module rce_intake
   logic [LINE_BITS-1:0]  s2_data;
   logic [GROUP_BITS-1:0] s2_group;
   logic [SLOT_BITS-1:0]  s2_slot;
-  logic [SEQ_BITS-1:0]   s2_seq;
+  logic [SEQ_BITS-1:0]   s2_oldest;
+  logic [COUNT_BITS-1:0] s2_count;
   logic                  s2_unsent;
   logic [LINK_BITS-1:0]  s2_link;
   logic                  s2_gated_clk;
@@ -301,7 +318,8 @@ module rce_intake
     s2_data   <= s1_data;
     s2_group  <= s1_group;
     s2_slot   <= slot_free;
-    s2_seq    <= lookup_seq;
+    s2_oldest <= lookup_oldest;
+    s2_count  <= lookup_count;
     s2_unsent <= lookup_unsent;
     s2_link   <= link_choice;
   end
@@ -313,17 +331,22 @@ module rce_intake
   logic [LINE_BITS-1:0]  s3_data;
   logic [GROUP_BITS-1:0] s3_group;
   logic [SEQ_BITS-1:0]   s3_seq;
-  logic                  s3_unsent;
   logic [LINK_BITS-1:0]  s3_link;
   logic                  s3_gated_clk;
 
+  // The first send and the bank of the write are registered as flags, so
+  // the framer feed and the macro selects start from flops
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
+      s3_send  <= 1'b0;
+      s3_bank  <= '0;
     end else begin
       s2_valid <= go;
       s3_valid <= s2_valid;
+      s3_send  <= s2_valid && !s2_unsent;
+      s3_bank  <= {s2_valid && s2_slot[0], s2_valid && !s2_slot[0]};
     end
   end
 
@@ -338,12 +361,30 @@ module rce_intake
     s3_data   <= s2_data;
     s3_group  <= s2_group;
     s3_slot   <= s2_slot;
-    s3_seq    <= s2_seq;
-    s3_unsent <= s2_unsent;
+    s3_seq    <= s2_oldest + SEQ_BITS'(s2_count);
     s3_link   <= s2_link;
   end
 
-  assign s3_sent = !s3_unsent;
+  // The slot of the write stage is also kept decoded in two parts, with the
+  // valid and unsent bits folded into the upper part, so the 512 written and
+  // acked flags each take a two-input AND instead of a decode of s3_slot
+  logic [SLOTS/16-1:0] upper_hot;
+
+  assign upper_hot = (SLOTS/16)'(1) << s2_slot[SLOT_BITS-1:4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_upper_hot  <= '0;
+      s3_unsent_hot <= '0;
+    end else begin
+      s3_upper_hot  <= upper_hot & {(SLOTS/16){s2_valid}};
+      s3_unsent_hot <= upper_hot & {(SLOTS/16){s2_valid && s2_unsent}};
+    end
+  end
+
+  always_ff @(posedge s3_gated_clk) begin
+    s3_lower_hot <= 16'(1) << s2_slot[3:0];
+  end
 
   always_comb begin
     s3_entry.group = 6'(s3_group);

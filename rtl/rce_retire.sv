@@ -10,6 +10,7 @@ module rce_retire
 
   // Group choice
   input  logic [GROUPS-1:0]      retire_eligible,
+  output logic                   retire_room,
   output logic                   retire_valid,
   output logic [GROUP_BITS-1:0]  retire_group,
 
@@ -42,6 +43,7 @@ module rce_retire
   assign grant          = (eligible_above != '0) ? eligible_above & ~lower_any(eligible_above)
                                                  : retire_eligible & ~lower_any(retire_eligible);
 
+  assign retire_room  = queue_room;
   assign retire_valid = queue_room && retire_eligible != '0;
 
   always_comb begin

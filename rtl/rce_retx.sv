@@ -20,9 +20,11 @@ module rce_retx
   input  logic [SLOT_BITS-1:0]             free_slot,
   input  logic [SLOTS-1:0]                 open_map,
 
-  // Slot held
+  // Slot held, and the hold of the next cycle
   output logic                             held_valid,
   output logic [SLOT_BITS-1:0]             held_slot,
+  output logic                             held_next_valid,
+  output logic [SLOT_BITS-1:0]             held_next,
 
   // Bank access
   output logic                             bank_request,
@@ -118,43 +120,62 @@ module rce_retx
   entry_t               entry_q;
   logic [LINE_BITS-1:0] line_q;
   logic                 line_gated_clk;
+  logic [7:0]           open_word_q;
+  logic                 look_freed_q;
   logic                 held_open;
   logic                 held_freed;
+  logic                 held_ends;
   logic                 abandon;
   logic                 at_limit;
   logic [CRC_BITS-1:0]  crc;
 
   // A slot freed or acked since it was taken is let go. Its open bit is
   // registered from the take onwards, which keeps the 512-way select off the
-  // bank request. A slot retired in the cycle of the take is freed in the
-  // first READ cycle and only leaves the open map after it, so the free is
-  // also compared directly.
+  // bank request. The select is split at the register into a word of eight
+  // and a bit, so that neither half takes a whole cycle. A slot retired in
+  // the cycle of the take is freed in the first READ cycle and only leaves
+  // the open map after it, so the free is also compared directly.
+  logic [SLOTS/8-1:0][7:0] open_words;
+
+  assign open_words = open_map;
+
   always_ff @(posedge clk) begin
-    held_open <= open_map[look_slot] && !(free_valid && free_slot == look_slot);
+    open_word_q  <= open_words[look_slot[SLOT_BITS-1:3]];
+    look_freed_q <= free_valid && free_slot == look_slot;
   end
 
+  assign held_open  = open_word_q[held_slot[2:0]] && !look_freed_q;
   assign held_freed = free_valid && free_slot == held_slot;
   assign abandon    = !held_open || held_freed;
   assign at_limit   = entry_q.retry >= retry_limit;
 
+  // The hold is also handed out a cycle ahead, so that the groups can
+  // register their eligibility
+  assign held_ends       = (state == READ && abandon)
+                        || (state == CHECK && at_limit)
+                        || (state == WRITE && bank_grant);
+  assign held_next_valid = !rst && (take || (held_valid && !held_ends));
+  assign held_next       = take ? look_slot : held_slot;
+
+  always_ff @(posedge clk) begin
+    held_valid <= held_next_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      state      <= IDLE;
-      held_valid <= 1'b0;
-      held_slot  <= '0;
+      state     <= IDLE;
+      held_slot <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (take) begin
-            state      <= READ;
-            held_valid <= 1'b1;
-            held_slot  <= look_slot;
+            state     <= READ;
+            held_slot <= look_slot;
           end
         end
         READ: begin
           if (abandon) begin
-            state      <= IDLE;
-            held_valid <= 1'b0;
+            state <= IDLE;
           end else if (bank_grant) begin
             state <= DATA;
           end
@@ -164,8 +185,7 @@ module rce_retx
         end
         CHECK: begin
           if (at_limit) begin
-            state      <= IDLE;
-            held_valid <= 1'b0;
+            state <= IDLE;
           end else begin
             state <= CRC;
           end
@@ -180,8 +200,7 @@ module rce_retx
         end
         WRITE: begin
           if (bank_grant) begin
-            state      <= IDLE;
-            held_valid <= 1'b0;
+            state <= IDLE;
           end
         end
         default: begin

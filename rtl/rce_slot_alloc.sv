@@ -30,7 +30,8 @@ module rce_slot_alloc
   logic [1:0][ROWS-1:0]          free_map;
   logic [1:0][1:0][ROW_BITS-1:0] ready_row;
   logic [1:0][1:0]               ready_count;
-  logic [1:0][SLOT_BITS:0]       search;
+  logic [1:0]                    found;
+  logic [1:0][ROW_BITS-1:0]      first_row;
   logic [1:0]                    fill;
   logic [1:0]                    use_bank;
   logic                          prefer;
@@ -41,16 +42,9 @@ module rce_slot_alloc
   assign available = ready_count[0] != '0 || ready_count[1] != '0;
   assign slot      = {ready_row[bank][0], bank};
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      search[b]   = first_set(SLOTS'(free_map[b]));
-      fill[b]     = ready_count[b] != 2'd2 && search[b][SLOT_BITS];
-      use_bank[b] = take && bank == 1'(b);
-    end
-  end
-
-  // The row taken by a fill is cleared through a prefix OR of the map,
-  // which is shallower than decoding the index from the search tree
+  // The lowest free row is found through a prefix OR of the map. Its
+  // one-hot form clears the row on a fill, and an OR encode of it gives the
+  // row number, which is shallower than a search tree of multiplexers.
   logic [1:0][ROWS-1:0] below;
   logic [1:0][ROWS-1:0] lowest;
 
@@ -60,7 +54,38 @@ module rce_slot_alloc
       for (int span = 1; span < ROWS; span *= 2) begin
         below[b] |= below[b] << span;
       end
-      lowest[b] = free_map[b] & ~below[b];
+      lowest[b]    = free_map[b] & ~below[b];
+      found[b]     = free_map[b] != '0;
+      first_row[b] = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        first_row[b] |= ROW_BITS'(r) & {ROW_BITS{lowest[b][r]}};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      fill[b]     = ready_count[b] != 2'd2 && found[b];
+      use_bank[b] = take && bank == 1'(b);
+    end
+  end
+
+  // The take settles late, so the ready rows and counts are formed for both
+  // of its outcomes from flops, and the take picks one. A use shifts the
+  // second ready row forward, and a fill writes the first empty row.
+  logic [1:0][1:0][ROW_BITS-1:0] rows_kept;
+  logic [1:0][1:0][ROW_BITS-1:0] rows_used;
+  logic [1:0][1:0]               count_kept;
+  logic [1:0][1:0]               count_used;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      rows_kept[b][0] = (fill[b] && ready_count[b] == 2'd0) ? first_row[b] : ready_row[b][0];
+      rows_kept[b][1] = (fill[b] && ready_count[b] == 2'd1) ? first_row[b] : ready_row[b][1];
+      rows_used[b][0] = (fill[b] && ready_count[b] == 2'd1) ? first_row[b] : ready_row[b][1];
+      rows_used[b][1] = ready_row[b][1];
+      count_kept[b]   = ready_count[b] + 2'(fill[b]);
+      count_used[b]   = ready_count[b] + 2'(fill[b]) - 2'd1;
     end
   end
 
@@ -81,20 +106,14 @@ module rce_slot_alloc
             free_map[b][r] <= 1'b1;
           end
         end
-        ready_count[b] <= ready_count[b] + 2'(fill[b]) - 2'(use_bank[b]);
+        ready_count[b] <= use_bank[b] ? count_used[b] : count_kept[b];
       end
     end
   end
 
-  // A use shifts the second ready row forward
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (use_bank[b]) begin
-        ready_row[b][0] <= ready_row[b][1];
-      end
-      if (fill[b]) begin
-        ready_row[b][ready_count[b] - 2'(use_bank[b])] <= search[b][ROW_BITS-1:0];
-      end
+      ready_row[b] <= use_bank[b] ? rows_used[b] : rows_kept[b];
     end
   end
 

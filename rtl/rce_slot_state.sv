@@ -20,7 +20,9 @@ module rce_slot_state
   // Table write
   input  logic                            written_valid,
   input  logic [SLOT_BITS-1:0]            written_slot,
-  input  logic                            written_unsent,
+  input  logic [SLOTS/16-1:0]             written_upper,
+  input  logic [SLOTS/16-1:0]             unsent_upper,
+  input  logic [15:0]                     written_lower,
 
   // Live acks
   input  logic [SLOTS-1:0]                ack_set,
@@ -33,8 +35,9 @@ module rce_slot_state
 
   // Successor lookup
   input  logic [SLOT_BITS-1:0]            refill_slot,
-  output logic [SLOT_BITS-1:0]            refill_next,
-  output slot_flags_t                     refill_flags,
+  output logic                            refill_written,
+  output logic                            refill_acked,
+  output logic [SLOT_BITS+1:0]            refill_link,
 
   // Slots written and not acked
   output logic [SLOTS-1:0]                open_map
@@ -45,9 +48,9 @@ module rce_slot_state
   // ============================================================================
 
   // The stamp decision settles late, so the link write and the acked clear
-  // are applied one cycle after the stamp. The first read of a link comes two
-  // cycles after its successor's stamp, and the written bit stays clear until
-  // the table write, so neither needs a bypass.
+  // are applied one cycle after the stamp. A lookup reads a slot's flags, or
+  // the link that points to it, two cycles after its stamp at the earliest,
+  // so neither needs a bypass.
   typedef struct packed {
     logic [SLOT_BITS-1:0] slot;
     logic                 last;
@@ -88,12 +91,15 @@ module rce_slot_state
   logic [SLOTS-1:0] acked;
   logic [SLOTS-1:0] stamp_hit;
   logic [SLOTS-1:0] written_hit;
+  logic [SLOTS-1:0] unsent_hit;
   logic [SLOTS-1:0] free_hit;
 
+  // The table write comes decoded in two parts from the intake
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       stamp_hit[s]   = stamp_valid_q && stamp_slot_q == SLOT_BITS'(s);
-      written_hit[s] = written_valid && written_slot == SLOT_BITS'(s);
+      written_hit[s] = written_upper[s / 16] && written_lower[s % 16];
+      unsent_hit[s]  = unsent_upper[s / 16] && written_lower[s % 16];
       free_hit[s]    = free_valid && free_slot == SLOT_BITS'(s);
     end
   end
@@ -107,7 +113,7 @@ module rce_slot_state
   end
 
   always_ff @(posedge clk) begin
-    acked <= (acked & ~stamp_hit) | ack_set | (written_hit & {SLOTS{written_unsent}});
+    acked <= (acked & ~stamp_hit) | ack_set | unsent_hit;
   end
 
   assign open_map = written & ~acked;
@@ -148,37 +154,40 @@ module rce_slot_state
   // Successor lookup
   // ============================================================================
 
-  // The table write and acks of this cycle are folded into the flags. Acks
-  // are compared per channel, because the ack map settles late in the cycle.
-  // The link read is a one-hot AND-OR select, which maps to about half the
-  // cells of a binary multiplexer tree.
+  // The slot read here is already known to its group, so its own flags and
+  // its link are read side by side from one decode and no select waits on
+  // another. The table write and live acks of this cycle are folded into the
+  // flags. The link read is a one-hot AND-OR select, which maps to about half
+  // the cells of a binary multiplexer tree.
   link_t            lookup;
   logic [SLOTS-1:0] lookup_hot;
+  logic             lookup_written;
   logic             lookup_acked;
+  logic             lookup_ack_live;
 
   always_comb begin
-    lookup = '0;
+    lookup         = '0;
+    lookup_written = 1'b0;
+    lookup_acked   = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      lookup_hot[s] = refill_slot == SLOT_BITS'(s);
-      lookup       |= next[s] & {$bits(link_t){lookup_hot[s]}};
+      lookup_hot[s]   = refill_slot == SLOT_BITS'(s);
+      lookup         |= next[s] & {$bits(link_t){lookup_hot[s]}};
+      lookup_written |= written[s] & lookup_hot[s];
+      lookup_acked   |= acked[s] & lookup_hot[s];
     end
   end
 
   always_comb begin
-    lookup_acked = 1'b0;
+    lookup_ack_live = 1'b0;
     for (int i = 0; i < LINKS; i++) begin
-      if (ack_live[i] && ack_slot[i] == lookup.slot) begin
-        lookup_acked = 1'b1;
+      if (ack_live[i] && ack_slot[i] == refill_slot) begin
+        lookup_ack_live = 1'b1;
       end
     end
   end
 
-  always_comb begin
-    refill_next          = lookup.slot;
-    refill_flags.written = written[lookup.slot] || (written_valid && written_slot == lookup.slot);
-    refill_flags.acked   = acked[lookup.slot] || lookup_acked;
-    refill_flags.unsent  = lookup.unsent;
-    refill_flags.last    = lookup.last;
-  end
+  assign refill_written = lookup_written || (written_valid && written_slot == refill_slot);
+  assign refill_acked   = lookup_acked || lookup_ack_live;
+  assign refill_link    = lookup;
 
 endmodule
