@@ -62,8 +62,6 @@ if {$step eq "global"} {
 detailed_route \
     -output_drc           $::env(PNR_DIR)/reports/5_route_drc.rpt \
     -output_maze          $::env(PNR_DIR)/logs/5_route_maze.log \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
     -drc_report_iter_step 5 \
     -droute_end_iter      30 \
     -verbose              1
