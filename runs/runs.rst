@@ -78,3 +78,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 1.70% drop
      - r05_ir_estimate.rst
+   * - R07
+     - 691e72c
+     - detailed placement, committed flow, every mode
+     - -33
+     - -0.06
+     - -8.8 (FF)
+     - 0
+     - \-
+     - 100,950 cells
+     - r07_placed_timing_closed.rst
