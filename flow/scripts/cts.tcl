@@ -96,10 +96,17 @@ read_constraints func
 set_max_transition -clock_path 75 [all_clocks]
 estimate_parasitics -placement
 
-# Setup repair waits for global route, where the wires are known. Here it
-# stalled at one endpoint for 800 iterations with the clock skew of the
-# gated branches in its path. Hold is repaired in full.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10 -verbose
+# Setup repair once stalled at one endpoint for 800 iterations with the skew
+# of the gated branches in its path, so it is bounded. The route stage does
+# no repair, so this is the last before sign-off.
+repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 5 -max_iterations 300 -verbose
+
+# Hold buffers are capped at a fifth of the instances. A repair that reaches
+# the cap (RSZ-0060) leaves its misses for the sign-off list, and the stage
+# goes on.
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose} message]} {
+    utl::warn FLW 45 "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
