@@ -78,6 +78,16 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 1.70% drop
      - r05_ir_estimate.rst
+   * - R06
+     - c1fac71
+     - clock trees (R04 netlist); detailed route stopped at 60% of the first pass
+     - -484
+     - -269
+     - -50.8 (FF)
+     - 3,577
+     - 252,806
+     - 111,823 cells
+     - r06_first_trees_and_route.rst
    * - R07
      - 691e72c
      - detailed placement, committed flow, every mode

@@ -8,43 +8,49 @@ only then does the host get a completion. A nak or a timeout sends the line agai
 is one flat level, `figbird_rce`, in ASAP7 at 943 ps (1.06 GHz) at the slow corner, with 11 SRAM macros and
 its power grid fed from its own bumps.
 
-<img src="runs/images/r04_place.png" width="520" alt="Placed layout of R04">
+<img src="runs/images/r07_place.png" width="520" alt="Placed layout of R07">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is **not signed off**. It is in its first milestone: the full RTL and its bench are done, and the
-flow reaches placement, where timing is far from closed. Figures below come from commit 4589cfb and the runs
-named in each row (records in [runs/](runs/runs.rst)).
+The design is **not signed off**. Placement meets its target: with ideal clocks, setup at the slow corner is
+within 5% of the period in every mode. The flow now has stages for clock trees, routing, fill and GDS, and
+`make signoff`, but no run has yet reached a routed database, so the sign-off command has not judged the
+layout. Figures below come from commit 691e72c (RTL) with the flow of commit c1fac71, and from the runs named in
+each row (records in [runs/](runs/runs.rst)).
 
 The following table gives each target against its measured figure.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV | 943 ps | placed WNS -186 ps, TNS -135 ns, ideal clocks | R04 | open |
+| Core clock at SS, 5% OCV, placed, ideal clocks | within 5% of 943 ps | WNS -33.3 ps (func, mbist), +859 ps (shift), 4 failing endpoints | R07 | met |
+| Core clock at SS after the clock trees | 0 ps | -484 ps on the R04 netlist, before setup repair | R06 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
 | First beat, uncontended | at most 10 cycles | 6 cycles | bench `test=latency` | met |
-| Synthesized cells | plan 50,000 instances | 89,459 cells at 32 groups; 92,636 instances placed | R04 | over, planned size corrected |
+| Synthesized cells | plan 50,000 instances, lock 100,000 | 96,215 cells at 32 groups; 100,950 instances placed | R07 | over the plan, under the lock |
 | Groups | 32 to 64 | 32 | R01 | set |
-| Starting utilization | 53% | 52.95% with taps | R04 floorplan | met |
-| Aspect ratio | about 4:3 | 1.333 (233.17 x 174.96 um die) | R04 floorplan | met |
-| SLVT share | at most 25% of cells | 16.3% at synthesis (14,574 of 89,459) | R04 | met so far |
-| Hold, every mode | 0 ps | +2.0 ps at SS, -4.9 ps at FF, ideal clocks | R04 | open (no clock tree yet) |
-| Static IR drop at peak power | at most 2.4% | 1.70% at 186 mW (2.41% on an earlier placement), default activity, estimate | R05 | at the limit, sign-off not run |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | sign-off `mutants` at 4589cfb | met, at the bar |
-| Coverage | 90% lines and branches | not run | none | open (from RTL freeze) |
-| Scan | 16 balanced chains | 16 chains of 1,079 to 1,080 flops, 2 lockup latches | R04 | shift not simulated |
+| Starting utilization | 53% | 52.93% with taps | R07 floorplan | met |
+| Aspect ratio | about 4:3 | 1.334 (236.25 x 177.12 um die) | R07 floorplan | met |
+| SLVT share | at most 25% of cells | 17.3% after the trees (19,360 of 111,823) | `make check-cells` on R06 | met so far |
+| Hold, every mode | 0 ps | -8.8 ps at FF with ideal clocks (R07); -50.8 ps after hold repair on the trees (R06) | R06, R07 | open |
+| clk skew at SS | project target 60 ps | 250 ps between gated and free registers | R06 | open |
+| Static IR drop at peak power | at most 2.4% | 1.70% at 186 mW on R04 (2.41% on an earlier placement), default activity, estimate | R05 | at the limit, sign-off not run |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` at 691e72c | met |
+| Coverage | 90% lines and branches | 99.8% of lines, 99.75% of branches | sign-off `coverage` at 691e72c | met |
+| Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches | R07 | shift simulated on the R06 tree netlist only |
 
-Closed: specification, interface and review table; protocol models (`make model`); RTL of every unit; the
-self-checking bench with twelve runs and its reference model; constraints for the three modes; synthesis,
-floorplan, power grid, scan swap and stitch, global placement; CI through global placement.
+Closed: specification, interface and review table; protocol models (`make model`) and their cases in the
+bench; RTL of every unit; the self-checking bench with twelve runs and its reference model; constraints for the
+three modes; synthesis, floorplan, power grid, scan swap and stitch, placement with timing within 5% of the
+period; coverage and mutants in CI; the own sign-off scripts with their refused bad inputs.
 
-Open: setup timing, where after the RTL repair of R04 the successor lookup, the retire fan-out, the stamp
-decision and the ack window are still up to 186 ps over; the IR drop at the bench's peak workload and the
-sign-off `power.sources`, which come from an earlier floorplan; clock trees, routing, GDS and the whole sign-off
-run; coverage; and the bench cases drawn from three protocol-model findings (doc/protocol_models.rst section 8).
+Open: timing after the clock trees, where the clock gates' enables lose about 240 ps because gated branches are
+deep and the free registers are delayed to match them (R06); hold after the trees; routing, which on the R04
+netlist reached 60% of the first detailed-routing pass with 252,806 violations after 26 minutes and was stopped
+(R06); GDS, `make signoff` and every sign-off check that needs the routed database; the IR figure at the
+bench's peak workload; RTL freeze.
 
 ## Tools
 
@@ -53,28 +59,35 @@ The project needs these installed tools:
 | Tool | Used for |
 |---|---|
 | `signoff` | the project's sign-off (`signoff run signoff/figbird_rce.toml`) |
-| OpenROAD-flow-scripts at `/opt/orfs/flow` with the ASAP7 platform | synthesis |
+| OpenROAD-flow-scripts at `/opt/orfs/flow` with the ASAP7 platform | synthesis, stream-out script |
 | OpenROAD, Yosys with its built-in slang front end | every later stage |
-| Verilator, Icarus Verilog | bench, unit tests |
+| Verilator, Icarus Verilog | bench, unit tests, scan shift and four-state checks |
+| KLayout with its Python module (`$PYTHON_EXE`) | GDS stream-out |
 | rumur (Debian package) | `make model` |
 
 ## Use
 
-The test command is `bash .ci/run`. It runs the sign-off checks `lock`, `design`, `bench` and `mutants`, the
-flow through global placement, the early sign-off check of the placed database, and the floorplan check with
-its refused bad inputs, and it ends with a line `N passed, N failed`.
+The test command is `bash .ci/run`. It runs the sign-off checks `lock`, `design`, `bench`, `mutants` and
+`coverage`, the flow through global placement, the early sign-off check of the placed database, and the
+floorplan check with its refused bad inputs, and it ends with a line `N passed, N failed`.
 
 | Command | Result |
 |---|---|
 | `make synth` | `build/synth/figbird_rce.v` |
 | `make floorplan` | `build/pnr/1_floorplan.odb` |
 | `make gplace` | `build/pnr/2_gplace.odb`, scan chains stitched |
-| `make place` | `build/pnr/3_place.odb` and timing reports for each mode |
+| `make place` | `build/pnr/3_place.odb`, timing reports for each mode, placed congestion |
+| `make cts` | `build/pnr/4_cts.odb`, trees built, setup and hold repaired |
+| `make grt`, `make route` | `build/pnr/5_1_grt.odb`, `build/pnr/5_route.odb` |
+| `make final`, `make gds` | `build/pnr/6_final.odb`, `.v`, `.def`, `.spef` and `build/pnr/6_final.gds` |
+| `make signoff` | every sign-off check on the rebuilt layout, then `make own-checks` |
+| `make own-checks` | scan shift through every chain, four-state outputs after reset, SLVT share, clock skew and slew, routing layers |
+| `make check-cases-own` | each own check refusing its bad input |
+| `make ir` | the flow's static IR estimate on the placed database |
 | `make bench` | the sign-off bench check |
 | `make model` | both protocol models (about 14 minutes, outside CI) |
 
-A stage reruns only when the content of its inputs changes. Clock trees, routing, GDS, the hand-off views and
-`make signoff` come in the next milestone.
+A stage reruns only when the content of its inputs changes.
 
 ## Layout
 
@@ -85,6 +98,6 @@ A stage reruns only when the content of its inputs changes. Clock trees, routing
 | `model/` | Murphi protocol models |
 | `flow/` | constraints, synthesis settings and the Tcl stages |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `tests/` | unit tests of the leaf modules, the floorplan check and its bad inputs |
+| `tests/` | unit tests of the leaf modules, the own sign-off checks and their bad inputs |
 | `doc/` | specification, interface, review table, integration notes, protocol models |
 | `runs/` | run table, run records and pictures |
