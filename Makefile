@@ -60,9 +60,9 @@ SETTINGS       := $(foreach name,PLATFORM_DIR DESIGN THREADS PLACE_SITE TAP_CELL
 
 FLOORPLAN_IN   := $(NETLIST) flow/scripts/floorplan.tcl flow/scripts/pdn.tcl \
                   flow/scripts/bumps.tcl $(wildcard flow/scripts/scan_swap.tcl)
-GPLACE_IN      := $(PNR)/1_floorplan.odb flow/scripts/place.tcl $(SDC_FILE) \
+GPLACE_IN      := $(PNR)/1_floorplan.odb flow/scripts/place.tcl flow/scripts/stage.tcl $(SDC_FILE) \
                   $(wildcard flow/scripts/scan_stitch.tcl)
-PLACE_IN       := $(PNR)/2_gplace.odb flow/scripts/place.tcl $(SDC_FILE)
+PLACE_IN       := $(PNR)/2_gplace.odb flow/scripts/place.tcl flow/scripts/stage.tcl $(SDC_FILE)
 IR_IN          := $(PNR)/3_place.odb flow/scripts/ir_estimate.tcl $(SDC_FILE)
 
 # A stamp holds the hash of its stage's inputs and settings. It is rewritten

@@ -2,45 +2,7 @@
 # place.tcl : placement, scan stitch, repair and placed timing
 # ==============================================================================
 
-set_thread_count $::env(THREADS)
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-
-# The SRAMs have one view, read into both corners (STA-1140), and the FF and
-# SS views of a few XOR and half-adder cells list different arcs (STA-1111).
-suppress_message STA 1140
-suppress_message STA 1111
-
-# Every object that the SDC names must exist.
-proc read_constraints {mode} {
-    set ::SIGNOFF_MODE $mode
-    utl::teeStringBegin
-    read_sdc $::env(SDC_FILE)
-    set log [utl::teeStringEnd]
-    foreach line [split $log \n] {
-        if {[regexp {WARNING STA-\d+\].*(not found|no valid objects)} $line]} {
-            utl::error FLW 30 "$mode constraints name a missing object: $line"
-        }
-    }
-}
-
-# Every cell must have its supply pins on VDD and VSS.
-proc check_supplies {block} {
-    set open 0
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] {
-            set type [[$iterm getMTerm] getSigType]
-            if {$type ni {POWER GROUND}} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
-                utl::warn FLW 31 "[$inst getName] [[$iterm getMTerm] getName] is not on its supply"
-                incr open
-            }
-        }
-    }
-    if {$open > 0} {
-        utl::error FLW 32 "$open supply pins unconnected"
-    }
-}
+source flow/scripts/stage.tcl
 
 # ------------------------------------------------------------------------------
 # Views
@@ -50,14 +12,6 @@ proc check_supplies {block} {
 # 3_place in the mode TIMING_MODE) or congestion (global route of 3_place).
 set step $::env(PLACE_STEP)
 set mode [expr {$step eq "report" ? $::env(TIMING_MODE) : "func"}]
-
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
-}
 
 read_db $::env(PNR_DIR)/[dict get {global 1_floorplan detail 2_gplace report 3_place congestion 3_place} $step].odb
 set block [ord::get_db_block]
