@@ -98,3 +98,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 100,950 cells
      - r07_placed_timing_closed.rst
+   * - R08
+     - 691e72c
+     - static IR estimate on the R07 placement, grid rebuilt with strapped stages
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2.76% to 1.57% drop
+     - r08_ir_pass_through_stages.rst

@@ -20,14 +20,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Corridor
 # ------------------------------------------------------------------------------
 
-# The pass-through bus owns the M5 and M7 tracks of the corridor. Obstructions
-# there keep straps and via stacks out while the grid is built, and are
-# removed afterwards so the router can use the tracks.
-set stage    [[$block findRegion north_stage] getBoundaries]
+# The pass-through bus owns the M5 and M7 tracks of the corridor between its
+# two stages. Obstructions there keep straps and via stacks out while the grid
+# is built, and are removed afterwards so the router can use the tracks. The
+# stages themselves keep their straps: without them the north stage read the
+# worst drop of the die (2.76% on VDD) right under a VDD bump.
+set north    [lindex [[$block findRegion north_stage] getBoundaries] 0]
+set south    [lindex [[$block findRegion south_stage] getBoundaries] 0]
 set keep_out {}
 foreach layer {M5 M7} {
     lappend keep_out [odb::dbObstruction_create $block [$tech findLayer $layer] \
-        [[lindex $stage 0] xMin] [$die yMin] [[lindex $stage 0] xMax] [$die yMax]]
+        [$north xMin] [$south yMax] [$north xMax] [$north yMin]]
 }
 
 # ------------------------------------------------------------------------------

@@ -36,7 +36,7 @@ The following table gives each target against its measured figure.
 | SLVT share | at most 25% of cells | 17.3% after the trees (19,360 of 111,823) | `make check-cells` on R06 | met so far |
 | Hold, every mode | 0 ps | -8.8 ps at FF with ideal clocks (R07); -50.8 ps after hold repair on the trees (R06) | R06, R07 | open |
 | clk skew at SS | project target 60 ps | 250 ps between gated and free registers | R06 | open |
-| Static IR drop at peak power | at most 2.4% | 1.70% at 186 mW on R04 (2.41% on an earlier placement), default activity, estimate | R05 | at the limit, sign-off not run |
+| Static IR drop at peak power | at most 2.4% | 1.57% VDD, 1.47% VSS at 172 mW on the R07 placement with the stages strapped (2.76% before), default activity, estimate | R08 | within, sign-off not run |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` at 691e72c | met |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.75% of branches | sign-off `coverage` at 691e72c | met |
 | Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches | R07 | shift simulated on the R06 tree netlist only |
@@ -50,7 +50,7 @@ Open: timing after the clock trees, where the clock gates' enables lose about 24
 deep and the free registers are delayed to match them (R06); hold after the trees; routing, which on the R04
 netlist reached 60% of the first detailed-routing pass with 252,806 violations after 26 minutes and was stopped
 (R06); GDS, `make signoff` and every sign-off check that needs the routed database; the IR figure at the
-bench's peak workload; RTL freeze.
+bench's peak workload and a placement on the changed grid (R08); RTL freeze.
 
 ## Tools
 
