@@ -108,3 +108,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 2.76% to 1.57% drop
      - r08_ir_pass_through_stages.rst
+   * - R09
+     - 691e72c
+     - clock trees, setup and hold repair (R07 netlist, grid before R08)
+     - -99.8
+     - -3.2
+     - -53.9 (FF)
+     - \-
+     - \-
+     - 116,792 cells
+     - r09_trees_on_r07.rst
