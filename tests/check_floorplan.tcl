@@ -254,13 +254,15 @@ if {$north eq "NULL" || $south eq "NULL"} {
             [expr {$stray eq {} ? "$count flops along the $stage edge" : "$count flops, [llength $stray] outside, first [lindex $stray 0]"}]
     }
 
-    # No power on M5 or M7 in the corridor, nor a via that lands on either
+    # No power on M5 or M7 in the corridor between the stages, nor a via that
+    # lands on either. The stages keep their straps.
     set blocked {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach wire [$net getSWires] {
             foreach box [$wire getWires] {
                 if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+                if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
                 if {[$box isVia]} {
                     set via [$box getTechVia]
                     if {$via eq "NULL"} {
@@ -277,7 +279,7 @@ if {$north eq "NULL" || $south eq "NULL"} {
         }
     }
     check "corridor tracks" [expr {$blocked eq {}}] \
-        [expr {$blocked eq {} ? "M5 and M7 free of power" : "[llength $blocked] shapes, first [lindex $blocked 0]"}]
+        [expr {$blocked eq {} ? "M5 and M7 free of power between the stages" : "[llength $blocked] shapes, first [lindex $blocked 0]"}]
 }
 
 # ------------------------------------------------------------------------------
