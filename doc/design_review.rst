@@ -85,8 +85,9 @@ The findings, their fixes and the runs that cover them are given in the followin
        M9 straps. Scaling with the measured cell count still gives about 2.4%, at the limit, so the fix stays open
        until measured.
      - R05: static IR estimate at placement, 1.70% on each rail against 2.4%. R08: 2.76% on the R07 placement,
-       worst in the pass-through stages, which had no M5 or M7 straps; 1.57% once strapped. The sign-off ``ir``
-       check at the first route is still to run.
+       worst in the pass-through stages, which had no M5 or M7 straps; 1.57% once strapped. R10: 1.66% on VDD
+       and 1.63% on VSS on a placement with the strapped grid. The sign-off ``ir`` check at the first route is
+       still to run.
    * - DR-9
      - The unit estimates with hold buffers on the macro inputs and shift paths and the clock trees came to about
        60,000 instances at 64 groups, against about 50,000.

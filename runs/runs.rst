@@ -118,3 +118,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 116,792 cells
      - r09_trees_on_r07.rst
+   * - R10
+     - 36c4a01
+     - detailed placement on the strapped grid, every mode; IR estimate
+     - -7.4
+     - -0.008
+     - -8.8 (FF)
+     - 0
+     - \-
+     - 100,900 cells, 1.66% drop
+     - r10_placement_new_grid.rst
