@@ -63,5 +63,7 @@ journal macros' data pins (``u_journal.u_bank0_m2/wd_in[6]``, -54 ps), where the
 4. Not checked
 ==============
 
-Global and detailed routing of this database were started after this record and have no result here. Setup in
+Global routing of this database left 5,571 overflowing edges after five passes (39.7% usage), more than R06,
+with the 12,056 hold buffers in place. The detailed router reached 80% of its first pass after 40 minutes with
+393,694 violations and 44.5 GB of memory, and was stopped before the machine ran out of memory. Setup in
 ``shift`` and ``mbist`` after the trees, and hold in ``shift``, were not reported.
