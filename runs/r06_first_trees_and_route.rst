@@ -54,7 +54,7 @@ enables of ``rce_gstate`` and the successor lookup. The variants, on one placeme
      - -510
      - 261
      - 7,234
-   * - C: gates over 32 sinks cloned by location (48 gates, 256 clones)
+   * - C: gates over 32 sinks cloned by location (48 gates, 256 clones, ``flow/scripts/clone_gates.tcl``)
      - -545
      - -421
      - 188
@@ -62,7 +62,7 @@ enables of ``rce_gstate`` and the successor lookup. The variants, on one placeme
 
 B leaves the gated registers late instead, which fails more paths. C cuts the gated branches, and with them the
 skew and the latest insertion (439 ps), but its worst path became the intake stage-1 enable, which then drove
-16 clones. A stayed in the flow.
+16 clones. A stayed in the flow, and the cloning script is kept for the next tree study but not sourced.
 
 Setup repair in the tree stage stalled at -221.7 ps on ``u_gstate.refill_slot`` for 800 iterations and was
 stopped, so the stage repairs hold only. It found 12,541 endpoints (with a 15 ps margin) and inserted 4,368 hold
