@@ -5,19 +5,7 @@
 # SLVT on at most 25% of cells, LVT unrestricted
 set slvt_limit_pct 25.0
 
-set passed 0
-set failed 0
-
-proc check {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS  $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL  $item: $detail"
-    }
-}
+source [file join [file dirname [info script]] checks.tcl]
 
 # ------------------------------------------------------------------------------
 # Database
@@ -26,8 +14,7 @@ proc check {item ok detail} {
 set database $::env(CHECK_DB)
 if {![file exists $database]} {
     check "database" 0 "$database is missing"
-    puts "cells check: $passed passed, $failed failed"
-    exit 1
+    finish cells
 }
 read_db $database
 set block [ord::get_db_block]
@@ -72,5 +59,4 @@ set share [expr {$total ? 100.0 * [dict get $counts SL] / $total : 100.0}]
 check "SLVT share" [expr {$total > 0 && $share <= $slvt_limit_pct}] \
     [format "%.2f%% (%d of %d cells, at most %.0f%%)" $share [dict get $counts SL] $total $slvt_limit_pct]
 
-puts "cells check: $passed passed, $failed failed"
-exit [expr {$failed > 0}]
+finish cells

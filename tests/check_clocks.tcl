@@ -7,25 +7,7 @@ set skew_limit_ps      60.0
 set insertion_limit_ps 350.0
 set insertion_corner   slow
 
-set passed 0
-set failed 0
-
-proc check {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS  $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL  $item: $detail"
-    }
-}
-
-proc finish {} {
-    global passed failed corner
-    puts "clocks check ($corner): $passed passed, $failed failed"
-    exit [expr {$failed > 0 || $passed == 0}]
-}
+source [file join [file dirname [info script]] checks.tcl]
 
 # ------------------------------------------------------------------------------
 # Views
@@ -41,7 +23,7 @@ suppress_message STA 1111
 set database $::env(CHECK_DB)
 if {![file exists $database]} {
     check "database" 0 "$database is missing"
-    finish
+    finish "clocks ($corner)"
 }
 read_db $database
 set block [ord::get_db_block]
@@ -242,4 +224,4 @@ foreach clock {clk fab_clk apb_clk} {
         [format "worst %.1f ps at %s over %d tree pins, %d over the limit" $worst $worst_pin $count [llength $over]]
 }
 
-finish
+finish "clocks ($corner)"

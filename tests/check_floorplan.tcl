@@ -2,19 +2,7 @@
 # check_floorplan.tcl : floorplan, pin, layer and scan targets of the block
 # ==============================================================================
 
-set passed 0
-set failed 0
-
-proc check {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS  $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL  $item: $detail"
-    }
-}
+source [file join [file dirname [info script]] checks.tcl]
 
 proc um {value} {
     expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
@@ -511,5 +499,4 @@ if {$stitched == 0 && [info exists ::env(CHECK_CHAINS)]} {
 # Result
 # ------------------------------------------------------------------------------
 
-puts "floorplan check: $passed passed, $failed failed"
-exit [expr {$failed > 0}]
+finish floorplan

@@ -35,19 +35,7 @@ namespace eval floorplan {
     source tests/check_floorplan.tcl
 }
 
-set passed 0
-set failed 0
-
-proc check {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS  $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL  $item: $detail"
-    }
-}
+source [file join [file dirname [info script]] checks.tcl]
 
 set taken 0
 foreach line $floorplan::lines {
@@ -187,5 +175,4 @@ check "M8 and M9 power only" [expr {$strays eq {} && [llength $found] == 4}] \
     [expr {$strays eq {} ? "shapes on M8 and M9: [join [lmap key $found {format "%s %d" $key [dict get $straps $key]}] {, }]" : \
         "[llength $strays] shapes of other nets, first [lindex $strays 0]"}]
 
-puts "routed check: $passed passed, $failed failed"
-exit [expr {$failed > 0}]
+finish routed

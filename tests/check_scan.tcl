@@ -4,25 +4,7 @@
 
 source [file join [file dirname [info script]] gate_models.tcl]
 
-set passed 0
-set failed 0
-
-proc check {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS  $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL  $item: $detail"
-    }
-}
-
-proc finish {} {
-    global passed failed
-    puts "scan check: $passed passed, $failed failed"
-    exit [expr {$failed > 0 || $passed == 0}]
-}
+source [file join [file dirname [info script]] checks.tcl]
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -36,7 +18,7 @@ file mkdir $work
 
 if {![file exists $netlist]} {
     check "netlist" 0 "$netlist is missing"
-    finish
+    finish scan
 }
 
 # ------------------------------------------------------------------------------
@@ -171,7 +153,7 @@ dict for {index chain} $chains {
     lappend include "chain_length\[$index\] = $length;" "chain_invert\[$index\] = $invert;"
 }
 if {$failed > 0} {
-    finish
+    finish scan
 }
 
 # ------------------------------------------------------------------------------
@@ -189,7 +171,7 @@ set sources [list tests/scan_shift_tb.sv $netlist $work/cells.v {*}[glob tb/macr
 set compile [list timeout $timeout iverilog -g2012 -I $work -o $work/scan_shift.vvp {*}$sources]
 if {[catch {exec {*}$compile > $work/compile.log 2>@1} message]} {
     check "compile" 0 "iverilog failed, see $work/compile.log"
-    finish
+    finish scan
 }
 
 set start [clock seconds]
@@ -211,4 +193,4 @@ foreach index $chain_ports {
     }
 }
 puts "NOTE  simulation took $seconds s"
-finish
+finish scan

@@ -4,25 +4,7 @@
 
 source [file join [file dirname [info script]] gate_models.tcl]
 
-set passed 0
-set failed 0
-
-proc check {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS  $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL  $item: $detail"
-    }
-}
-
-proc finish {} {
-    global passed failed
-    puts "xprop check: $passed passed, $failed failed"
-    exit [expr {$failed > 0 || $passed == 0}]
-}
+source [file join [file dirname [info script]] checks.tcl]
 
 # ------------------------------------------------------------------------------
 # Inputs
@@ -37,7 +19,7 @@ file mkdir $work
 
 if {![file exists $netlist]} {
     check "netlist" 0 "$netlist is missing"
-    finish
+    finish xprop
 }
 
 # ------------------------------------------------------------------------------
@@ -50,7 +32,7 @@ set sources [list tests/xprop_tb.sv $netlist $work/cells.v {*}[glob tb/macros/*.
 set compile [list timeout $timeout iverilog -g2012 -o $work/xprop.vvp {*}$sources]
 if {[catch {exec {*}$compile > $work/compile.log 2>@1} message]} {
     check "compile" 0 "iverilog failed, see $work/compile.log"
-    finish
+    finish xprop
 }
 
 set start  [clock seconds]
@@ -79,4 +61,4 @@ foreach output {wr_tready cpl_valid lnk_valid lnk_sop lnk_eop lnk_retry apb_prea
     }
 }
 puts "NOTE  simulation took $seconds s"
-finish
+finish xprop
