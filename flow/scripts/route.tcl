@@ -14,28 +14,29 @@ read_constraints func
 set_rc
 set_dont_use $::env(DONT_USE_CELLS)
 
-# With a reduction of 0.25 on every layer (or 0.45 on M2 and 0.35 on M3) the
-# router stopped on one overfull edge (GRT-0228, 3,433 of 3,300), and with
-# 0.10 it spent over 40 minutes in overflow passes, dropping the double
-# spacing of clock nets a few at a time, the slot state's gated clocks first. The placed design routed with no reduction and no
-# overflow, so there is none here, and the clock nets lose their non-default
-# rule before the first pass.
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
 if {$step eq "global"} {
+    # With a reduction of 0.25 on every layer (or 0.45 on M2 and 0.35 on M3)
+    # the router stopped on one overfull edge (GRT-0228, 3,433 of 3,300), and
+    # with 0.10 it spent over 40 minutes in overflow passes, dropping the double
+    # spacing of clock nets a few at a time, the slot state's gated clocks
+    # first. The placed design routed with no reduction and no overflow, so
+    # there is none here, and the clock nets lose their non-default rule first.
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+
+    pin_access
+
     # The overflow passes ran at one to two minutes each after the first ten,
     # so the router stops after five and leaves what overflow remains to the
     # detailed router. Repair after the tree is done in the tree stage for the
     # same reason: each incremental route here is as slow.
-    pin_access
     global_route \
         -allow_congestion \
         -congestion_iterations   5 \
