@@ -55,7 +55,11 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
-# Each SRAM joins the leaf net of the nearest buffer that drives its peers.
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net that
+# drives the nearest leaf buffer of its peers. Hung on the leaf net itself,
+# the 25 fF pin at the end of a long wire read 221 ps of slew and came 92 ps
+# after the leaf's registers.
+set ram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach entry $rams {
     lassign $entry inst peers
     set pin [$inst findITerm clk]
@@ -70,24 +74,26 @@ foreach entry $rams {
         set d [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$d < $distance} {
             set distance $d
-            set best $net
+            set best [$driver getInst]
         }
     }
     if {$best eq ""} {
-        utl::error FLW 42 "no leaf net found for [$inst getName]"
+        utl::error FLW 42 "no leaf buffer found for [$inst getName]"
     }
-    $pin connect $best
-    utl::info FLW 43 "[$inst getName] clocked from [$best getName], [format %.1f [expr {$distance / 1000.0}]] um away"
+    set parent [[$best findITerm A] getNet]
+    set tag    [string map {. _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $ram_master "clkbuf_ram_$tag"]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block "clk_ram_$tag"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    utl::info FLW 43 "[$inst getName] clocked from [$parent getName] through [$buffer getName]"
 }
 
 detailed_placement
-write_db $::env(PNR_DIR)/4_1_tree.odb
-estimate_parasitics -placement
-report_clock_skew
-
-# ------------------------------------------------------------------------------
-# Repair on the built trees
-# ------------------------------------------------------------------------------
 
 # The port budgets count from the mean clock arrival, so the constraints are
 # read again once the trees exist.
@@ -95,6 +101,24 @@ set ::clock_tree_built 1
 read_constraints func
 set_max_transition -clock_path 75 [all_clocks]
 estimate_parasitics -placement
+
+# Chains reordered by clock arrival. Before legalization the tree buffers
+# stand on top of each other, and the arrivals read up to 70 ps off.
+source flow/scripts/scan_order.tcl
+
+# A reordered chain can jump between bins across the core, so its long scan
+# nets are buffered.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+write_db $::env(PNR_DIR)/4_1_tree.odb
+estimate_parasitics -placement
+report_clock_skew
+
+# ------------------------------------------------------------------------------
+# Repair on the built trees
+# ------------------------------------------------------------------------------
 
 # Setup repair once stalled at one endpoint for 800 iterations with the skew
 # of the gated branches in its path, so it is bounded. The route stage does
