@@ -803,7 +803,7 @@ document, section 9.
 
 The core is sized for 53% utilization (cells, taps and macros over the core area) at the first placement, from
 the scan-swapped netlist, and the die has an aspect ratio of 4:3, wider east-west. The following table derives it
-from the netlist of R01 run 3.
+from the netlist of the frozen RTL (commit 691e72c), as the floorplan step of R10 printed it.
 
 .. list-table::
    :header-rows: 1
@@ -811,29 +811,25 @@ from the netlist of R01 run 3.
 
    * - Item
      - Area
-   * - standard cells of R01 run 3, 16,897 flops among them
-     - 11,851 um2
-   * - scan swap of the flops, ``DFFHQNx1`` (1.08 x 0.27 um) to ``SDFHx1`` (1.35 x 0.27 um)
-     - 1,232 um2
+   * - standard cells of the scan netlist, 18,035 flops swapped to ``SDFHx1``
+     - 14,518.9 um2
    * - taps and end caps, one tap every 25 um of row (estimate)
-     - 197 um2
-   * - eight 256x64 macros at 16.72 x 42.0 um
-     - 5,618 um2
-   * - two 256x34 macros at 8.93 x 42.0 um
-     - 750 um2
-   * - one 64x28 macro at 14.63 x 6.0 um
-     - 88 um2
-   * - total
-     - 19,736 um2
+     - 209.9 um2
+   * - eight 256x64 macros at 16.72 x 42.0 um, two 256x34 at 8.93 x 42.0 um, one 64x28 at 14.63 x 6.0 um
+     - 6,455.8 um2
    * - core at 53%
-     - 37,230 um2
-   * - core, height in whole 2.16 um steps
-     - 220.97 x 168.48 um (624 rows)
-   * - die, margins of 2.16 um north and south and 4.75 um east and west
-     - 230.47 x 172.80 um
+     - 39,967.5 um2
+   * - core, height in whole 2.16 um steps (640 rows)
+     - 231.282 x 172.800 um, 39,965.5 um2
+   * - die, margins of 2.160 um north and south and 2.484 um east and west
+     - 236.250 x 177.120 um, 41,844.6 um2
 
-The plan had estimated a core of 192 by 144 um from 50,000 instances. The core is fixed at RTL freeze. The
-floorplan script prints the same derivation from the netlist that it reads.
+The plan had estimated a core of 192 by 144 um from 50,000 instances. The floorplan script prints the same
+derivation from the netlist that it reads.
+
+RTL freeze. The RTL is frozen at commit 691e72c, and the outline with it: a die of 236.250 by 177.120 um
+(41,844.6 um2, aspect ratio 1.334) around a core of 231.282 by 172.800 um. A later change to the RTL or the
+outline needs a reason from a report, a review finding or a failing test.
 
 9.2 Macro Placement
 -------------------
@@ -997,7 +993,11 @@ it is recorded in ``runs/``. No such record exists yet.
 The core tree starts at ``clk`` on the west edge. Wide registers with an enable sit behind ``rce_clock_gate``
 (each group's state, each slot's next pointer, the framer buffers and the intake stages). The macros' clock pins
 are taken off the tree before clock tree synthesis and hung on the register tree afterwards, so that a macro is
-not clocked far ahead of the flops that it talks to. The ``fab_clk`` tree must balance the north and south stage
+not clocked far ahead of the flops that it talks to. Each macro then has a clock buffer of its own beside its pin,
+fed from the net that drives the nearest leaf buffer, since the 25 fF pin at the end of a leaf net had a slew of
+221 ps. Once the trees are built, the scan chains are ordered again by clock arrival at the fast corner, from the
+latest leaf to the earliest, so that a chain hop rarely captures on a later clock than it launches from, and
+shift paths need few hold buffers. The ``fab_clk`` tree must balance the north and south stage
 rows, which are both port registers, against each other. The ``apb_clk`` tree stays in the west region.
 
 10. Sizing Parameter GROUPS

@@ -128,3 +128,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 100,900 cells, 1.66% drop
      - r10_placement_new_grid.rst
+   * - R11
+     - 8dd7609
+     - clock trees, SRAM clock buffers, scan chains reordered by clock arrival, setup and hold repair
+     - -113.8
+     - -3.6
+     - +4.8 (FF)
+     - \-
+     - \-
+     - 109,323 cells
+     - r11_trees_scan_order.rst
