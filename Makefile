@@ -175,6 +175,7 @@ $(PNR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	    --reference-dir $(abspath $(PNR))
 
 $(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
+	@mkdir -p $(LOGS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
 	    -rd design_name=$(DESIGN) -rd in_def=$(PNR)/6_final.def \
 	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" \

@@ -12,11 +12,15 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # Decaps go first, so that the largest gaps take charge storage, and fillers
-# close what remains.
-filler_placement -prefix FILLER_ {
-    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# close what remains. Each threshold flavour needs its own, since a gap
+# takes the implant of its neighbours (DPL-0050 with RVT alone).
+set fill_masters {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$flavour
+    }
 }
+filler_placement -prefix FILLER_ $fill_masters
 global_connect
 check_placement -verbose
 check_supplies $block
