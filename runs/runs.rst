@@ -138,3 +138,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 109,323 cells
      - r11_trees_scan_order.rst
+   * - R12
+     - 8dd7609
+     - global route with a 0.25 reduction, twenty overflow passes, stopped
+     - -5,181
+     - \-
+     - \-
+     - 308,892
+     - \-
+     - 109,323 cells
+     - r12_global_route_reduction.rst

@@ -60,11 +60,15 @@ if {$step eq "global"} {
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# The R09 database reached 44.5 GB at 80% of the first pass on 8 threads, on
+# a 47 GB machine, so the router runs on 6. Ten passes bound the run to the
+# time left for sign-off; the violations that remain stand in its report.
+set_thread_count 6
 detailed_route \
     -output_drc           $::env(PNR_DIR)/reports/5_route_drc.rpt \
     -output_maze          $::env(PNR_DIR)/logs/5_route_maze.log \
     -drc_report_iter_step 5 \
-    -droute_end_iter      30 \
+    -droute_end_iter      10 \
     -verbose              1
 
 check_antennas -report_file $::env(PNR_DIR)/reports/5_route_antennas.rpt
