@@ -15,43 +15,47 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. Placement meets its target: with ideal clocks, setup at the slow corner is
-within 5% of the period in every mode. The flow now has stages for clock trees, routing, fill and GDS, and
-`make signoff`, but no run has yet reached a routed database, so the sign-off command has not judged the
-layout. Figures below come from commit 36c4a01 (placement and IR, R10), with the clock-tree figures from the
-same RTL (691e72c) on the earlier grid (R09), and from the runs named in each row (records in
+The design is **not signed off**. The RTL is frozen at commit 691e72c, and the outline with it: a die of
+236.250 by 177.120 um (41,844.6 um2) around a core of 231.282 by 172.800 um, from 53% starting utilization
+(doc/spec.rst, section 9.1). Placement meets its target with ideal clocks. After the clock trees and repair, hold
+is met and setup is 114 ps short. Global routing reaches 955 overflowing edges, and the first detailed route of
+this database is running (R13); no database has been routed to the end yet, so `make signoff` and every sign-off
+check of the layout have no result. Figures below come from commits 36c4a01 (placement and IR, R10), 8dd7609 (clock
+trees, R11) and c158682 (global route, R12), and from the runs named in each row (records in
 [runs/](runs/runs.rst)).
 
 The following table gives each target against its measured figure.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, placed, ideal clocks | within 5% of 943 ps | WNS -7.4 ps (func, mbist), +859 ps (shift), 1 failing endpoint (R07 on the earlier grid: -33.3 ps) | R10 | met |
-| Core clock at SS after the clock trees | 0 ps | -99.8 ps, 93 failing endpoints, after repair on the trees (R07 netlist, placement estimate) | R09 | open |
+| Core clock at SS, 5% OCV, placed, ideal clocks | within 5% of 943 ps | WNS -7.4 ps (func, mbist), +859 ps (shift), 1 failing endpoint | R10 | met |
+| Core clock at SS after the clock trees | 0 ps | -113.8 ps, 119 failing endpoints, after repair on the trees (placement estimate); -365.6 ps on the global-route estimate | R11, R12 | open |
+| Hold, every mode | 0 ps | +4.8 ps at FF and +11.9 ps at SS after 4,506 hold buffers (placement estimate, func); -105.9 ps at FF, 685 endpoints, on the global-route estimate | R11, R12 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
 | First beat, uncontended | at most 10 cycles | 6 cycles | bench `test=latency` | met |
-| Synthesized cells | plan 50,000 instances, lock 100,000 | 96,215 cells at 32 groups; 100,900 instances placed | R10 | over the plan, under the lock |
+| Synthesized cells | plan 50,000 instances, lock 100,000 | 96,215 cells at 32 groups; 100,900 instances placed, 109,899 after the trees | R10, R11 | over the plan, under the lock |
 | Groups | 32 to 64 | 32 | R01 | set |
 | Starting utilization | 53% | 52.93% with taps | R10 floorplan | met |
 | Aspect ratio | about 4:3 | 1.334 (236.25 x 177.12 um die) | R10 floorplan | met |
-| SLVT share | at most 25% of cells | 17.3% after the trees (19,360 of 111,823) | `make check-cells` on R06 | met so far |
-| Hold, every mode | 0 ps | -53.9 ps at FF, 1,774 endpoints, after 12,056 hold buffers on the trees | R09 | open |
-| clk skew at SS | project target 60 ps | 273 ps between gated and free registers, latest register at 524 ps | R09 | open |
-| Static IR drop at peak power | at most 2.4% | 1.66% VDD, 1.63% VSS at 177 mW on the R10 placement (2.76% on R07 before the stages were strapped), default activity, estimate | R10 | within, sign-off not run |
+| SLVT share | at most 25% of cells | 17.22% after the trees (18,922 of 109,899) | `make check-cells` on R11 | met so far |
+| clk skew at SS | project target 60 ps | 255 ps of setup skew between free registers and clock-gate pins | R11 | open |
+| Static IR drop at peak power | at most 2.4% | 1.66% VDD, 1.63% VSS at 177 mW on the R10 placement, default activity, estimate | R10 | within, sign-off not run |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` at 691e72c | met |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.75% of branches | sign-off `coverage` at 691e72c | met |
-| Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches | R10 | shift simulated on the R06 tree netlist only |
+| Gate-level bench | every run on both netlists | every run passes on the synthesized netlist (12 of 13 items); the final netlist does not exist yet | sign-off `gatesim` at 8dd7609 | open |
+| Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches, reordered by clock arrival after the trees; shift simulated through all 16 | R11, `make check-scan` on the tree netlist | met so far |
 
 Closed: specification, interface and review table; protocol models (`make model`) and their cases in the
-bench; RTL of every unit; the self-checking bench with twelve runs and its reference model; constraints for the
-three modes; synthesis, floorplan, power grid, scan swap and stitch, placement with timing within 5% of the
-period; coverage and mutants in CI; the own sign-off scripts with their refused bad inputs.
+bench; RTL of every unit and RTL freeze with the outline; the self-checking bench with twelve runs and its
+reference model; constraints for the three modes; synthesis, floorplan, power grid, scan swap and stitch,
+placement with timing within 5% of the period; clock trees with hold met on the placement estimate; coverage and
+mutants in CI; the own sign-off scripts with their refused bad inputs.
 
-Open: timing after the clock trees (-99.8 ps, R09), where the gated branches are deep and the free registers
-are delayed to match them, so clock-gate enables lose about 260 ps (R06, R09); hold after the trees; routing,
-which on the R04 netlist reached 60% of the first detailed-routing pass with 252,806 violations after 26 minutes
-and was stopped (R06); GDS, `make signoff` and every sign-off check that needs the routed database; the IR
-figure at the bench's peak workload; RTL freeze.
+Open: setup after the clock trees (-113.8 ps, R11), where the clock gates of the group slices are reached about
+214 ps before the free registers that drive their enables, and the successor lookup is a one-cycle loop; the
+central band between the journal rows, where the global route crowds (R12); detailed routing, fill, GDS,
+`make signoff` and every sign-off check that needs the routed database; the IR figure at the bench's peak
+workload; gatesim on the final netlist.
 
 ## Tools
 
@@ -78,7 +82,7 @@ floorplan check with its refused bad inputs, and it ends with a line `N passed, 
 | `make floorplan` | `build/pnr/1_floorplan.odb` |
 | `make gplace` | `build/pnr/2_gplace.odb`, scan chains stitched |
 | `make place` | `build/pnr/3_place.odb`, timing reports for each mode, placed congestion |
-| `make cts` | `build/pnr/4_cts.odb`, trees built, setup and hold repaired |
+| `make cts` | `build/pnr/4_cts.odb`, trees built, SRAM clock buffers, scan chains reordered, setup and hold repaired |
 | `make grt`, `make route` | `build/pnr/5_1_grt.odb`, `build/pnr/5_route.odb` |
 | `make final`, `make gds` | `build/pnr/6_final.odb`, `.v`, `.def`, `.spef` and `build/pnr/6_final.gds` |
 | `make signoff` | every sign-off check on the rebuilt layout, then `make own-checks` |
