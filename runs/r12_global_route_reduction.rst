@@ -51,6 +51,10 @@ database with the clock nets' double spacing removed.
      - 0.25
      - 59,794
      - 1.72
+   * - trees, chains pooled as in R11, no hold buffers
+     - 0.25
+     - 153,385
+     - \-
    * - R11 after repair (chains pooled, 4,506 hold buffers)
      - 0.25
      - 157,007
@@ -65,8 +69,10 @@ database with the clock nets' double spacing removed.
      - \-
 
 The chains of R11 are 150 mm long against 38 mm as stitched, since a clock leaf spans up to 40 um and the walk
-between its flops is long. That, with the hold buffers, tripled the overflow of the trees alone. The trees
-themselves add the first 52,633: the placed design had none.
+between its flops is long. The reordered chains alone tripled the overflow of the trees, and the 4,506 hold
+buffers added little to it. The trees themselves add the first 52,633: the placed design had none. A trial that
+took the buffers out from under the 576 clock gates of 24 registers or fewer (1,728 buffers) left the slot
+registers at 763 ps, since an ``ICGx1`` then drives a net that spans up to 40 um, and was dropped.
 
 4. Next
 =======
