@@ -148,3 +148,23 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 109,323 cells
      - r12_global_route_reduction.rst
+   * - R13
+     - c158682
+     - global route without reduction (955 overflow), detailed route stopped at 30% of the first pass
+     - -365.6
+     - -55.5
+     - -105.9 (FF)
+     - 955
+     - 138,072 at 30%
+     - 109,323 cells
+     - r13_detailed_route.rst
+   * - R14
+     - c158682
+     - whole sign-off run on the global-route layout of R13, not detail-routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - drc passed, 87 windows
+     - 109,323 cells
+     - r14_signoff_dry_run.rst

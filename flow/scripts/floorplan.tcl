@@ -376,6 +376,11 @@ set column_pitch [expr {floor($usable / $columns / $site_width) * $site_width}]
 puts [format "Corridor: x %.3f to %.3f um, stages %.2f um deep, %d columns of %d flops" \
     $corridor_x0 $corridor_x1 $stage_height $columns $depth]
 
+# Rows are cut at the macros before the stage flops are placed. tapcell
+# leaves a row that holds a placed instance uncut (ODB-0386), and the pin
+# channels of the journal rows in the stage rows then had no tap within 40 um.
+cut_rows -endcap_master $::env(TAP_CELL) -halo_width_x $halo -halo_width_y $halo
+
 # Rows are cut at the corridor between the two stages, so no cell can land
 # there.
 foreach row [$block getRows] {
