@@ -168,3 +168,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - drc passed, 87 windows
      - 109,323 cells
      - r14_signoff_dry_run.rst
+   * - R15
+     - 2a8604f
+     - placement and clock trees on the cut-row floorplan, repair; sign-off placement check passed
+     - -108.3
+     - -5.0
+     - +6.6 (FF)
+     - 0 (placed)
+     - \-
+     - 109,364 cells
+     - r15_cut_rows.rst
