@@ -178,3 +178,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 109,364 cells
      - r15_cut_rows.rst
+   * - R16
+     - see record
+     - clock trees with BUFx8 roots and BUFx4 cluster buffers, repair, global route
+     - -82.2
+     - -2.3
+     - +2.0 (FF)
+     - 660
+     - \-
+     - 109,380 cells
+     - r16_small_clock_roots.rst

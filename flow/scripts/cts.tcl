@@ -43,13 +43,18 @@ utl::info FLW 41 "[llength $rams] SRAM clock pins taken off the tree"
 
 # SLVT buffers keep the insertion delay and its spread across corners low.
 # The clock-pin slew limit is met at the slow corner with a tenth to spare.
+# The root buffer also heads the tree of every clock gate, so a BUFx24 stood
+# under each of the slot state's 512 gates of 12 registers, with another as
+# its sink-cluster buffer: 755 um2 of clock buffers in the crowded central
+# band (R16). Smaller root and cluster buffers halve that.
 set_max_transition -clock_path 75 [all_clocks]
 
 repair_clock_inverters
 clock_tree_synthesis \
-    -root_buf              BUFx24_ASAP7_75t_SL \
+    -root_buf              BUFx8_ASAP7_75t_SL \
     -buf_list              {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
     -sink_clustering_enable \
+    -sink_clustering_buffer BUFx4_ASAP7_75t_SL \
     -sink_clustering_size  20 \
     -sink_clustering_max_diameter 40 \
     -balance_levels \
