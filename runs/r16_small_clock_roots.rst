@@ -44,7 +44,7 @@ the worst clock-gate enable -255 ps (-301 ps), and the failing hold endpoints at
 3. Run
 ======
 
-``make cts`` and ``make grt`` then ran with the new stage on the R15 placement. The table below compares them
+``make cts`` and ``make grt`` then ran with the new stage (commit 739828e) on the R15 placement. The table below compares them
 with R15.
 
 .. list-table::

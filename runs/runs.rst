@@ -179,7 +179,7 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 109,364 cells
      - r15_cut_rows.rst
    * - R16
-     - see record
+     - 739828e
      - clock trees with BUFx8 roots and BUFx4 cluster buffers, repair, global route
      - -82.2
      - -2.3

@@ -18,15 +18,16 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 The design is **not signed off**. The RTL is frozen at commit 691e72c, and the outline with it: a die of
 236.250 by 177.120 um (41,844.6 um2) around a core of 231.282 by 172.800 um, from 53% starting utilization
 (doc/spec.rst, section 9.1). Placement meets its target with ideal clocks. After the clock trees and repair, hold
-is met and setup is 108 ps short on the placement estimate (R15). Global routing leaves 955 to 1,351 overflowing edges, but the
-detailed router, stopped at 30% of its first pass with 138,072 violations and 31.8 GB (R13), cannot route the
-crowded band between the journal rows (R12), so no database is routed and `make signoff` cannot finish. The whole
+is met and setup is 82 ps short on the placement estimate (R16). Global routing leaves 660 overflowing edges (R16). The
+detailed router, on the earlier tree database, was stopped at 30% of its first pass with 138,072 violations and
+31.8 GB (R13) in the crowded band between the journal rows (R12); a detailed route of the R16 database was started
+at the end of the session and has no result here. No database is routed, so `make signoff` cannot finish. The whole
 sign-off command was run once on the global-route layout instead (R14): every check of the sources and netlists
 passed, gatesim on both netlists among them, and every check that needs wires failed, each listed in
 [signoff/pending](signoff/pending). That run also found untapped cells and rail shorts in the pass-through stage
 rows, which the floorplan of commit 2a8604f removes (R15).
 Figures come from commits 36c4a01 (placement and IR, R10), 8dd7609 (clock trees, R11), c158682 (global and
-detailed route, R12 to R14) and 2a8604f (placement, trees and global route on the new floorplan, R15), and from the runs named in each row
+detailed route, R12 to R14) and 2a8604f (placement on the new floorplan, R15), the commit of R16 (trees and global route), and from the runs named in each row
 (records in [runs/](runs/runs.rst)).
 
 The following table gives each target against its measured figure.
@@ -34,16 +35,16 @@ The following table gives each target against its measured figure.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV, placed, ideal clocks | within 5% of 943 ps | WNS -5.5 ps (func) on the floorplan of 2a8604f; -7.4 ps (func, mbist), +859 ps (shift) in R10 | 2a8604f, R10 | met |
-| Core clock at SS after the clock trees | 0 ps | -108.3 ps, 209 failing endpoints, after repair on the trees (placement estimate); -368.5 ps on the global-route estimate | R15 | open |
-| Hold, every mode | 0 ps | +6.6 ps at FF and +18.3 ps at SS after 4,629 hold buffers (placement estimate, func); -49.9 ps at FF, 489 endpoints, on the global-route estimate | R15 | open |
+| Core clock at SS after the clock trees | 0 ps | -82.2 ps, 129 failing endpoints, after repair on the trees (placement estimate); -220.6 ps on the global-route estimate | R16 | open |
+| Hold, every mode | 0 ps | +2.0 ps at FF and +17.6 ps at SS after 4,072 hold buffers (placement estimate, func); -94.5 ps at FF, 1,233 endpoints, on the global-route estimate | R16 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
 | First beat, uncontended | at most 10 cycles | 6 cycles | bench `test=latency` | met |
-| Synthesized cells | plan 50,000 instances, lock 100,000 | 96,215 cells at 32 groups; 100,842 instances placed, 109,364 after the trees | R10, R15 | over the plan, under the lock |
+| Synthesized cells | plan 50,000 instances, lock 100,000 | 96,215 cells at 32 groups; 100,842 instances placed, 109,380 after the trees | R15, R16 | over the plan, under the lock |
 | Groups | 32 to 64 | 32 | R01 | set |
 | Starting utilization | 53% | 52.94% with taps | R15 floorplan | met |
 | Aspect ratio | about 4:3 | 1.334 (236.25 x 177.12 um die) | R10 floorplan | met |
-| SLVT share | at most 25% of cells | 17.22% after the trees (18,922 of 109,899) | `make check-cells` on R11 | met so far |
-| clk skew at SS | project target 60 ps | 257 ps of setup skew between free registers and clock-gate pins | R15 | open |
+| SLVT share | at most 25% of cells | 17.05% after the trees (18,644 of 109,380) | `make check-cells` on R16 | met so far |
+| clk skew at SS | project target 60 ps | 120.4 ps over the register clock pins, insertion 404 to 524 ps against 350 ps (`make check-clocks`, placement estimate) | R16 | open |
 | Static IR drop at peak power | at most 2.4% | 1.66% VDD, 1.63% VSS at 177 mW on the R10 placement, default activity, estimate | R10 | within, sign-off not run |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` at 691e72c | met |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.75% of branches | sign-off `coverage` at 691e72c | met |
@@ -60,7 +61,7 @@ mutants in CI; the own sign-off scripts with their refused bad inputs.
 Open: routing, since the detailed router cannot route the central band between the journal rows, where the
 slot state's clock subtrees, the reordered scan chains and the group-state logic crowd M2 and M3 (R12, R13); fill,
 GDS of a routed database, `make signoff` and every sign-off check that needs wires; setup after the clock trees
-(-108.3 ps, R15), where the clock gates of the group slices are reached about 214 ps before the free registers
+(-82.2 ps, R16), where the clock gates of the group slices are reached about 214 ps before the free registers
 that drive their enables, and the successor lookup is a one-cycle loop; the IR figure at the bench's peak
 workload; `runs/signoff.csv`.
 
