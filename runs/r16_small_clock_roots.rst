@@ -92,5 +92,15 @@ gate. ``fab_clk`` and ``apb_clk`` met every figure.
 4. Not checked
 ==============
 
-The detailed route of this database was started after the record was written, and its result is not in it.
+The detailed route of this database (6 threads) went as in R13 despite half the global overflow:
+
+.. code-block:: text
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:09:07, memory = 24253.49 (MB).
+    Completing 30% with 134657 violations.
+    elapsed time = 00:13:41, memory = 31245.23 (MB).
+
+With 660 overflowing edges behind 134,657 violations, the violations are not the global route's overflow alone,
+and their kinds are not known: the router writes its report only at the end of a pass, which neither run reached.
 Hold on the global-route parasitics is worse than R15, and the route stage does no repair.

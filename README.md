@@ -20,8 +20,8 @@ The design is **not signed off**. The RTL is frozen at commit 691e72c, and the o
 (doc/spec.rst, section 9.1). Placement meets its target with ideal clocks. After the clock trees and repair, hold
 is met and setup is 82 ps short on the placement estimate (R16). Global routing leaves 660 overflowing edges (R16). The
 detailed router, on the earlier tree database, was stopped at 30% of its first pass with 138,072 violations and
-31.8 GB (R13) in the crowded band between the journal rows (R12); a detailed route of the R16 database was started
-at the end of the session and has no result here. No database is routed, so `make signoff` cannot finish. The whole
+31.8 GB (R13) in the crowded band between the journal rows (R12); the R16 database, with half the overflow, reached the same
+30% with 134,657 violations (R16). No database is routed, so `make signoff` cannot finish. The whole
 sign-off command was run once on the global-route layout instead (R14): every check of the sources and netlists
 passed, gatesim on both netlists among them, and every check that needs wires failed, each listed in
 [signoff/pending](signoff/pending). That run also found untapped cells and rail shorts in the pass-through stage
