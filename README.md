@@ -18,17 +18,17 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 The design is **not signed off**. The RTL is frozen at commit 691e72c, and the outline with it: a die of
 236.250 by 177.120 um (41,844.6 um2) around a core of 231.282 by 172.800 um, from 53% starting utilization
 (doc/spec.rst, section 9.1). Placement meets its target with ideal clocks. After the clock trees and repair, hold
-is met and setup is 82 ps short on the placement estimate (R16). Global routing leaves 660 overflowing edges (R16). The
-detailed router, on the earlier tree database, was stopped at 30% of its first pass with 138,072 violations and
-31.8 GB (R13) in the crowded band between the journal rows (R12); the R16 database, with half the overflow, reached the same
-30% with 134,657 violations (R16). No database is routed, so `make signoff` cannot finish. The whole
-sign-off command was run once on the global-route layout instead (R14): every check of the sources and netlists
-passed, gatesim on both netlists among them, and every check that needs wires failed, each listed in
-[signoff/pending](signoff/pending). That run also found untapped cells and rail shorts in the pass-through stage
-rows, which the floorplan of commit 2a8604f removes (R15).
+is met and setup is 82 ps short on the placement estimate, and global routing leaves 660 overflowing edges (R16).
+The detailed router was stopped at 30% of its first pass on two tree databases, with 138,072 violations and
+31.8 GB (R13) and, with half the overflow, 134,657 violations (R16), so no database is routed and `make signoff`
+cannot finish. The whole sign-off command was run once on the global-route layout instead (R14): every check of
+the sources and netlists passed, gatesim on both netlists among them, and every check that needs wires failed,
+each listed in [signoff/pending](signoff/pending). That run also found untapped cells and rail shorts in the
+pass-through stage rows, which the floorplan of commit 2a8604f removes (R15).
+
 Figures come from commits 36c4a01 (placement and IR, R10), 8dd7609 (clock trees, R11), c158682 (global and
-detailed route, R12 to R14) and 2a8604f (placement on the new floorplan, R15), the commit of R16 (trees and global route), and from the runs named in each row
-(records in [runs/](runs/runs.rst)).
+detailed route, R12 to R14), 2a8604f (placement on the new floorplan, R15) and 739828e (trees and global route,
+R16), and from the runs named in each row (records in [runs/](runs/runs.rst)).
 
 The following table gives each target against its measured figure.
 
