@@ -112,20 +112,6 @@ proc order_segment {flops} {
     return $order
 }
 
-# A synchronizer's first stage must not end a segment.
-proc order_end {order} {
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match *meta_q* [[lindex $order $index] getName]]} break
-    }
-    if {$index < 0} {
-        utl::error FLW 130 "scan_order: a segment holds only synchronizer first stages"
-    }
-    set kept  [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $kept
-    return $order
-}
-
 # Hops whose two flops hang on different leaves
 proc order_crossings {segments} {
     set count 0
@@ -225,11 +211,11 @@ foreach segments $chains length $lengths {
     set new_segments {}
     foreach segment [lrange $segments 0 end-1] {
         lassign $segment flops entry
-        lappend new_segments [list [order_end [order_segment $flops]] $entry]
+        lappend new_segments [list [end_off_synchronizer [order_segment $flops]] $entry]
     }
     set piece [lrange $pool $taken [expr {$taken + $length - 1}]]
     incr taken $length
-    lappend new_segments [list [order_end $piece] [lindex $segments end 1]]
+    lappend new_segments [list [end_off_synchronizer $piece] [lindex $segments end 1]]
     lappend ordered $new_segments
 }
 

@@ -78,3 +78,21 @@ proc report_slack {file mode} {
     close $channel
     puts [join $lines \n]
 }
+
+# The flop at the end of a segment drives a lockup latch or a scan_out port,
+# which a synchronizer's first stage (meta_q) must never do.
+proc end_off_synchronizer {flops} {
+    set last [expr {[llength $flops] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![string match *meta_q* [[lindex $flops $index] getName]]} {
+            break
+        }
+    }
+    if {$index < 0} {
+        utl::error FLW 123 "scan chain: a segment holds only synchronizer first stages"
+    }
+    set kept [lindex $flops $index]
+    lset flops $index [lindex $flops $last]
+    lset flops $last $kept
+    return $flops
+}
