@@ -9,6 +9,9 @@ R15 Placement and Trees on the Cut-Row Floorplan
 cuts the rows at the macros before it places the pass-through stage flops (R14). The RTL is that of 691e72c and
 the tree stage that of R11.
 
+.. image:: images/r15_place.png
+   :width: 600
+
 2. Figures
 ==========
 
