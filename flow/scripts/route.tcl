@@ -60,15 +60,20 @@ if {$step eq "global"} {
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# The R09 database reached 44.5 GB at 80% of the first pass on 8 threads, on
-# a 47 GB machine, so the router runs on 6. Ten passes bound the run to the
-# time left for sign-off; the violations that remain stand in its report.
+# In the first pass of the R16 database (R17, 6 threads, 47 GB machine) the
+# router's count of violations moved in four steps, at 30, 60, 80 and 100%,
+# and its memory rose with each step rather than with the routes: 31 GB at
+# 30 and 40%, 35.5 GB at 60 and 70%, 42 GB at 80 and 90%, 44.8 GB at its
+# peak. The pass took 65 minutes and left 475,431 violations. Ten passes at
+# that pace would not end within the time that sign-off needs, so the stage
+# stops after the first; what it leaves stands in its report and in the
+# sign-off list.
 set_thread_count 6
 detailed_route \
     -output_drc           $::env(PNR_DIR)/reports/5_route_drc.rpt \
     -output_maze          $::env(PNR_DIR)/logs/5_route_maze.log \
-    -drc_report_iter_step 5 \
-    -droute_end_iter      10 \
+    -drc_report_iter_step 1 \
+    -droute_end_iter      1 \
     -verbose              1
 
 check_antennas -report_file $::env(PNR_DIR)/reports/5_route_antennas.rpt
