@@ -188,3 +188,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 109,380 cells
      - r16_small_clock_roots.rst
+   * - R17
+     - e3d7e07
+     - clean-checkout run to the first detailed-route pass, stopped in the second; global-route trials
+     - -82.2
+     - -2.3
+     - +2.0 (FF)
+     - 660
+     - 475,431 after the first pass
+     - 109,380 cells
+     - r17_first_detailed_route_pass.rst

@@ -66,8 +66,9 @@ if {$step eq "global"} {
 # 30 and 40%, 35.5 GB at 60 and 70%, 42 GB at 80 and 90%, 44.8 GB at its
 # peak. The pass took 65 minutes and left 475,431 violations. Ten passes at
 # that pace would not end within the time that sign-off needs, so the stage
-# stops after the first; what it leaves stands in its report and in the
-# sign-off list.
+# is bounded. The bound counts passes from zero: with 1, the router runs the
+# first two (R18). What they leave stands in the report and in the sign-off
+# list.
 set_thread_count 6
 detailed_route \
     -output_drc           $::env(PNR_DIR)/reports/5_route_drc.rpt \
