@@ -19,16 +19,19 @@ The design is **not signed off**. The RTL is frozen at commit 691e72c, and the o
 236.250 by 177.120 um (41,844.6 um2) around a core of 231.282 by 172.800 um, from 53% starting utilization
 (doc/spec.rst, section 9.1). Placement meets its target with ideal clocks. After the clock trees and repair, hold
 is met and setup is 82 ps short on the placement estimate, and global routing leaves 660 overflowing edges (R16).
-The detailed router was stopped at 30% of its first pass on two tree databases, with 138,072 violations and
-31.8 GB (R13) and, with half the overflow, 134,657 violations (R16), so no database is routed and `make signoff`
-cannot finish. The whole sign-off command was run once on the global-route layout instead (R14): every check of
-the sources and netlists passed, gatesim on both netlists among them, and every check that needs wires failed,
-each listed in [signoff/pending](signoff/pending). That run also found untapped cells and rail shorts in the
-pass-through stage rows, which the floorplan of commit 2a8604f removes (R15).
+A run from a clean checkout (R17) took the first pass of the detailed router to its end in 65 minutes at a
+peak of 44.8 GB, and left 475,431 violations, three quarters of them shorts and end-of-line keep-outs on every
+layer from M2 to M7. The earlier stops at 30% of that pass (R13, R16) came from reading the pass's first memory
+step as a rate. Ten passes at that pace do not fit before sign-off, so the route stage is bounded to the first
+two passes, and no sign-off run on a routed database has ended at this commit. The whole sign-off command was run
+once on the global-route layout (R14): every check of the sources and netlists passed, gatesim on both netlists
+among them, and every check that needs wires failed, each listed in [signoff/pending](signoff/pending). That run
+also found untapped cells and rail shorts in the pass-through stage rows, which the floorplan of commit 2a8604f
+removes (R15).
 
 Figures come from commits 36c4a01 (placement and IR, R10), 8dd7609 (clock trees, R11), c158682 (global and
-detailed route, R12 to R14), 2a8604f (placement on the new floorplan, R15) and 739828e (trees and global route,
-R16), and from the runs named in each row (records in [runs/](runs/runs.rst)).
+detailed route, R12 to R14), 2a8604f (placement on the new floorplan, R15), 739828e (trees and global route,
+R16) and e3d7e07 (first detailed-route pass, R17), and from the runs named in each row (records in [runs/](runs/runs.rst)).
 
 The following table gives each target against its measured figure.
 
@@ -50,6 +53,7 @@ The following table gives each target against its measured figure.
 | Coverage | 90% lines and branches | 99.8% of lines, 99.75% of branches | sign-off `coverage` at 691e72c | met |
 | Gate-level bench | every run on both netlists | every run passes on the synthesized netlist and on the netlist of the global-route database (24 of 24 items) | sign-off `gatesim` in R14 | met on the global-route netlist, final netlist not built |
 | Sign-off verdict on every check | `make signoff` from a clean checkout | 15 passed, 12 failed, 2 open, 5 not applicable, on the global-route layout | R14 | open, no routed database |
+| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak) | R17 | open |
 | Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches, reordered by clock arrival after the trees; shift simulated through all 16 | R11, `make check-scan` on the tree netlist | met so far |
 
 Closed: specification, interface and review table; protocol models (`make model`) and their cases in the
@@ -58,12 +62,12 @@ reference model; constraints for the three modes; synthesis, floorplan, power gr
 placement with timing within 5% of the period; clock trees with hold met on the placement estimate; coverage and
 mutants in CI; the own sign-off scripts with their refused bad inputs.
 
-Open: routing, since the detailed router cannot route the central band between the journal rows, where the
-slot state's clock subtrees, the reordered scan chains and the group-state logic crowd M2 and M3 (R12, R13); fill,
-GDS of a routed database, `make signoff` and every sign-off check that needs wires; setup after the clock trees
-(-82.2 ps, R16), where the clock gates of the group slices are reached about 214 ps before the free registers
-that drive their enables, and the successor lookup is a one-cycle loop; the IR figure at the bench's peak
-workload; `runs/signoff.csv`.
+Open: routing, where the first pass of the detailed router leaves 475,431 violations on every layer and one pass
+takes 65 minutes, and the central band between the journal rows, where the slot state's clock subtrees, the
+reordered scan chains and the group-state logic crowd M2 and M3 (R12, R13, R17); a sign-off run on a routed
+database with its figures for timing, power, IR and the wire checks; setup after the clock trees (-82.2 ps,
+R16), where the clock gates of the group slices are reached about 214 ps before the free registers that drive
+their enables, and the successor lookup is a one-cycle loop; `runs/signoff.csv`.
 
 ## Tools
 
@@ -91,7 +95,7 @@ floorplan check with its refused bad inputs, and it ends with a line `N passed, 
 | `make gplace` | `build/pnr/2_gplace.odb`, scan chains stitched |
 | `make place` | `build/pnr/3_place.odb`, timing reports for each mode, placed congestion |
 | `make cts` | `build/pnr/4_cts.odb`, trees built, SRAM clock buffers, scan chains reordered, setup and hold repaired |
-| `make grt`, `make route` | `build/pnr/5_1_grt.odb`, `build/pnr/5_route.odb` |
+| `make grt`, `make route` | `build/pnr/5_1_grt.odb`, `build/pnr/5_route.odb` after two passes of the detailed router |
 | `make final`, `make gds` | `build/pnr/6_final.odb`, `.v`, `.def`, `.spef` and `build/pnr/6_final.gds` |
 | `make signoff` | every sign-off check on the rebuilt layout, then `make own-checks` |
 | `make own-checks` | scan shift through every chain, four-state outputs after reset, SLVT share, clock skew and slew, routing layers |
