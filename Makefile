@@ -188,10 +188,13 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
 
 .PHONY: signoff
 
-# Every check of the sign-off command, then the project's own scripts
+# Every check of the sign-off command, then the project's own scripts, which
+# run whatever the command's verdict
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory own-checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Checks
