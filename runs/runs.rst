@@ -198,3 +198,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 475,431 after the first pass
      - 109,380 cells
      - r17_first_detailed_route_pass.rst
+   * - R18
+     - 911366b
+     - clean-checkout ``make signoff``: two detailed-route passes, fill, GDS, every sign-off check; own checks by hand
+     - -484.6
+     - -208
+     - -118.3 (FF), -389.8 (shift, SS)
+     - 660
+     - 432,214
+     - 109,380 cells, 16,297 um2
+     - r18_signoff_two_passes.rst

@@ -8,7 +8,7 @@ only then does the host get a completion. A nak or a timeout sends the line agai
 is one flat level, `figbird_rce`, in ASAP7 at 943 ps (1.06 GHz) at the slow corner, with 11 SRAM macros and
 its power grid fed from its own bumps.
 
-<img src="runs/images/r15_place.png" width="520" alt="Placed layout of R15">
+<img src="runs/images/r18_final.png" width="520" alt="Routed layout of R18, two detailed-route passes">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
@@ -22,39 +22,42 @@ is met and setup is 82 ps short on the placement estimate, and global routing le
 A run from a clean checkout (R17) took the first pass of the detailed router to its end in 65 minutes at a
 peak of 44.8 GB, and left 475,431 violations, three quarters of them shorts and end-of-line keep-outs on every
 layer from M2 to M7. The earlier stops at 30% of that pass (R13, R16) came from reading the pass's first memory
-step as a rate. Ten passes at that pace do not fit before sign-off, so the route stage is bounded to the first
-two passes, and no sign-off run on a routed database has ended at this commit. The whole sign-off command was run
-once on the global-route layout (R14): every check of the sources and netlists passed, gatesim on both netlists
-among them, and every check that needs wires failed, each listed in [signoff/pending](signoff/pending). That run
-also found untapped cells and rail shorts in the pass-through stage rows, which the floorplan of commit 2a8604f
-removes (R15).
+step as a rate. The route stage is now bounded to two passes, which leave 432,214 violations. `make signoff` from
+a clean checkout of commit 911366b (R18) built the layout through fill and GDS and reached a verdict on every
+check. The checks of the sources and netlists, gatesim on the final netlist among them, passed, and so did
+placement, grid and macros. Power, parasitics, corners, sdc, constrained and exceptions met every item and
+failed only on pending rows that no miss needed any more, which are now removed. The checks that the
+unfinished route breaks failed: slack (setup -484.6 ps, hold -118.3 ps), clocks, electrical, lvs (1,167
+shorts), drc and routing, and the first sign-off IR figure is 4.06% on VSS at one spot, with VDD at 1.28%. Each
+miss is a row in [signoff/pending](signoff/pending). Of the own checks, scan shift, four-state outputs, SLVT
+share and routing layers passed on the final layout, and the clock check failed on clk skew and insertion.
 
 Figures come from commits 36c4a01 (placement and IR, R10), 8dd7609 (clock trees, R11), c158682 (global and
 detailed route, R12 to R14), 2a8604f (placement on the new floorplan, R15), 739828e (trees and global route,
-R16) and e3d7e07 (first detailed-route pass, R17), and from the runs named in each row (records in [runs/](runs/runs.rst)).
+R16), e3d7e07 (first detailed-route pass, R17) and 911366b (sign-off run, R18), and from the runs named in each row (records in [runs/](runs/runs.rst)).
 
 The following table gives each target against its measured figure.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV, placed, ideal clocks | within 5% of 943 ps | WNS -5.5 ps (func) on the floorplan of 2a8604f; -7.4 ps (func, mbist), +859 ps (shift) in R10 | 2a8604f, R10 | met |
-| Core clock at SS after the clock trees | 0 ps | -82.2 ps, 129 failing endpoints, after repair on the trees (placement estimate); -220.6 ps on the global-route estimate | R16 | open |
-| Hold, every mode | 0 ps | +2.0 ps at FF and +17.6 ps at SS after 4,072 hold buffers (placement estimate, func); -94.5 ps at FF, 1,233 endpoints, on the global-route estimate | R16 | open |
+| Core clock at SS after the clock trees | 0 ps | -82.2 ps, 129 failing endpoints, after repair on the trees (placement estimate); -484.6 ps, 3,382 endpoints, at sign-off after two detailed-route passes, no repair after routing | R16, R18 | open |
+| Hold, every mode | 0 ps | +2.0 ps at FF after 4,072 hold buffers (placement estimate, func); at sign-off -118.3 ps at FF in func (490 endpoints) and -389.8 ps at SS in shift | R16, R18 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
 | First beat, uncontended | at most 10 cycles | 6 cycles | bench `test=latency` | met |
 | Synthesized cells | plan 50,000 instances, lock 100,000 | 96,215 cells at 32 groups; 100,842 instances placed, 109,380 after the trees | R15, R16 | over the plan, under the lock |
 | Groups | 32 to 64 | 32 | R01 | set |
 | Starting utilization | 53% | 52.94% with taps | R15 floorplan | met |
 | Aspect ratio | about 4:3 | 1.334 (236.25 x 177.12 um die) | R10 floorplan | met |
-| SLVT share | at most 25% of cells | 17.05% after the trees (18,644 of 109,380) | `make check-cells` on R16 | met so far |
-| clk skew at SS | project target 60 ps | 120.4 ps over the register clock pins, insertion 404 to 524 ps against 350 ps (`make check-clocks`, placement estimate) | R16 | open |
-| Static IR drop at peak power | at most 2.4% | 1.66% VDD, 1.63% VSS at 177 mW on the R10 placement, default activity, estimate | R10 | within, sign-off not run |
+| SLVT share | at most 25% of cells | 17.05% (18,644 of 109,380) | `make check-cells` on the final layout, R18 | met |
+| clk skew at SS | project target 60 ps | 268.9 ps over the register clock pins, insertion 491.8 to 760.7 ps against 350 ps (`make check-clocks` on the final layout); at sign-off, clk port registers within 71.9 ps of the mean against 47.2 ps, and clock-pin slew 451.2 ps at TT against 60 ps | R18 | open |
+| Static IR drop at peak power | at most 2.4% | 4.06% on VSS (28.4 mV at one spot), 1.28% on VDD, sign-off `ir` at the bench's peak workload, macro power estimated | R18 | open |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` at 691e72c | met |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.75% of branches | sign-off `coverage` at 691e72c | met |
-| Gate-level bench | every run on both netlists | every run passes on the synthesized netlist and on the netlist of the global-route database (24 of 24 items) | sign-off `gatesim` in R14 | met on the global-route netlist, final netlist not built |
-| Sign-off verdict on every check | `make signoff` from a clean checkout | 15 passed, 12 failed, 2 open, 5 not applicable, on the global-route layout | R14 | open, no routed database |
-| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak) | R17 | open |
-| Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches, reordered by clock arrival after the trees; shift simulated through all 16 | R11, `make check-scan` on the tree netlist | met so far |
+| Gate-level bench | every run on both netlists | every run passes on the synthesized and on the final netlist (24 of 24 items) | sign-off `gatesim` in R18 | met |
+| Sign-off verdict on every check | `make signoff` from a clean checkout | verdict reached on every check (R18); not signed off | R18 | open |
+| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak), 432,214 after the second | R17, R18 | open |
+| Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches, reordered by clock arrival after the trees; shift simulated through all 16 on the final netlist | `make check-scan` in R18 | met |
 
 Closed: specification, interface and review table; protocol models (`make model`) and their cases in the
 bench; RTL of every unit and RTL freeze with the outline; the self-checking bench with twelve runs and its
@@ -62,12 +65,13 @@ reference model; constraints for the three modes; synthesis, floorplan, power gr
 placement with timing within 5% of the period; clock trees with hold met on the placement estimate; coverage and
 mutants in CI; the own sign-off scripts with their refused bad inputs.
 
-Open: routing, where the first pass of the detailed router leaves 475,431 violations on every layer and one pass
-takes 65 minutes, and the central band between the journal rows, where the slot state's clock subtrees, the
-reordered scan chains and the group-state logic crowd M2 and M3 (R12, R13, R17); a sign-off run on a routed
-database with its figures for timing, power, IR and the wire checks; setup after the clock trees (-82.2 ps,
+Open: routing, where two passes of the detailed router leave 432,214 violations on every layer and one pass
+takes 65 to 78 minutes at up to 47.6 GB, and the central band between the journal rows, where the slot state's
+clock subtrees, the reordered scan chains and the group-state logic crowd M2 and M3 (R12, R13, R17, R18); timing
+repair on the routed database, which the route stage does not do yet; setup after the clock trees (-82.2 ps,
 R16), where the clock gates of the group slices are reached about 214 ps before the free registers that drive
-their enables, and the successor lookup is a one-cycle loop; `runs/signoff.csv`.
+their enables, and the successor lookup is a one-cycle loop; hold in shift mode between the APB and core trees;
+the VSS drop spot; `runs/signoff.csv`.
 
 ## Tools
 
