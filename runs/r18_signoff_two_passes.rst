@@ -86,7 +86,7 @@ The sign-off command ran on the final database and GDS of this run. Each check's
    * - Failed only on a pending row under which nothing failed any more
      - power, parasitics, corners, sdc, constrained, exceptions
    * - Open (every miss on a pending row)
-     - lvs, electrical, slack, clocks, ir
+     - routing, lvs, electrical, slack, clocks, ir, record
    * - Failed
      - drc (no row listed it)
    * - Not applicable
@@ -155,9 +155,37 @@ whatever the verdict. They were run by hand on the same layout (``make own-check
    * - ``check-routed``
      - passed, 23 items: signal wires on M1 to M7, M8 and M9 power only, macros and pins as planned
 
-6. Not checked
+6. Repair trial on the routed database
+======================================
+
+A scratch script, not part of the flow, tried repair on this run's routed database with its own extraction:
+slew and capacitance repair, then setup and hold repair, with every cell that kept its footprint locked while
+the new and resized cells were legalized, and the wires removed only from the nets whose pins changed or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Slew and capacitance repair
+     - 838 slew and 10 capacitance misses, 764 buffers, 36 cells resized
+   * - Setup repair
+     - -484.6 to -279.3 ps, 2,949 to 805 failing endpoints, 2,886 cells resized (2,193 of them by threshold
+       flavour alone), 18 cloned
+   * - Hold repair
+     - 1,387 endpoints, 1,618 buffers, +5.0 ps after
+   * - Legalization and wires
+     - 2,961 cells placed with the rest locked (max displacement 23.7 um), 3,110 nets without wires
+   * - Incremental global route
+     - 4,600 nets rerouted, no overflow
+
+The figures after repair are on the extraction of the old wires, and the detailed route of the changed nets was
+not run, since a pass takes over an hour at this violation count.
+
+7. Not checked
 ==============
 
-``runs/signoff.csv`` has no row: the run did not record. A second run of the command with ``--record`` on the same
-layout was started afterwards. The cause of the VSS drop spot, and which clock nets the violations detour, were
+The run did not record. A second run of the command with ``--record`` on the same layout (38 minutes) gave the
+same verdict and figures and wrote ``runs/signoff.csv``, which is committed as the command wrote it, with 18
+figures, and the pending row of the record check is removed. The cause of the VSS drop spot, and which clock nets the violations detour, were
 not traced.

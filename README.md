@@ -71,7 +71,7 @@ clock subtrees, the reordered scan chains and the group-state logic crowd M2 and
 repair on the routed database, which the route stage does not do yet; setup after the clock trees (-82.2 ps,
 R16), where the clock gates of the group slices are reached about 214 ps before the free registers that drive
 their enables, and the successor lookup is a one-cycle loop; hold in shift mode between the APB and core trees;
-the VSS drop spot; `runs/signoff.csv`.
+the VSS drop spot. `runs/signoff.csv` holds the figures of R18, written by `signoff run --record`.
 
 ## Tools
 
