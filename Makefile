@@ -189,12 +189,12 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
 .PHONY: signoff
 
 # Every check of the sign-off command, then the project's own scripts, which
-# run whatever the command's verdict
+# run whatever the command's verdict. The command's status waits in a file,
+# since a recipe line that calls $(MAKE) runs even under make -n.
 signoff: gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	signoff run $(SIGNOFF_CONFIG); echo $$? > $(PNR)/signoff.status
+	$(MAKE) --no-print-directory own-checks
+	@exit $$(cat $(PNR)/signoff.status)
 
 # ------------------------------------------------------------------------------
 # Checks

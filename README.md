@@ -29,8 +29,9 @@ placement, grid and macros. Power, parasitics, corners, sdc, constrained and exc
 failed only on pending rows that no miss needed any more, which are now removed. The checks that the
 unfinished route breaks failed: slack (setup -484.6 ps, hold -118.3 ps), clocks, electrical, lvs (1,167
 shorts), drc and routing, and the first sign-off IR figure is 4.06% on VSS at one spot, with VDD at 1.28%. Each
-miss is a row in [signoff/pending](signoff/pending). Of the own checks, scan shift, four-state outputs, SLVT
-share and routing layers passed on the final layout, and the clock check failed on clk skew and insertion.
+miss is a row in [signoff/pending](signoff/pending). The run stopped at the command's failing verdict before the
+own checks, which `make signoff` now runs in any case. Run by hand on the same layout, scan shift, four-state
+outputs, SLVT share and routing layers passed, and the clock check failed on clk skew and insertion.
 
 Figures come from commits 36c4a01 (placement and IR, R10), 8dd7609 (clock trees, R11), c158682 (global and
 detailed route, R12 to R14), 2a8604f (placement on the new floorplan, R15), 739828e (trees and global route,
