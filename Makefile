@@ -130,13 +130,15 @@ CTS_IN         := $(PNR)/3_place.odb flow/scripts/cts.tcl flow/scripts/scan_orde
                   $(SDC_FILE)
 GRT_IN         := $(PNR)/4_cts.odb flow/scripts/route.tcl flow/scripts/stage.tcl $(SDC_FILE)
 ROUTE_IN       := $(PNR)/5_1_grt.odb flow/scripts/route.tcl flow/scripts/stage.tcl
-FINAL_IN       := $(PNR)/5_route.odb flow/scripts/final.tcl flow/scripts/stage.tcl $(SDC_FILE)
+ECO_IN         := $(PNR)/5_route.odb flow/scripts/eco.tcl flow/scripts/stage.tcl $(SDC_FILE)
+FINAL_IN       := $(PNR)/5_2_eco.odb flow/scripts/final.tcl flow/scripts/stage.tcl $(SDC_FILE)
 
-.PHONY: cts grt route final gds
+.PHONY: cts grt route eco final gds
 
 cts:   $(PNR)/4_cts.odb
 grt:   $(PNR)/5_1_grt.odb
 route: $(PNR)/5_route.odb
+eco:   $(PNR)/5_2_eco.odb
 final: $(PNR)/6_final.odb
 gds:   $(PNR)/6_final.gds
 
@@ -149,7 +151,10 @@ $(PNR)/grt.stamp: $(PNR)/4_cts.odb FORCE
 $(PNR)/route.stamp: $(PNR)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_IN))
 
-$(PNR)/final.stamp: $(PNR)/5_route.odb FORCE
+$(PNR)/eco.stamp: $(PNR)/5_route.odb FORCE
+	$(call stamp,$(ECO_IN))
+
+$(PNR)/final.stamp: $(PNR)/5_2_eco.odb FORCE
 	$(call stamp,$(FINAL_IN))
 
 $(PNR)/4_cts.odb: $(PNR)/cts.stamp
@@ -160,6 +165,10 @@ $(PNR)/5_1_grt.odb: $(PNR)/grt.stamp
 
 $(PNR)/5_route.odb: $(PNR)/route.stamp
 	ROUTE_STEP=detail $(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
+
+$(PNR)/5_2_eco.odb: $(PNR)/eco.stamp
+	@mkdir -p $(LOGS) $(PNR)/reports
+	$(OPENROAD) -log $(LOGS)/5_2_eco.log flow/scripts/eco.tcl
 
 $(PNR)/6_final.odb: $(PNR)/final.stamp
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/scripts/final.tcl

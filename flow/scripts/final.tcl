@@ -4,7 +4,7 @@
 
 source flow/scripts/stage.tcl
 
-read_db $::env(PNR_DIR)/5_route.odb
+read_db $::env(PNR_DIR)/5_2_eco.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -46,11 +46,7 @@ save_image -width 1600 \
 set ::clock_tree_built 1
 read_constraints func
 set_rc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(PNR_DIR)/6_final.spef
-read_spef -corner slow $::env(PNR_DIR)/6_final.spef
-read_spef -corner fast $::env(PNR_DIR)/6_final.spef
+extract_corners $::env(PNR_DIR)/6_final.spef
 
 set report $::env(PNR_DIR)/reports/6_final.rpt
 report_slack $report func

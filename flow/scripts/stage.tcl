@@ -61,6 +61,19 @@ proc set_rc {} {
                        -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Extraction of the routed wires, read into both corners. The process
+# corner is defined once a session, since a stage can extract twice.
+proc extract_corners {spef} {
+    if {![info exists ::extraction_corner]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner X
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
 # Setup at the slow corner and hold at both, one line each
 proc report_slack {file mode} {
     set slow  [sta::find_scene slow]
