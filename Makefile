@@ -126,7 +126,8 @@ bumps: $(PNR)/1_floorplan.odb
 # Later stages
 # ------------------------------------------------------------------------------
 
-CTS_IN         := $(PNR)/3_place.odb flow/scripts/cts.tcl flow/scripts/scan_order.tcl flow/scripts/stage.tcl \
+CTS_IN         := $(PNR)/3_place.odb flow/scripts/cts.tcl flow/scripts/scan_order.tcl flow/scripts/clock_balance.tcl \
+                  flow/scripts/stage.tcl \
                   $(SDC_FILE)
 GRT_IN         := $(PNR)/4_cts.odb flow/scripts/route.tcl flow/scripts/stage.tcl $(SDC_FILE)
 ROUTE_IN       := $(PNR)/5_1_grt.odb flow/scripts/route.tcl flow/scripts/stage.tcl

@@ -43,13 +43,36 @@ utl::info FLW 41 "[llength $rams] SRAM clock pins taken off the tree"
 
 # SLVT buffers keep the insertion delay and its spread across corners low.
 # The clock-pin slew limit is met at the slow corner with a tenth to spare.
-# The root buffer also heads the tree of every clock gate, so a BUFx24 stood
-# under each of the slot state's 512 gates of 12 registers, with another as
-# its sink-cluster buffer: 755 um2 of clock buffers in the crowded central
-# band (R16). Smaller root and cluster buffers halve that.
 set_max_transition -clock_path 75 [all_clocks]
 
 repair_clock_inverters
+
+# Gates of 32 registers or fewer get no tree of their own. The slot state's
+# 512 gates of 11 registers each had a root buffer and two leaf buffers
+# whose nets overlapped, 93 mm of clock net against 58 mm for one net a
+# gate, and those wires made almost all of the global-route overflow (R19).
+# Such a gate drives one buffer at the middle of its registers instead, and
+# is sized once the tree stands. Every other clock net is named as a root.
+set gate_limit  32
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+set tree_roots  {}
+set small_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    if {[$gated getITermCount] - 1 > $gate_limit} {
+        lappend tree_roots [$gated getName]
+    } else {
+        $inst swapMaster $gate_master
+        lappend small_gates $inst
+    }
+}
+foreach port {clk fab_clk apb_clk} {
+    lappend tree_roots [[[$block findBTerm $port] getNet] getName]
+}
+utl::info FLW 46 "[llength $small_gates] clock gates without a tree, [llength $tree_roots] clock nets with one"
+
 clock_tree_synthesis \
     -root_buf              BUFx8_ASAP7_75t_SL \
     -buf_list              {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
@@ -57,8 +80,8 @@ clock_tree_synthesis \
     -sink_clustering_buffer BUFx4_ASAP7_75t_SL \
     -sink_clustering_size  20 \
     -sink_clustering_max_diameter 40 \
-    -balance_levels \
-    -repair_clock_nets
+    -repair_clock_nets \
+    -clk_nets              [join $tree_roots " "]
 
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net that
 # drives the nearest leaf buffer of its peers. Hung on the leaf net itself,
@@ -98,6 +121,31 @@ foreach entry $rams {
     utl::info FLW 43 "[$inst getName] clocked from [$parent getName] through [$buffer getName]"
 }
 
+# An ICGx4 alone gave 130 to 200 ps of slew at SS on a slot's 100 um of
+# net. A buffer at the middle of the registers meets the limit, and one by
+# the gate, 45 um away on average, did not (4,564 clock pins over 75 ps).
+set gate_buffer 0
+foreach gate $small_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    insert_buffer \
+        -buffer_cell BUFx12f_ASAP7_75t_SL \
+        -net         [get_nets [$gated getName]] \
+        -location    [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+        -buffer_name clkbuf_gate_$gate_buffer \
+        -net_name    clk_gate_$gate_buffer
+    incr gate_buffer
+}
+
 detailed_placement
 
 # The port budgets count from the mean clock arrival, so the constraints are
@@ -107,12 +155,105 @@ read_constraints func
 set_max_transition -clock_path 75 [all_clocks]
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Clock gate sizes
+# ------------------------------------------------------------------------------
+
+# The tree builder reaches a gate without a tree of its own as if a subtree
+# stood below it, so its registers came 40 to 50 ps before the ungated ones
+# (R19). Each such gate takes the size whose registers' mean arrival at SS
+# lies nearest the median of the ungated clk registers, within the clock slew
+# limit.
+
+# Clock pins behind a gate and its buffer
+proc gate_sinks {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set net [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    return $pins
+}
+
+# Mean arrival and worst slew of those pins
+proc gate_timing {pins} {
+    set sum  0.0
+    set slew 0.0
+    foreach pin $pins {
+        set sum  [expr {$sum + [get_property $pin arrival_max_rise]}]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return [list [expr {$sum / [llength $pins]}] $slew]
+}
+
+# Registers whose clock reaches the port through buffers alone
+set ungated {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set port ""
+    for {set depth 0} {$depth < 24} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                set port [$bterm getName]
+            }
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    if {$port eq "clk"} {
+        lappend ungated [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    }
+}
+set ungated [lsort -real $ungated]
+set target  [lindex $ungated [expr {[llength $ungated] / 2}]]
+
+set gate_sizes {}
+foreach size {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {
+    lappend gate_sizes [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+}
+set slew_limit 75.0
+set sized [dict create]
+foreach gate $small_gates {
+    set pins [gate_sinks $gate]
+    set best     ""
+    set distance 1e9
+    foreach master $gate_sizes {
+        $gate swapMaster $master
+        lassign [gate_timing $pins] mean slew
+        if {$slew <= $slew_limit && abs($mean - $target) < $distance} {
+            set distance [expr {abs($mean - $target)}]
+            set best $master
+        }
+    }
+    if {$best eq ""} {
+        set best [lindex $gate_sizes end]
+    }
+    $gate swapMaster $best
+    dict incr sized [$best getName]
+}
+utl::info FLW 47 [format "clock gates sized to %.1f ps at SS: %s" $target $sized]
+detailed_placement
+estimate_parasitics -placement
+
+source flow/scripts/clock_balance.tcl
+estimate_parasitics -placement
+
 # Chains reordered by clock arrival. Before legalization the tree buffers
 # stand on top of each other, and the arrivals read up to 70 ps off.
 source flow/scripts/scan_order.tcl
 
-# A reordered chain can jump between bins across the core, so its long scan
-# nets are buffered.
+# A reordered chain can jump between bins across its region, so its long
+# scan nets are buffered.
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -126,8 +267,8 @@ report_clock_skew
 # ------------------------------------------------------------------------------
 
 # Setup repair once stalled at one endpoint for 800 iterations with the skew
-# of the gated branches in its path, so it is bounded. The route stage does
-# no repair, so this is the last before sign-off.
+# of the gated branches in its path, so it is bounded. The next repair is on
+# the routed wires (eco.tcl).
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 5 -max_iterations 300 -verbose
 
 # Hold buffers are capped at a fifth of the instances. A repair that reaches

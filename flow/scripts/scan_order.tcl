@@ -5,8 +5,10 @@
 # A chain stitched by location passes between leaves of the clock tree at
 # almost every hop, so each hop carries the skew between two branches and
 # needs hold buffers. Once the trees exist the core-domain flops of all
-# chains are put in one order, leaf by leaf, and cut again into the chains'
-# lengths, so that a leaf's flops mostly stay together. The flops of the
+# chains are split into one region of the core for each chain, and each
+# region is put in order leaf by leaf, so that a leaf's flops mostly stay
+# together. Ordered as one pool over the whole core, the chains crossed it
+# between arrival bins and added 112 mm of scan wire (R19). The flops of the
 # smaller domains that head two chains are reordered within their segment.
 # Chains keep their lockups and lengths. The clocks must be propagated and
 # the parasitics estimated.
@@ -128,6 +130,27 @@ proc order_crossings {segments} {
     return $count
 }
 
+# One region for each chain, found by halving the flops at the median of the
+# longer side, with the chains' lengths as the counts
+proc order_regions {flops lengths} {
+    if {[llength $lengths] == 1} {
+        return [list $flops]
+    }
+    set half   [expr {[llength $lengths] / 2}]
+    set first  [tcl::mathop::+ {*}[lrange $lengths 0 [expr {$half - 1}]]]
+    set points [lmap flop $flops {list $flop {*}[order_location $flop]}]
+    set xs     [lmap point $points {lindex $point 1}]
+    set ys     [lmap point $points {lindex $point 2}]
+    set wide   [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall   [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lmap point [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $points] {
+        lindex $point 0
+    }]
+    return [concat \
+        [order_regions [lrange $sorted 0 [expr {$first - 1}]] [lrange $lengths 0 [expr {$half - 1}]]] \
+        [order_regions [lrange $sorted $first end] [lrange $lengths $half end]]]
+}
+
 # ------------------------------------------------------------------------------
 # Trace
 # ------------------------------------------------------------------------------
@@ -203,7 +226,11 @@ foreach segments $chains {
     lappend pool {*}$flops
     lappend lengths [llength $flops]
 }
-set pool [order_segment $pool]
+set ordered_pool {}
+foreach region [order_regions $pool $lengths] {
+    lappend ordered_pool {*}[order_segment $region]
+}
+set pool $ordered_pool
 
 set ordered {}
 set taken   0
