@@ -19,27 +19,26 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ------------------------------------------------------------------------------
 
 if {$step eq "global"} {
-    # With a reduction of 0.25 on every layer (or 0.45 on M2 and 0.35 on M3)
-    # the router stopped on one overfull edge (GRT-0228, 3,433 of 3,300), and
-    # with 0.10 it spent over 40 minutes in overflow passes, dropping the double
-    # spacing of clock nets a few at a time, the slot state's gated clocks
-    # first. The placed design routed with no reduction and no overflow, so
-    # there is none here, and the clock nets lose their non-default rule first.
+    # The kit's reduction of 0.25 on every layer, with ten overflow passes.
+    # With no reduction the global route fitted the central band on paper,
+    # and the first detailed-route pass left 293,293 violations, against
+    # 162,298 on the guides of this setting (R19). Heavier reductions on M2
+    # and M3 overflowed more. The clock nets lose their non-default rule
+    # first: the overflow passes dropped it a few nets at a time.
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] ne "NULL"} {
             $net setNonDefaultRule NULL
         }
     }
 
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
     pin_access
 
-    # The overflow passes ran at one to two minutes each after the first ten,
-    # so the router stops after five and leaves what overflow remains to the
-    # detailed router. Repair after the tree is done in the tree stage for the
-    # same reason: each incremental route here is as slow.
+    # Repair after the tree is done in the tree stage, and on the routed
+    # wires in the repair stage, since each incremental route here is slow.
     global_route \
         -allow_congestion \
-        -congestion_iterations   5 \
+        -congestion_iterations   10 \
         -congestion_report_file  $::env(PNR_DIR)/reports/5_1_grt_congestion.rpt \
         -verbose
 
