@@ -995,10 +995,20 @@ The core tree starts at ``clk`` on the west edge. Wide registers with an enable 
 are taken off the tree before clock tree synthesis and hung on the register tree afterwards, so that a macro is
 not clocked far ahead of the flops that it talks to. Each macro then has a clock buffer of its own beside its pin,
 fed from the net that drives the nearest leaf buffer, since the 25 fF pin at the end of a leaf net had a slew of
-221 ps. Once the trees are built, the scan chains are ordered again by clock arrival at the fast corner, from the
-latest leaf to the earliest, so that a chain hop rarely captures on a later clock than it launches from, and
-shift paths need few hold buffers. The ``fab_clk`` tree must balance the north and south stage
-rows, which are both port registers, against each other. The ``apb_clk`` tree stays in the west region.
+221 ps.
+
+A gate of 32 registers or fewer gets no tree of its own. It drives one ``BUFx12f`` at the middle of its registers,
+and its size is then chosen from ``ICGx1`` to ``ICGx5`` so that its registers' mean arrival at SS comes nearest
+the median of the ungated registers. The slot state's 512 gates drive 11 registers each, which lie about 100 um
+apart, and the trees that the tree builder gave them took more clock wire than the central band could route.
+
+Once the trees are built, the scan chains are ordered again within one region of the core each, by clock arrival
+at the fast corner, from the latest leaf to the earliest, so that a chain hop rarely captures on a later clock
+than it launches from, and shift paths need few hold buffers. The ``fab_clk`` tree must balance the north and
+south stage rows, which are both port registers, against each other. The ``apb_clk`` tree stays in the west
+region. In shift mode the tester drives one clock into all three ports, so the ``fab_clk`` and ``apb_clk`` trees
+are delayed by a chain of buffers ahead of their roots until their mean register arrival at SS matches that of
+the ``clk`` registers.
 
 10. Sizing Parameter GROUPS
 ===========================

@@ -208,3 +208,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 432,214
      - 109,380 cells, 16,297 um2
      - r18_signoff_two_passes.rst
+   * - R19
+     - a856db3, d61b4c5
+     - tree stage without trees under the small clock gates, scan regions, clock balance; global route and one detailed-route pass in scratch sessions
+     - -67.6
+     - -3.5
+     - +1.4 (FF), -0.7 (shift, FF)
+     - 0 (no reduction), 6,084 (0.25)
+     - 162,298 after the first pass
+     - 116,739 cells with taps, 16,474 um2 (R16: 115,699, 16,482)
+     - r19_gate_buffers_and_guides.rst

@@ -1,0 +1,141 @@
+==================================================
+R19 Clock Gates without Trees, Scan Regions, Guides
+==================================================
+
+1. Diagnosis
+============
+
+R17 and R18 showed a detailed router that does not converge, with its violations in the central band between
+the journal rows. Single global-route passes with the kit's reduction of 0.25 on every layer were taken on the
+R16 databases and on variants of them, in scratch sessions with the clock nets' double spacing removed, to find
+what fills the band. The table below gives the overflow of one pass for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Overflow, one pass at 0.25
+   * - R16 placement, before the trees
+     - 529
+   * - R16 trees, chains pooled over the core, before repair (R16)
+     - 128,767
+   * - same trees, chains reordered within one region each
+     - 80,832
+   * - same, clock nets left out of the route
+     - 1,688
+   * - trees built again, chains as stitched, hold repaired (11,499 buffers)
+     - 85,738
+   * - trees built again, chains by region, hold repaired (7,411 buffers)
+     - 101,512
+   * - gates of 16 registers or fewer without a tree (``ICGx4``), chains by region, hold repaired (6,227 buffers)
+     - 11,459
+   * - same gates with one ``BUFx12f`` at their registers' middle, gates sized, before repair
+     - 38,065
+   * - same, M5 and M6 straps at 5.4 um instead of 2.7 um
+     - 63,398 against 80,832 (chains by region, stock trees)
+
+The clock nets make almost all of the overflow: left out of the route, the same database overflowed 1,688
+edges instead of 80,832. The slot state's 512 clock gates drive 11 registers each, which lie about 100 um
+apart (half-perimeter of the net), since each register sits with the lookup logic of its bit. The tree
+builder gave each gate a root buffer and about two leaf buffers whose nets overlapped, 93 mm of clock net in
+all, against 58 mm for one net a gate. The chains pooled over the whole core added 112 mm of scan wire
+(half-perimeter of the scan nets 240 mm, against 128 mm as stitched), and 186 mm remain when each chain keeps
+to a region of its own.
+
+A gate that drives its registers alone breaks the clock slew limit: an ``ICGx4`` gave 130 to 200 ps at SS on
+those nets, and an ``ICGx5`` little less. One ``BUFx12f`` at the middle of the registers meets the 75 ps that
+the tree stage sets. Put next to the gate instead, 45 um away from the registers on average, it left 4,564
+clock pins over 75 ps. Straps at 5.4 um freed 4.4% of the routing resource, but doubled the rail drop in the
+earlier estimates (R05), so the grid was left as it is.
+
+2. Fix
+======
+
+The tree stage now builds a tree only for the clock roots and for gates of more than 32 registers (55 nets).
+Each of the other 608 gates drives one ``BUFx12f`` at the middle of its registers, and is then sized among
+``ICGx1`` to ``ICGx5`` so that its registers' mean arrival at SS lies nearest the median of the ungated clk
+registers, within the slew limit. The scan chains are reordered within one region each, found by halving the
+flops along the longer side with the chains' lengths as counts. The fabric and APB trees get a chain of
+``BUFx4`` ahead of their roots, so that their mean arrival matches the clk registers' for shift mode, where
+one clock drives all three ports. The global route uses the reduction of 0.25 with ten overflow passes.
+
+3. Runs
+=======
+
+The tree stage of commit a856db3 ran on the R16 placement in a build folder of its own. Its report and lines:
+
+.. code-block:: text
+
+    [INFO FLW-0046] 608 clock gates without a tree, 55 clock nets with one
+    [INFO FLW-0047] clock gates sized to 402.7 ps at SS: ICGx1_ASAP7_75t_SL 537 ICGx5_ASAP7_75t_SL 54 ICGx2_ASAP7_75t_SL 16 ICGx4_ASAP7_75t_SL 1
+    [INFO FLW-0145] clock balance: fab_clk  8 buffers ahead of clknet_0_fab_clk, mean arrival SS 231.6 -> 391.7 ps (clk 391.8), FF 134.8 -> 237.2 ps (clk 243.9)
+    [INFO FLW-0145] clock balance: apb_clk 14 buffers ahead of clknet_0_apb_clk, mean arrival SS 114.5 -> 390.5 ps (clk 391.8), FF  67.2 -> 242.1 ps (clk 243.9)
+    [INFO FLW-0135] scan_order: 16 chains, hops between clock leaves 12995 before and 3754 after, 26 buffers removed
+    [INFO RSZ-0032] Inserted 6970 hold buffers.
+
+The detailed-route probes ran in scratch sessions on the tree database of the same stage without the clock
+balance (the trees and the repair otherwise equal), one pass each. The table below compares them with R16 and
+R17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R16 and R17
+     - R19, no reduction
+     - R19, reduction 0.25
+   * - Setup after repair, placement estimate (ps)
+     - -82.2 (129 endpoints)
+     - -67.6 (195 endpoints)
+     - same
+   * - Hold after repair, placement estimate (ps)
+     - +17.6 SS, +2.0 FF
+     - +11.0 SS, +1.4 FF
+     - same
+   * - Shift hold, placement estimate (ps)
+     - -300.3 SS, -217.4 FF (R16 trees)
+     - +25.8 SS, -0.7 FF (1 endpoint), with the clock balance
+     - same
+   * - Hold buffers
+     - 4,072
+     - 6,970
+     - same
+   * - Global route
+     - 660 overflow, 1,823,716 um (five passes)
+     - 0 overflow, 1,621,905 um (five passes)
+     - 6,084 overflow, 1,812,520 um (ten passes)
+   * - Setup and hold on the global route (ps)
+     - -220.6, -94.5 FF
+     - -104.7, -71.1 FF
+     - -804.3, -460.5 FF
+   * - First detailed-route pass
+     - 475,431 violations, 65 min on 6 threads, 44.8 GB
+     - 293,293 violations, 35 min on 10 threads, 44.4 GB
+     - 162,298 violations, 29 min on 9 threads, 44.8 GB
+
+The first pass on the guides of 0.25 left these violations:
+
+.. code-block:: text
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   4596      0   3029      0    747      0    444      0
+    EOL                  0   6723      0   3845      0   2972      0    901      0    178      0     49
+    Metal Spacing      270   3810      0  10547      0   3322      0    999      0    469      0     82
+    Short                0  14572   1190   8851    308   8970    337   2884    172   1954     78    351
+    eolKeepOut           0  29793      0  12442      0  17878      0   5177      0   1130      0    168
+
+Most markers of that pass still lie in the central band, x from 80 to 160 um and y from 40 to 120 um, up to 7,900
+in a 20 um square, with a few hundred in each square elsewhere. The detours of the reduced global route cost
+timing on its estimate (setup -804.3 ps), which the repair stage on the routed wires has to win back.
+The memory of the router does not follow the violations: both probes peaked at 44 to 45 GB, as R17 did.
+
+4. Not checked
+==============
+
+No run of this record went past the first detailed-route pass, and none of it ran from a clean checkout or
+through sign-off, so the figures above are estimates of the flow, and the pending rows keep R18's sign-off
+figures. The clock balance raises the fabric and APB insertion delays to about 390 ps at SS, over the project's
+350 ps target in ``make check-clocks``, which the clk tree misses already. Shift hold is repaired nowhere in the
+flow: the stages read one mode a session, and reading the shift constraints on top of func stopped OpenROAD
+with an abort in the timer's threads. The slot registers' spread, the cause behind the clock wire, is left as
+placed.
