@@ -201,15 +201,22 @@ proc route_detail {} {
 
 # The router can stop with DRT-1231 on a pin without an access point, on a
 # net that the repair did not touch. That net loses its wires too and the
-# route runs once more. The names are taken from the router's own lines.
+# route runs again, up to five times. The names are taken from the router's
+# own lines. The unchanged R19 probe database stopped so after five minutes,
+# on one register input.
 set retried {}
-utl::teeStringBegin
-set failed [catch {route_detail} message]
-set route_log [utl::teeStringEnd]
-if {$failed} {
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {route_detail} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
     if {$message ne "DRT-1231"} {
         error $message
     }
+    if {$attempt == 5} {
+        utl::error FLW 79 "detailed route stopped with DRT-1231 five times"
+    }
+    set found {}
     foreach line [split $route_log \n] {
         if {![regexp -nocase {DRT-1231|access point} $line]} continue
         foreach token [regexp -all -inline {\S+} [regsub -all {[(),;'"]} $line " "]] {
@@ -221,22 +228,22 @@ if {$failed} {
                     set net [$iterm getNet]
                 }
             }
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $retried} {
-                lappend retried [$net getName]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $found} {
+                lappend found [$net getName]
             }
         }
     }
-    if {[llength $retried] == 0} {
+    if {[llength $found] == 0} {
         utl::error FLW 76 "detailed route stopped with DRT-1231 and its lines name no signal net"
     }
-    foreach name $retried {
+    foreach name $found {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    utl::info FLW 77 "detailed route stopped with DRT-1231; [llength $retried] nets lose their wires and the route runs again: [join $retried { }]"
-    route_detail
+    lappend retried {*}$found
+    utl::info FLW 77 "detailed route stopped with DRT-1231; [llength $found] nets lose their wires and the route runs again: [join $found { }]"
 }
 set violations [detailed_route_num_drvs]
 utl::info FLW 78 "detailed route leaves $violations violations"
