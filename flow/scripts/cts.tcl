@@ -124,6 +124,7 @@ foreach entry $rams {
 # An ICGx4 alone gave 130 to 200 ps of slew at SS on a slot's 100 um of
 # net. A buffer at the middle of the registers meets the limit, and one by
 # the gate, 45 um away on average, did not (4,564 clock pins over 75 ps).
+set micron      [[ord::get_db_tech] getDbUnitsPerMicron]
 set gate_buffer 0
 foreach gate $small_gates {
     set gated [[$gate findITerm GCLK] getNet]
@@ -140,7 +141,7 @@ foreach gate $small_gates {
     insert_buffer \
         -buffer_cell BUFx12f_ASAP7_75t_SL \
         -net         [get_nets [$gated getName]] \
-        -location    [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]] \
+        -location    [list [expr {double($sum_x) / $count / $micron}] [expr {double($sum_y) / $count / $micron}]] \
         -buffer_name clkbuf_gate_$gate_buffer \
         -net_name    clk_gate_$gate_buffer
     incr gate_buffer
