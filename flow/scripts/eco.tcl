@@ -44,11 +44,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 extract_corners $::env(PNR_DIR)/5_route.spef
 
+# Slack lines as report_slack writes them
+proc slack_lines {file} {
+    report_slack $file func
+    set channel [open $file r]
+    set lines [read -nonewline $channel]
+    close $channel
+    return $lines
+}
+
 set report $::env(PNR_DIR)/reports/[expr {$skip_detail ? "5_2_eco_nodrt" : "5_2_eco"}].rpt
-report_slack $report func
-set channel [open $report r]
-set slack_before [read -nonewline $channel]
-close $channel
+set slack_before [slack_lines $report]
 
 # ------------------------------------------------------------------------------
 # State before repair
@@ -171,10 +177,7 @@ proc write_report {file before after counts} {
 
 if {$skip_detail} {
     write_db $::env(PNR_DIR)/5_2_eco_nodrt.odb
-    report_slack $report func
-    set channel [open $report r]
-    set slack_after [read -nonewline $channel]
-    close $channel
+    set slack_after [slack_lines $report]
     write_report $report \
         [list "Before repair, extracted wires of 5_route.odb" $slack_before] \
         [list "After repair, before detailed route (changed nets without wire parasitics)" $slack_after] \
@@ -257,10 +260,7 @@ write_db $::env(PNR_DIR)/5_2_eco.odb
 
 set_thread_count $::env(THREADS)
 extract_corners $::env(PNR_DIR)/5_2_eco.spef
-report_slack $report func
-set channel [open $report r]
-set slack_after [read -nonewline $channel]
-close $channel
+set slack_after [slack_lines $report]
 write_report $report \
     [list "Before repair, extracted wires of 5_route.odb" $slack_before] \
     [list "After detailed route, extracted wires of 5_2_eco.odb" $slack_after] \
