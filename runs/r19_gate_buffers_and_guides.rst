@@ -129,6 +129,19 @@ in a 20 um square, with a few hundred in each square elsewhere. The detours of t
 timing on its estimate (setup -804.3 ps), which the repair stage on the routed wires has to win back.
 The memory of the router does not follow the violations: both probes peaked at 44 to 45 GB, as R17 did.
 
+A second pass was tried on the routed database of the 0.25 probe, in a new session. The router stopped in its
+first pass with DRT-1231 on six register inputs that nothing had changed:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin u_gstate.g_group\[17\].head_flags_q\[2\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_framer0.waiting_frame\[214\]$_DFF_P_/D does not have access point
+
+With those nets' wires removed, a second ``detailed_route`` in the same session started with 16.7 GB held
+against 4.8 GB in a fresh one, and stood at 37.4 GB at 20% of the pass, so it was stopped. The repair stage
+therefore routes in sessions of its own (``eco_route.tcl``), each of which removes the wires of the nets that a
+DRT-1231 stop names and hands over to the next, five at the most.
+
 4. Not checked
 ==============
 

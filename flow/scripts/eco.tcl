@@ -4,17 +4,6 @@
 
 source flow/scripts/stage.tcl
 
-# ECO_SKIP_DETAIL=1 stops before the detailed route, which needs about 45 GB
-# on this design. The database is then written as 5_2_eco_nodrt.odb and the
-# stage fails, so that an unrouted result never stands for 5_2_eco.odb.
-set skip_detail 0
-if {[info exists ::env(ECO_SKIP_DETAIL)] && $::env(ECO_SKIP_DETAIL) ne ""} {
-    if {$::env(ECO_SKIP_DETAIL) ni {0 1}} {
-        utl::error FLW 70 "ECO_SKIP_DETAIL must be 0 or 1, not '$::env(ECO_SKIP_DETAIL)'"
-    }
-    set skip_detail $::env(ECO_SKIP_DETAIL)
-}
-
 # ------------------------------------------------------------------------------
 # Routed database
 # ------------------------------------------------------------------------------
@@ -53,7 +42,7 @@ proc slack_lines {file} {
     return $lines
 }
 
-set report $::env(PNR_DIR)/reports/[expr {$skip_detail ? "5_2_eco_nodrt" : "5_2_eco"}].rpt
+set report $::env(PNR_DIR)/reports/5_2_eco.rpt
 set slack_before [slack_lines $report]
 
 # ------------------------------------------------------------------------------
@@ -165,106 +154,19 @@ global_connect
 check_supplies $block
 
 # ------------------------------------------------------------------------------
-# Unrouted result
+# Repaired database
 # ------------------------------------------------------------------------------
 
-# Slack before and after, then the counts of the round
-proc write_report {file before after counts} {
-    set channel [open $file w]
-    puts $channel [join [list {*}$before "" {*}$after "" {*}$counts] \n]
-    close $channel
-}
+# The detailed route runs in sessions of its own (eco_route.tcl): after a
+# stop with DRT-1231, a second detailed_route in the same session started
+# with 12 GB of the first still held (R19).
+write_db $::env(PNR_DIR)/5_2_eco_repaired.odb
 
-if {$skip_detail} {
-    write_db $::env(PNR_DIR)/5_2_eco_nodrt.odb
-    set slack_after [slack_lines $report]
-    write_report $report \
-        [list "Before repair, extracted wires of 5_route.odb" $slack_before] \
-        [list "After repair, before detailed route (changed nets without wire parasitics)" $slack_after] \
-        [list [format "%-30s %8d" "cells new, resized or moved" $changed] \
-              [format "%-30s %8d" "nets without wires" $unwired] \
-              [format "%-30s %8s" "detailed route" skipped]]
-    utl::error FLW 75 "detailed route skipped (ECO_SKIP_DETAIL=1): 5_2_eco_nodrt.odb written, 5_2_eco.odb not"
-}
-
-# ------------------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------------------
-
-# Threads, layers and the bound of two passes are those of the route stage.
-proc route_detail {} {
-    set_thread_count 6
-    detailed_route \
-        -output_drc           $::env(PNR_DIR)/reports/5_2_eco_drc.rpt \
-        -output_maze          $::env(PNR_DIR)/logs/5_2_eco_maze.log \
-        -drc_report_iter_step 1 \
-        -droute_end_iter      1 \
-        -verbose              1
-}
-
-# The router can stop with DRT-1231 on a pin without an access point, on a
-# net that the repair did not touch. That net loses its wires too and the
-# route runs again, up to five times. The names are taken from the router's
-# own lines. The unchanged R19 probe database stopped so after five minutes,
-# on one register input.
-set retried {}
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {route_detail} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$message ne "DRT-1231"} {
-        error $message
-    }
-    if {$attempt == 5} {
-        utl::error FLW 79 "detailed route stopped with DRT-1231 five times"
-    }
-    set found {}
-    foreach line [split $route_log \n] {
-        if {![regexp -nocase {DRT-1231|access point} $line]} continue
-        foreach token [regexp -all -inline {\S+} [regsub -all {[(),;'"]} $line " "]] {
-            set token [string trimright $token .]
-            set net [$block findNet $token]
-            if {$net eq "NULL" && [string first / $token] > 0} {
-                set iterm [$block findITerm $token]
-                if {$iterm ne "NULL"} {
-                    set net [$iterm getNet]
-                }
-            }
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $found} {
-                lappend found [$net getName]
-            }
-        }
-    }
-    if {[llength $found] == 0} {
-        utl::error FLW 76 "detailed route stopped with DRT-1231 and its lines name no signal net"
-    }
-    foreach name $found {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    lappend retried {*}$found
-    utl::info FLW 77 "detailed route stopped with DRT-1231; [llength $found] nets lose their wires and the route runs again: [join $found { }]"
-}
-set violations [detailed_route_num_drvs]
-utl::info FLW 78 "detailed route leaves $violations violations"
-
-check_antennas -report_file $::env(PNR_DIR)/reports/5_2_eco_antennas.rpt
-write_db $::env(PNR_DIR)/5_2_eco.odb
-
-# ------------------------------------------------------------------------------
-# Timing on the new wires
-# ------------------------------------------------------------------------------
-
-set_thread_count $::env(THREADS)
-extract_corners $::env(PNR_DIR)/5_2_eco.spef
 set slack_after [slack_lines $report]
-write_report $report \
-    [list "Before repair, extracted wires of 5_route.odb" $slack_before] \
-    [list "After detailed route, extracted wires of 5_2_eco.odb" $slack_after] \
-    [list [format "%-30s %8d" "cells new, resized or moved" $changed] \
-          [format "%-30s %8d" "nets without wires" $unwired] \
-          [format "%-30s %8d" "nets unwired after DRT-1231" [llength $retried]] \
-          [format "%-30s %8d" "detailed route violations" $violations]]
+set channel [open $report w]
+puts $channel [join [list \
+    "Before repair, extracted wires of 5_route.odb" $slack_before "" \
+    "After repair, before detailed route (changed nets without wire parasitics)" $slack_after "" \
+    [format "%-30s %8d" "cells new, resized or moved" $changed] \
+    [format "%-30s %8d" "nets without wires" $unwired]] \n]
+close $channel
