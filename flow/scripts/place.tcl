@@ -26,16 +26,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ------------------------------------------------------------------------------
 
 # The core is sized at 53% with the macros, so the free rows hold the cells
-# and their one-site padding at about 0.7: the target density sits above
-# that. Placement is not timing-driven: its virtual repair took over 40
-# minutes a call at 83,000 cells, and timing is repaired after legalization.
-# The scan chains are stitched by location once the flops have settled.
+# and their one-site padding at 0.67, and the target density sits just above
+# that. At 0.75 the placer filled the central band to the target, and the
+# global route after the trees overflowed 6,084 edges there, against 2,733
+# at 0.70 (R19). Placement is not timing-driven: its virtual repair took
+# over 40 minutes a call at 83,000 cells, and timing is repaired after
+# legalization. The scan chains are stitched by location once the flops
+# have settled.
 if {$step eq "global"} {
     buffer_ports
     global_connect
 
     global_placement -routability_driven \
-        -density                    0.75 \
+        -density                    0.70 \
         -pad_left                   1 \
         -pad_right                  1
 
