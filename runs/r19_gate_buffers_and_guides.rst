@@ -142,7 +142,68 @@ against 4.8 GB in a fresh one, and stood at 37.4 GB at 20% of the pass, so it wa
 therefore routes in sessions of its own (``eco_route.tcl``), each of which removes the wires of the nets that a
 DRT-1231 stop names and hands over to the next, five at the most.
 
-4. Not checked
+4. Placement density
+====================
+
+The placer fills each bin up to its target density, and the free rows hold the cells with their one-site padding
+at 0.67 (GPL-0019), so at the target of 0.75 the central band was packed to 0.75 while the rest stayed lower.
+Padding only the slot-state cells (``set_placement_padding -instances``, three sites each side) left the global
+placement unchanged to the last cell, so the placer does not read it. The flow of commit b7588ad, with a target
+of 0.70 (its placement script run as a scratch copy before the commit, otherwise equal), then ran from the R16
+floorplan through placement, the tree stage and the global route in a build folder of its own. One
+detailed-route pass ran on its guides in a scratch session, with the stage's settings but one pass on 9
+threads. The table below compares it with the 0.75 runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target 0.75
+     - Target 0.70
+   * - Setup after the tree stage's repair, placement estimate (ps)
+     - -67.6 (195 endpoints)
+     - -84.4 (431 endpoints)
+   * - Hold buffers
+     - 6,970
+     - 7,600
+   * - Cells with taps, area (um2)
+     - 116,739, 16,474
+     - 117,528, 16,553
+   * - Global route, 0.25, ten passes
+     - 6,084 overflow, 1,812,520 um
+     - 2,733 overflow, 1,820,800 um
+   * - Setup and hold on the global route (ps)
+     - -804.3, -493.9 SS
+     - -420.9, -475.7 SS
+   * - First detailed-route pass
+     - 162,298 violations
+     - 130,133 violations, 30 min on 9 threads, 44.9 GB
+
+The first pass on these guides left 130,133 violations, a fifth fewer than at 0.75, with eolKeepOut on M2
+(26,758) and shorts on M2 (11,693) the largest kinds.
+
+The hold misses on the global route lie at slot registers whose clock net from the gate's buffer took a detour
+(``g_slot[435].next_q[7]``, capture clock at about 770 ps against about 420 ps in the placement estimate), and the
+longest clock reaches 872 ps. The reduction that keeps the detailed router closer to the global route also sends
+clock nets round the band, so the clock nets need to be routed ahead of the rest, which no run has tried yet.
+
+The repair session of the new stage (``eco.tcl`` of commit 4f462e7) ran on the routed database of the 0.25
+probe of run 1, in a folder of its own, and wrote its repaired database in 40 minutes. Its report:
+
+.. code-block:: text
+
+    Before repair, extracted wires of 5_route.odb
+    func   setup SS        -878.3    -411437.8     4169
+    func   hold SS         -553.4     -62128.6     2056
+    After repair, before detailed route (changed nets without wire parasitics)
+    func   setup SS        -542.6    -358865.8     3110
+    func   hold SS         -405.1      -1874.0      154
+    cells new, resized or moved       11644
+    nets without wires                 6708
+
+Its route sessions did not run, since the router needs about 45 GB and a probe held the machine.
+
+5. Not checked
 ==============
 
 No run of this record went past the first detailed-route pass, and none of it ran from a clean checkout or
@@ -151,4 +212,6 @@ figures. The clock balance raises the fabric and APB insertion delays to about 3
 350 ps target in ``make check-clocks``, which the clk tree misses already. Shift hold is repaired nowhere in the
 flow: the stages read one mode a session, and reading the shift constraints on top of func stopped OpenROAD
 with an abort in the timer's threads. The slot registers' spread, the cause behind the clock wire, is left as
-placed.
+placed. The repair stage's route sessions, and their handling of DRT-1231, have never run. The hold repair of
+that stage left 154 endpoints at up to -405 ps on the probe's database, where the clock detours of the reduced
+global route dominate. Why it stopped there was not traced.

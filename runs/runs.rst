@@ -208,7 +208,7 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 432,214
      - 109,380 cells, 16,297 um2
      - r18_signoff_two_passes.rst
-   * - R19
+   * - R19 run 1
      - a856db3, d61b4c5
      - tree stage without trees under the small clock gates, scan regions, clock balance; global route and one detailed-route pass in scratch sessions
      - -67.6
@@ -217,4 +217,14 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 0 (no reduction), 6,084 (0.25)
      - 162,298 after the first pass
      - 116,739 cells with taps, 16,474 um2 (R16: 115,699, 16,482)
+     - r19_gate_buffers_and_guides.rst
+   * - R19 run 2
+     - b7588ad
+     - placement at a target density of 0.70, tree stage and global route of the committed flow; one detailed-route pass in a scratch session
+     - -84.4
+     - -10.0
+     - +2.5 (FF)
+     - 2,733 (0.25)
+     - 130,133 after the first pass
+     - 117,528 cells with taps, 16,553 um2
      - r19_gate_buffers_and_guides.rst

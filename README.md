@@ -31,24 +31,28 @@ The detailed router does not converge on that layout: two passes of 65 to 78 min
 central band, where the slot state's 512 clock gates each had a small tree over registers about 100 um apart
 (R19). The tree stage now gives each gate of 32 registers or fewer one buffer at its registers' middle, the scan
 chains keep to one region each, and the global route uses the kit's 0.25 reduction. On the R16 placement this
-took the first detailed-route pass from 475,431 violations (R17) to 162,298 (R19, a probe in a scratch session),
-which is still far from a route that converges. The same stage delays the `fab_clk` and `apb_clk` trees to the
-`clk` registers' mean arrival, which takes the shift-mode hold estimate from -300 ps to -0.7 ps at FF. A repair
-stage on the routed wires (`make eco`) now stands between routing and the final stage, and its detailed route has
-not run yet. No sign-off run has been made with these stages.
+took the first detailed-route pass from 475,431 violations (R17) to 162,298 (R19 run 1, a probe in a scratch
+session). A placement target density of 0.70 instead of 0.75 then took the global-route overflow from 6,084 to
+2,733 edges and the first pass to 130,133 violations (R19 run 2), which is still far from a route that converges.
+The reduced global route sends clock nets round the band, and on its estimate hold falls to -475.7 ps at SS.
+
+The tree stage also delays the `fab_clk` and `apb_clk` trees to the `clk` registers' mean arrival, which takes
+the shift-mode hold estimate from -300 ps to -0.7 ps at FF. A repair stage on the routed wires (`make eco`) now
+stands between routing and the final stage, and its detailed route has not run yet. No sign-off run has been made
+with these stages.
 
 Figures come from commits 36c4a01 (placement and IR, R10), 8dd7609 (clock trees, R11), c158682 (global and
 detailed route, R12 to R14), 2a8604f (placement on the new floorplan, R15), 739828e (trees and global route,
-R16), e3d7e07 (first detailed-route pass, R17), 911366b (sign-off run, R18) and a856db3 with d61b4c5 (tree stage,
-global route and a detailed-route probe, R19), and from the runs named in each row (records in [runs/](runs/runs.rst)).
+R16), e3d7e07 (first detailed-route pass, R17), 911366b (sign-off run, R18), a856db3 with d61b4c5 (tree stage,
+global route and a detailed-route probe, R19 run 1) and b7588ad (placement density, R19 run 2), and from the runs named in each row (records in [runs/](runs/runs.rst)).
 
 The following table gives each target against its measured figure.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, 5% OCV, placed, ideal clocks | within 5% of 943 ps | WNS -5.5 ps (func) on the floorplan of 2a8604f; -7.4 ps (func, mbist), +859 ps (shift) in R10 | 2a8604f, R10 | met |
-| Core clock at SS after the clock trees | 0 ps | -67.6 ps, 195 failing endpoints, after repair on the trees (placement estimate); -484.6 ps, 3,382 endpoints, at sign-off after two detailed-route passes, no repair after routing | R19, R18 | open |
-| Hold, every mode | 0 ps | +1.4 ps at FF after 6,970 hold buffers (placement estimate, func), shift -0.7 ps at FF (one endpoint, estimate); at sign-off -118.3 ps at FF in func (490 endpoints) and -389.8 ps at SS in shift | R19, R18 | open |
+| Core clock at SS after the clock trees | 0 ps | -84.4 ps, 431 failing endpoints, after repair on the trees (placement estimate); -484.6 ps, 3,382 endpoints, at sign-off after two detailed-route passes, no repair after routing | R19 run 2, R18 | open |
+| Hold, every mode | 0 ps | +2.5 ps at FF after 7,600 hold buffers (placement estimate, func), shift -0.7 ps at FF (one endpoint, estimate, R19 run 1); at sign-off -118.3 ps at FF in func (490 endpoints) and -389.8 ps at SS in shift | R19 runs 1 and 2, R18 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
 | First beat, uncontended | at most 10 cycles | 6 cycles | bench `test=latency` | met |
 | Synthesized cells | plan 50,000 instances, lock 100,000 | 96,215 cells at 32 groups; 100,842 instances placed, 109,380 after the trees | R15, R16 | over the plan, under the lock |
@@ -62,7 +66,7 @@ The following table gives each target against its measured figure.
 | Coverage | 90% lines and branches | 99.8% of lines, 99.75% of branches | sign-off `coverage` at 691e72c | met |
 | Gate-level bench | every run on both netlists | every run passes on the synthesized and on the final netlist (24 of 24 items) | sign-off `gatesim` in R18 | met |
 | Sign-off verdict on every check | `make signoff` from a clean checkout | verdict reached on every check (R18); not signed off | R18 | open |
-| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak), 432,214 after the second; 162,298 after the first pass of a probe on the new trees and guides (29 minutes on 9 threads, 44.8 GB) | R17, R18, R19 | open |
+| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak), 432,214 after the second; 162,298 after the first pass of a probe on the new trees and guides (29 minutes on 9 threads, 44.8 GB), 130,133 with placement at a density of 0.70 | R17, R18, R19 | open |
 | Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches, reordered by clock arrival after the trees (within one region each since R19, not yet shifted); shift simulated through all 16 on the final netlist of R18 | `make check-scan` in R18 | met |
 
 Closed: specification, interface and review table; protocol models (`make model`) and their cases in the
@@ -71,13 +75,20 @@ reference model; constraints for the three modes; synthesis, floorplan, power gr
 placement with timing within 5% of the period; clock trees with hold met on the placement estimate; coverage and
 mutants in CI; the own sign-off scripts with their refused bad inputs.
 
-Open: routing, where the first detailed-route pass still leaves 162,298 violations, most of them in the central
-band between the journal rows, and one pass needs about 45 GB (R19); a sign-off run with the new tree stage and
-the repair stage on the routed wires, whose detailed route has not run yet; setup after the clock trees (-67.6 ps,
-R19), where the gates that keep a tree are reached about 240 ps before the free registers that drive their
-enables, and the successor lookup is a one-cycle loop; the clock insertion target of 350 ps, which the `clk` tree
-misses and the balanced `fab_clk` and `apb_clk` trees now miss with it; the VSS drop spot. `runs/signoff.csv`
-holds the figures of R18, written by `signoff run --record`.
+Open:
+
+- routing, where the first detailed-route pass still leaves 130,133 violations, most of them in the central band
+  between the journal rows, and one pass needs about 45 GB (R19)
+- the clock nets' detours on the reduced global route, which cost hold on its estimate
+- a sign-off run with the new tree stage and the repair stage on the routed wires, whose detailed route has not
+  run yet
+- setup after the clock trees (-84.4 ps, R19 run 2), where the gates that keep a tree are reached about 240 ps
+  before the free registers that drive their enables, and the successor lookup is a one-cycle loop
+- the clock insertion target of 350 ps, which the `clk` tree misses and the balanced `fab_clk` and `apb_clk`
+  trees now miss with it
+- the VSS drop spot
+
+`runs/signoff.csv` holds the figures of R18, written by `signoff run --record`.
 
 ## Tools
 
