@@ -182,6 +182,12 @@ threads. The table below compares it with the 0.75 runs above.
 The first pass on these guides left 130,133 violations, a fifth fewer than at 0.75, with eolKeepOut on M2
 (26,758) and shorts on M2 (11,693) the largest kinds.
 
+A global route of the run 1 tree database with reductions graded by layer (0.35 on M2, 0.3 on M3, 0.25 on M4
+and M5, 0.2 on M6 and M7, ten passes) overflowed 7,309 edges against 6,084 at 0.25 throughout, so the flat
+setting was kept. A heavier grading (0.45 on M2) was stopped before it ended.
+
+The layout after the one pass on the guides of 0.70 is ``runs/images/r19_probe_route.png`` (power nets hidden).
+
 The hold misses on the global route lie at slot registers whose clock net from the gate's buffer took a detour
 (``g_slot[435].next_q[7]``, capture clock at about 770 ps against about 420 ps in the placement estimate), and the
 longest clock reaches 872 ps. The reduction that keeps the detailed router closer to the global route also sends
@@ -201,7 +207,10 @@ probe of run 1, in a folder of its own, and wrote its repaired database in 40 mi
     cells new, resized or moved       11644
     nets without wires                 6708
 
-Its route sessions did not run, since the router needs about 45 GB and a probe held the machine.
+Its route sessions ran later through the Makefile's loop, in a scratch copy of that loop. The first session
+stopped with DRT-1231 on the same six register inputs after 20% of its first pass (28 minutes), removed the wires
+of five nets and ended with status 3. The second passed 20% without DRT-1231, stood at 45 GB at about a quarter
+of its pass, and was stopped to free the machine, so no route session has finished.
 
 5. Not checked
 ==============
@@ -212,6 +221,6 @@ figures. The clock balance raises the fabric and APB insertion delays to about 3
 350 ps target in ``make check-clocks``, which the clk tree misses already. Shift hold is repaired nowhere in the
 flow: the stages read one mode a session, and reading the shift constraints on top of func stopped OpenROAD
 with an abort in the timer's threads. The slot registers' spread, the cause behind the clock wire, is left as
-placed. The repair stage's route sessions, and their handling of DRT-1231, have never run. The hold repair of
+placed. No route session of the repair stage has finished, though one hand-over after DRT-1231 worked. The hold repair of
 that stage left 154 endpoints at up to -405 ps on the probe's database, where the clock detours of the reduced
 global route dominate. Why it stopped there was not traced.

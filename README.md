@@ -8,7 +8,7 @@ only then does the host get a completion. A nak or a timeout sends the line agai
 is one flat level, `figbird_rce`, in ASAP7 at 943 ps (1.06 GHz) at the slow corner, with 11 SRAM macros and
 its power grid fed from its own bumps.
 
-<img src="runs/images/r18_final.png" width="520" alt="Routed layout of R18, two detailed-route passes">
+<img src="runs/images/r19_probe_route.png" width="520" alt="Layout of R19 run 2 after one detailed-route pass">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
@@ -38,7 +38,7 @@ The reduced global route sends clock nets round the band, and on its estimate ho
 
 The tree stage also delays the `fab_clk` and `apb_clk` trees to the `clk` registers' mean arrival, which takes
 the shift-mode hold estimate from -300 ps to -0.7 ps at FF. A repair stage on the routed wires (`make eco`) now
-stands between routing and the final stage, and its detailed route has not run yet. No sign-off run has been made
+stands between routing and the final stage, and none of its route sessions has finished yet. No sign-off run has been made
 with these stages.
 
 Figures come from commits 36c4a01 (placement and IR, R10), 8dd7609 (clock trees, R11), c158682 (global and
@@ -80,8 +80,8 @@ Open:
 - routing, where the first detailed-route pass still leaves 130,133 violations, most of them in the central band
   between the journal rows, and one pass needs about 45 GB (R19)
 - the clock nets' detours on the reduced global route, which cost hold on its estimate
-- a sign-off run with the new tree stage and the repair stage on the routed wires, whose detailed route has not
-  run yet
+- a sign-off run with the new tree stage and the repair stage on the routed wires, none of whose route sessions
+  has finished yet
 - setup after the clock trees (-84.4 ps, R19 run 2), where the gates that keep a tree are reached about 240 ps
   before the free registers that drive their enables, and the successor lookup is a one-cycle loop
 - the clock insertion target of 350 ps, which the `clk` tree misses and the balanced `fab_clk` and `apb_clk`
