@@ -19,20 +19,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# Threads and the bound of two passes are those of the route stage. The
-# router can stop with DRT-1231 on a pin without an access point, on a net
-# that the repair did not touch: an unchanged routed database of R19
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the repair did not touch: an unchanged routed database of R19
 # stopped so in its first pass on six register inputs.
-set_thread_count 6
 utl::teeStringBegin
-set failed [catch {
-    detailed_route \
-        -output_drc           $::env(PNR_DIR)/reports/5_2_eco_drc.rpt \
-        -output_maze          $::env(PNR_DIR)/logs/5_2_eco_maze.log \
-        -drc_report_iter_step 1 \
-        -droute_end_iter      1 \
-        -verbose              1
-} message]
+set failed [catch {route_detail 5_2_eco} message]
 set route_log [utl::teeStringEnd]
 
 if {$failed} {

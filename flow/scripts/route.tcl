@@ -65,16 +65,9 @@ if {$step eq "global"} {
 # 30 and 40%, 35.5 GB at 60 and 70%, 42 GB at 80 and 90%, 44.8 GB at its
 # peak. The pass took 65 minutes and left 475,431 violations. Ten passes at
 # that pace would not end within the time that sign-off needs, so the stage
-# is bounded. The bound counts passes from zero: with 1, the router runs the
-# first two (R18). What they leave stands in the report and in the sign-off
-# list.
-set_thread_count 6
-detailed_route \
-    -output_drc           $::env(PNR_DIR)/reports/5_route_drc.rpt \
-    -output_maze          $::env(PNR_DIR)/logs/5_route_maze.log \
-    -drc_report_iter_step 1 \
-    -droute_end_iter      1 \
-    -verbose              1
+# is bounded to two passes (route_detail in stage.tcl). What they leave
+# stands in the report and in the sign-off list.
+route_detail 5_route
 
 check_antennas -report_file $::env(PNR_DIR)/reports/5_route_antennas.rpt
 write_db $::env(PNR_DIR)/5_route.odb

@@ -74,6 +74,19 @@ proc extract_corners {spef} {
     read_spef -corner fast $spef
 }
 
+# Detailed route for every stage that routes, NAME naming its reports. Six
+# threads keep the router within the machine's memory. The bound counts
+# passes from zero, so 1 runs two (R18).
+proc route_detail {name} {
+    set_thread_count 6
+    detailed_route \
+        -output_drc           $::env(PNR_DIR)/reports/${name}_drc.rpt \
+        -output_maze          $::env(PNR_DIR)/logs/${name}_maze.log \
+        -drc_report_iter_step 1 \
+        -droute_end_iter      1 \
+        -verbose              1
+}
+
 # Setup at the slow corner and hold at both, one line each
 proc report_slack {file mode} {
     set slow  [sta::find_scene slow]
