@@ -47,13 +47,15 @@ set_max_transition -clock_path 75 [all_clocks]
 
 repair_clock_inverters
 
-# Gates of 32 registers or fewer get no tree of their own. The slot state's
+# Gates of 16 registers or fewer get no tree of their own. The slot state's
 # 512 gates of 11 registers each had a root buffer and two leaf buffers
 # whose nets overlapped, 93 mm of clock net against 58 mm for one net a
 # gate, and those wires made almost all of the global-route overflow (R19).
 # Such a gate drives one buffer at the middle of its registers instead, and
-# is sized once the tree stands. Every other clock net is named as a root.
-set gate_limit  32
+# is sized once the tree stands. With a limit of 32, the group state's
+# retire gates of 26 registers over up to 170 um kept up to 147 ps of slew
+# behind one buffer. Every other clock net is named as a root.
+set gate_limit  16
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set tree_roots  {}
 set small_gates {}
@@ -223,7 +225,8 @@ foreach size {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {
     lappend gate_sizes [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
 }
 set slew_limit 75.0
-set sized [dict create]
+set sized      [dict create]
+set over_slew  0
 foreach gate $small_gates {
     set pins [gate_sinks $gate]
     set best     ""
@@ -238,16 +241,19 @@ foreach gate $small_gates {
     }
     if {$best eq ""} {
         set best [lindex $gate_sizes end]
+        incr over_slew
     }
     $gate swapMaster $best
     dict incr sized [$best getName]
 }
 utl::info FLW 47 [format "clock gates sized to %.1f ps at SS: %s" $target $sized]
+if {$over_slew > 0} {
+    utl::warn FLW 48 "$over_slew clock gates keep the largest size with their registers over $slew_limit ps of slew"
+}
 detailed_placement
-estimate_parasitics -placement
 
+# The balance estimates the parasitics itself, before and after it legalizes.
 source flow/scripts/clock_balance.tcl
-estimate_parasitics -placement
 
 # Chains reordered by clock arrival. Before legalization the tree buffers
 # stand on top of each other, and the arrivals read up to 70 ps off.
