@@ -997,7 +997,7 @@ not clocked far ahead of the flops that it talks to. Each macro then has a clock
 fed from the net that drives the nearest leaf buffer, since the 25 fF pin at the end of a leaf net had a slew of
 221 ps.
 
-A gate of 32 registers or fewer gets no tree of its own. It drives one ``BUFx12f`` at the middle of its registers,
+A gate of 16 registers or fewer gets no tree of its own. It drives one ``BUFx12f`` at the middle of its registers,
 and its size is then chosen from ``ICGx1`` to ``ICGx5`` so that its registers' mean arrival at SS comes nearest
 the median of the ungated registers. The slot state's 512 gates drive 11 registers each, which lie about 100 um
 apart, and the trees that the tree builder gave them took more clock wire than the central band could route.

@@ -44,14 +44,14 @@ to a region of its own.
 
 A gate that drives its registers alone breaks the clock slew limit: an ``ICGx4`` gave 130 to 200 ps at SS on
 those nets, and an ``ICGx5`` little less. One ``BUFx12f`` at the middle of the registers meets the 75 ps that
-the tree stage sets. Put next to the gate instead, 45 um away from the registers on average, it left 4,564
-clock pins over 75 ps. Straps at 5.4 um freed 4.4% of the routing resource, but doubled the rail drop in the
+the tree stage sets at most gates. Put next to the gate instead, 45 um away from the registers on average, it left
+4,564 clock pins over 75 ps. Straps at 5.4 um freed 4.4% of the routing resource, but doubled the rail drop in the
 earlier estimates (R05), so the grid was left as it is.
 
 2. Fix
 ======
 
-The tree stage now builds a tree only for the clock roots and for gates of more than 32 registers (55 nets).
+The tree stage now builds a tree only for the clock roots and for gates of more than 32 registers (55 nets), 16 since section 5.
 Each of the other 608 gates drives one ``BUFx12f`` at the middle of its registers, and is then sized among
 ``ICGx1`` to ``ICGx5`` so that its registers' mean arrival at SS lies nearest the median of the ungated clk
 registers, within the slew limit. The scan chains are reordered within one region each, found by halving the
@@ -212,7 +212,27 @@ stopped with DRT-1231 on the same six register inputs after 20% of its first pas
 of five nets and ended with status 3. The second passed 20% without DRT-1231, stood at 45 GB at about a quarter
 of its pass, and was stopped to free the machine, so no route session has finished.
 
-5. Not checked
+5. Clock slew behind the gate buffers
+====================================
+
+The trial that chose the buffer at the middle judged slew with ``report_check_types -max_slew``, which printed
+no clock pin, and the sizing loop took the largest gate without a word where no size met the limit. A warning
+added there showed 54 gates over 75 ps in the tree stage of run 2, the group state's retire gates of 26 registers
+over 120 to 170 um (up to 147 ps). The limit for a gate without a tree is now 16 registers (commit 65e170d), and
+the tree stage on the run 2 placement then gave:
+
+.. code-block:: text
+
+    [INFO FLW-0046] 576 clock gates without a tree, 87 clock nets with one
+    [WARNING FLW-0048] 33 clock gates keep the largest size with their registers over 75.0 ps of slew
+    [INFO RSZ-0032] Inserted 7484 hold buffers.
+    func   setup SS         -81.4      -8766.1      402
+
+The 33 are slot gates whose registers spread furthest (half-perimeter 120 to 143 um), up to 106 ps at SS. They
+break the 75 ps of the tree stage and, at sign-off, likely the 60 ps at TT. The global route and detailed-route
+figures above come from the limit of 32 and were not run again.
+
+6. Not checked
 ==============
 
 No run of this record went past the first detailed-route pass, and none of it ran from a clean checkout or

@@ -219,7 +219,7 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 116,739 cells with taps, 16,474 um2 (R16: 115,699, 16,482)
      - r19_gate_buffers_and_guides.rst
    * - R19 run 2
-     - b7588ad
+     - b7588ad (tree stage again at 65e170d)
      - placement at a target density of 0.70, tree stage and global route of the committed flow; one detailed-route pass in a scratch session
      - -84.4
      - -10.0

@@ -29,7 +29,7 @@ clk skew and insertion.
 The detailed router does not converge on that layout: two passes of 65 to 78 minutes at up to 47.6 GB left
 432,214 violations (R17, R18). Global-route trials on its databases found the cause in the clock wire of the
 central band, where the slot state's 512 clock gates each had a small tree over registers about 100 um apart
-(R19). The tree stage now gives each gate of 32 registers or fewer one buffer at its registers' middle, the scan
+(R19). The tree stage now gives each gate of 16 registers or fewer one buffer at its registers' middle, the scan
 chains keep to one region each, and the global route uses the kit's 0.25 reduction. On the R16 placement this
 took the first detailed-route pass from 475,431 violations (R17) to 162,298 (R19 run 1, a probe in a scratch
 session). A placement target density of 0.70 instead of 0.75 then took the global-route overflow from 6,084 to
@@ -80,6 +80,7 @@ Open:
 - routing, where the first detailed-route pass still leaves 130,133 violations, most of them in the central band
   between the journal rows, and one pass needs about 45 GB (R19)
 - the clock nets' detours on the reduced global route, which cost hold on its estimate
+- 33 slot gates whose single buffer leaves up to 106 ps of clock slew at SS against the stage's 75 ps (R19)
 - a sign-off run with the new tree stage and the repair stage on the routed wires, none of whose route sessions
   has finished yet
 - setup after the clock trees (-84.4 ps, R19 run 2), where the gates that keep a tree are reached about 240 ps
