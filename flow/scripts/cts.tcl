@@ -168,18 +168,15 @@ estimate_parasitics -placement
 # lies nearest the median of the ungated clk registers, within the clock slew
 # limit.
 
-# Clock pins behind a gate and its buffer
+# Clock pins behind a gate and its buffers
 proc gate_sinks {gate} {
-    set net [[$gate findITerm GCLK] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set net [[[$iterm getInst] findITerm Y] getNet]
-        }
-    }
     set pins {}
-    foreach iterm [$net getITerms] {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        foreach sink [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+            if {![$sink isInputSignal]} continue
+            lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+        }
     }
     return $pins
 }
@@ -224,31 +221,100 @@ set gate_sizes {}
 foreach size {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {
     lappend gate_sizes [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
 }
-set slew_limit 75.0
-set sized      [dict create]
-set over_slew  0
-foreach gate $small_gates {
-    set pins [gate_sinks $gate]
+
+# Size among the gates, or leave the largest and return 0 where none
+# meets the slew limit
+proc size_gate {gate sizes target limit} {
+    set pins     [gate_sinks $gate]
     set best     ""
     set distance 1e9
-    foreach master $gate_sizes {
+    foreach master $sizes {
         $gate swapMaster $master
         lassign [gate_timing $pins] mean slew
-        if {$slew <= $slew_limit && abs($mean - $target) < $distance} {
+        if {$slew <= $limit && abs($mean - $target) < $distance} {
             set distance [expr {abs($mean - $target)}]
             set best $master
         }
     }
     if {$best eq ""} {
-        set best [lindex $gate_sizes end]
-        incr over_slew
+        $gate swapMaster [lindex $sizes end]
+        return 0
     }
     $gate swapMaster $best
-    dict incr sized [$best getName]
+    return 1
 }
-utl::info FLW 47 [format "clock gates sized to %.1f ps at SS: %s" $target $sized]
-if {$over_slew > 0} {
-    utl::warn FLW 48 "$over_slew clock gates keep the largest size with their registers over $slew_limit ps of slew"
+
+# The gate's registers halved along the longer side of their box, the
+# second half moved to a new buffer at its own middle
+proc split_gate_buffer {block gate} {
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    set net   [[$buffer findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    set xs   [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys   [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half  [expr {[llength $sinks] / 2}]
+
+    set second [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_second"]
+    set output [odb::dbNet_create $block "[$net getName]_second"]
+    $output setSigType CLOCK
+    [$second findITerm A] connect $gated
+    [$second findITerm Y] connect $output
+    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $buffer $second] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $part {
+            lassign $sink iterm x y
+            incr sum_x $x
+            incr sum_y $y
+            if {$inst eq $second} {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The slot gates whose registers spread furthest (half-perimeter 120 to
+# 143 um) kept up to 106 ps of slew behind one buffer at every size (R19),
+# so their registers are split between two buffers and the gate sized again.
+set slew_limit 75.0
+set over_slew  {}
+foreach gate $small_gates {
+    if {![size_gate $gate $gate_sizes $target $slew_limit]} {
+        lappend over_slew $gate
+    }
+}
+set split [llength $over_slew]
+foreach gate $over_slew {
+    split_gate_buffer $block $gate
+}
+estimate_parasitics -placement
+set still_over {}
+foreach gate $over_slew {
+    if {![size_gate $gate $gate_sizes $target $slew_limit]} {
+        lappend still_over $gate
+    }
+}
+set sized [dict create]
+foreach gate $small_gates {
+    dict incr sized [[$gate getMaster] getName]
+}
+utl::info FLW 47 [format "clock gates sized to %.1f ps at SS: %s, %d split between two buffers" $target $sized $split]
+if {[llength $still_over] > 0} {
+    utl::warn FLW 48 "[llength $still_over] clock gates keep the largest size with their registers over $slew_limit ps of slew"
 }
 detailed_placement
 
