@@ -55,7 +55,7 @@ repair_clock_inverters
 # is sized once the tree stands. With a limit of 32, the group state's
 # retire gates of 26 registers over up to 170 um kept up to 147 ps of slew
 # behind one buffer. Every other clock net is named as a root.
-set gate_limit  16
+set gate_limit  $::env(CLOCK_GATE_LIMIT)
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set tree_roots  {}
 set small_gates {}
@@ -124,31 +124,39 @@ foreach entry $rams {
 }
 
 # An ICGx4 alone gave 130 to 200 ps of slew at SS on a slot's 100 um of
-# net. A buffer at the middle of the registers meets the limit, and one by
-# the gate, 45 um away on average, did not (4,564 clock pins over 75 ps).
+# net. A buffer among the registers meets the limit, and one by the gate,
+# 45 um away on average, did not (4,564 clock pins over 75 ps). The
+# placement stage inserts that buffer. A gate that lacks one gets it here,
+# at the middle of its registers.
 set micron      [[ord::get_db_tech] getDbUnitsPerMicron]
 set gate_buffer 0
 foreach gate $small_gates {
     set gated [[$gate findITerm GCLK] getNet]
-    set sum_x 0
-    set sum_y 0
-    set count 0
+    set sum_x    0
+    set sum_y    0
+    set count    0
+    set buffered 1
     foreach iterm [$gated getITerms] {
         if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
+        set load [$iterm getInst]
+        lassign [$load getLocation] x y
         incr sum_x $x
         incr sum_y $y
         incr count
+        if {![string match clkbuf_gate_* [$load getName]]} {
+            set buffered 0
+        }
     }
+    if {$buffered} continue
     insert_buffer \
         -buffer_cell BUFx12f_ASAP7_75t_SL \
         -net         [get_nets [$gated getName]] \
         -location    [list [expr {double($sum_x) / $count / $micron}] [expr {double($sum_y) / $count / $micron}]] \
-        -buffer_name clkbuf_gate_$gate_buffer \
-        -net_name    clk_gate_$gate_buffer
+        -buffer_name clkbuf_gate_late_$gate_buffer \
+        -net_name    clk_gate_late_$gate_buffer
     incr gate_buffer
 }
-
+utl::info FLW 50 "$gate_buffer clock gate buffers added after placement"
 detailed_placement
 
 # The port budgets count from the mean clock arrival, so the constraints are
@@ -244,52 +252,10 @@ proc size_gate {gate sizes target limit} {
     return 1
 }
 
-# The gate's registers halved along the longer side of their box, the
-# second half moved to a new buffer at its own middle
-proc split_gate_buffer {block gate} {
-    set gated [[$gate findITerm GCLK] getNet]
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
-            set buffer [$iterm getInst]
-        }
-    }
-    set net   [[$buffer findITerm Y] getNet]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
-    }
-    set xs   [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-    set ys   [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half  [expr {[llength $sinks] / 2}]
-
-    set second [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_second"]
-    set output [odb::dbNet_create $block "[$net getName]_second"]
-    $output setSigType CLOCK
-    [$second findITerm A] connect $gated
-    [$second findITerm Y] connect $output
-    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $buffer $second] {
-        set sum_x 0
-        set sum_y 0
-        foreach sink $part {
-            lassign $sink iterm x y
-            incr sum_x $x
-            incr sum_y $y
-            if {$inst eq $second} {
-                $iterm disconnect
-                $iterm connect $output
-            }
-        }
-        $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
-        $inst setPlacementStatus PLACED
-    }
-}
-
 # The slot gates whose registers spread furthest (half-perimeter 120 to
 # 143 um) kept up to 106 ps of slew behind one buffer at every size (R19),
-# so their registers are split between two buffers and the gate sized again.
+# so their registers are split between two buffers (split_gate_buffer in
+# stage.tcl) and the gate sized again.
 set slew_limit 75.0
 set over_slew  {}
 foreach gate $small_gates {
@@ -346,10 +312,16 @@ repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 5 -max_iterati
 
 # Hold buffers are capped at a fifth of the instances. A repair that reaches
 # the cap (RSZ-0060) leaves its misses for the sign-off list, and the stage
-# goes on.
+# goes on. The kit's delay cells, which the synthesis list bars with every
+# xp cell, are free for this repair alone: with BUFx2 only, 7,484 buffers
+# were inserted, 2,358 of them at slot-state scan inputs in the central band
+# and 2,142 in chains of two or more (R20).
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose} message]} {
     utl::warn FLW 45 "hold repair stopped: $message"
 }
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -85,13 +85,17 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 0 -max_iterations 200 -verbose
 
-# Hold repair that runs out of buffers keeps what it inserted.
+# Hold repair that runs out of buffers keeps what it inserted. It may use
+# the kit's delay cells, as in the tree stage.
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose} message]} {
     if {$message ne "RSZ-0060"} {
         error $message
     }
     utl::warn FLW 73 "hold repair stopped at its buffer limit (RSZ-0060)"
 }
+set_dont_use $hold_cells
 
 # ------------------------------------------------------------------------------
 # Legalization

@@ -13,7 +13,7 @@ if {![file exists $input]} {
 read_db $input
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                   -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+                   -clock  $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ------------------------------------------------------------------------------
 # Detailed route

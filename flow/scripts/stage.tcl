@@ -51,14 +51,17 @@ proc check_supplies {block} {
 }
 
 # M8 and M9 carry no resistance in the platform, which stops the drop
-# analysis (PSM-0021). The values are those of the extraction rules.
+# analysis (PSM-0021). The values are those of the extraction rules. Clock
+# nets keep to M4 and above, at 12 to 20 ohm/um against 36 to 46 on M2 and
+# M3: on the whole stack the global route's estimate put a slot register's
+# clock 600 ps late at FF, and hold at -718 ps at SS, against -326 ps (R20).
 proc set_rc {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
     set_wire_rc -clock -layer M5
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-                       -clock  $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+                       -clock  $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
 # Extraction of the routed wires, read into both corners. The process
@@ -85,6 +88,54 @@ proc route_detail {name} {
         -drc_report_iter_step 1 \
         -droute_end_iter      1 \
         -verbose              1
+}
+
+# A clock gate's registers halved along the longer side of their box, the
+# second half moved to a new buffer, and each buffer put at the middle of
+# its half
+proc split_gate_buffer {block gate} {
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    set net   [[$buffer findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+    set xs   [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+    set ys   [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half  [expr {[llength $sinks] / 2}]
+
+    set suffix 1
+    while {[$block findInst "[$buffer getName]_$suffix"] ne "NULL"} {
+        incr suffix
+    }
+    set second [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_$suffix"]
+    set output [odb::dbNet_create $block "[$net getName]_$suffix"]
+    $output setSigType CLOCK
+    [$second findITerm A] connect $gated
+    [$second findITerm Y] connect $output
+    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $buffer $second] {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $part {
+            lassign $sink iterm x y
+            incr sum_x $x
+            incr sum_y $y
+            if {$inst eq $second} {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Setup at the slow corner and hold at both, one line each
