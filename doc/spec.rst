@@ -997,10 +997,17 @@ not clocked far ahead of the flops that it talks to. Each macro then has a clock
 fed from the net that drives the nearest leaf buffer, since the 25 fF pin at the end of a leaf net had a slew of
 221 ps.
 
-A gate of 16 registers or fewer gets no tree of its own. It drives one ``BUFx12f`` at the middle of its registers,
-and its size is then chosen from ``ICGx1`` to ``ICGx5`` so that its registers' mean arrival at SS comes nearest
-the median of the ungated registers. The slot state's 512 gates drive 11 registers each, which lie about 100 um
-apart, and the trees that the tree builder gave them took more clock wire than the central band could route.
+A gate of 16 registers or fewer gets no tree of its own. It drives one ``BUFx12f`` among its registers, which the
+placement stage inserts before global placement. Once the registers have settled, each such buffer is put at the
+middle of its registers, split in two where they span more than 60 um (half-perimeter), and placed again by the
+incremental placer, so that the buffers are spread with the cells around them. The slot state's 512 gates drive 11
+registers each, which lie about 100 um apart, and the middles of all 512 lie on one or two vertical lines, so
+buffers placed there after placement stacked up to 97% full in the central band. In the tree stage each gate's
+size is chosen from ``ICGx1`` to ``ICGx5`` so that its registers' mean arrival at SS comes nearest the median of
+the ungated registers. Where no size keeps the registers' clock slew within 75 ps at SS, the registers of one of
+its buffers are halved again, and the gate is sized again.
+
+Clock nets are routed on M4 to M7, whose resistance is 12 to 20 ohm/um against 36 to 46 ohm/um on M2 and M3.
 
 Once the trees are built, the scan chains are ordered again within one region of the core each, by clock arrival
 at the fast corner, from the latest leaf to the earliest, so that a chain hop rarely captures on a later clock

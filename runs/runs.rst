@@ -228,3 +228,53 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 130,133 after the first pass
      - 117,528 cells with taps, 16,553 um2
      - r19_gate_buffers_and_guides.rst
+   * - R20 run 1
+     - 65e170d
+     - tree stage on the R19 run 2 placement, global route, six detailed-route passes in a scratch session (stopped in the seventh)
+     - -81.4
+     - -8.1
+     - +1.2 (FF)
+     - 2,752 (0.25)
+     - 28,153 after six passes
+     - 117,519 cells with taps, 16,554 um2
+     - r20_router_passes_and_hold_cells.rst
+   * - R20 run 2
+     - ac686e8 without padding
+     - placement without padding, tree stage, global route
+     - -79.9
+     - -4.4
+     - 0.0 (FF)
+     - 16,863
+     - \-
+     - 114,139 cells with taps, 16,402 um2
+     - r20_router_passes_and_hold_cells.rst
+   * - R20 run 3
+     - ac686e8, gate buffers left where the placer put them
+     - placement, tree stage, global route
+     - -105.6
+     - -6.9
+     - +5.4 (FF)
+     - 10,650
+     - \-
+     - 115,764 cells with taps, 16,652 um2
+     - r20_router_passes_and_hold_cells.rst
+   * - R20 run 4
+     - ac686e8, gate buffers free in the second placement
+     - placement, tree stage (207 gates over the clock slew limit), global route
+     - -55.9
+     - -0.7
+     - -5.4 (FF)
+     - 18,110
+     - \-
+     - 115,703 cells with taps, 16,736 um2
+     - r20_router_passes_and_hold_cells.rst
+   * - R20 run 5
+     - ac686e8
+     - placement, tree stage and global route of the committed flow; detailed-route passes in a scratch session
+     - -50.4
+     - -1.3
+     - +6.8 (FF)
+     - 3,124 (0.25)
+     - 104,065 after the first pass
+     - 115,044 cells with taps, 16,583 um2
+     - r20_router_passes_and_hold_cells.rst

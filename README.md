@@ -26,33 +26,42 @@ VSS at one spot, with VDD at 1.28%. Each miss is a row in [signoff/pending](sign
 same layout, scan shift, four-state outputs, SLVT share and routing layers passed, and the clock check failed on
 clk skew and insertion.
 
-The detailed router does not converge on that layout: two passes of 65 to 78 minutes at up to 47.6 GB left
-432,214 violations (R17, R18). Global-route trials on its databases found the cause in the clock wire of the
-central band, where the slot state's 512 clock gates each had a small tree over registers about 100 um apart
-(R19). The tree stage now gives each gate of 16 registers or fewer one buffer at its registers' middle, the scan
-chains keep to one region each, and the global route uses the kit's 0.25 reduction. On the R16 placement this
-took the first detailed-route pass from 475,431 violations (R17) to 162,298 (R19 run 1, a probe in a scratch
-session). A placement target density of 0.70 instead of 0.75 then took the global-route overflow from 6,084 to
-2,733 edges and the first pass to 130,133 violations (R19 run 2), which is still far from a route that converges.
-The reduced global route sends clock nets round the band, and on its estimate hold falls to -475.7 ps at SS.
+The detailed router did not converge on that layout: two passes of 65 to 78 minutes at up to 47.6 GB left
+432,214 violations (R17, R18). The clock wire of the central band was the first cause (R19): the slot state's 512
+clock gates each had a small tree over registers about 100 um apart. Each gate of 16 registers or fewer now drives
+one buffer among its registers, the scan chains keep to one region each, and the global route uses the kit's 0.25
+reduction. Six detailed-route passes on such a layout (R20, section 1) then took the count from 130,741 to 28,153,
+and the router converged everywhere but in one block of about 70 by 40 um, where the last passes took off only
+10 to 15% each. There the 512 slot-gate buffers, put at their registers' middle after placement, had piled 413
+deep into 600 um2, filling it to 80% and one 10 um square to 97%.
+
+The flow of commit ac686e8 inserts those buffers before global placement, moves each among its registers (split in
+two where they span more than 60 um) and holds it there while the placer runs again, so that the fullest square
+after the tree stage is 76%. The hold repair may use the kit's delay cells (4,657 hold buffers instead of 7,562),
+and clock nets are routed on M4 to M7. From the floorplan through the global route this gave setup -50.4 ps after
+the tree stage (was -81.4), and on the global route's estimate hold -103.6 ps (was -718.0) and setup -391.0 ps
+(was -658.7), with 3,124 edges of overflow. Its first detailed-route pass left 104,065 violations (130,741 before)
+in 16 minutes on 14 threads. Whether the router now converges is not yet known (R20, section 8).
 
 The tree stage also delays the `fab_clk` and `apb_clk` trees to the `clk` registers' mean arrival, which takes
-the shift-mode hold estimate from -300 ps to -0.7 ps at FF. A repair stage on the routed wires (`make eco`) now
-stands between routing and the final stage, and none of its route sessions has finished yet. No sign-off run has been made
-with these stages.
+the shift-mode hold estimate from -300 ps to -0.7 ps at FF. A repair stage on the routed wires (`make eco`)
+stands between routing and the final stage, and none of its route sessions has finished yet. No sign-off run has
+been made with these stages.
 
 Figures come from commits 36c4a01 (placement and IR, R10), 8dd7609 (clock trees, R11), c158682 (global and
 detailed route, R12 to R14), 2a8604f (placement on the new floorplan, R15), 739828e (trees and global route,
 R16), e3d7e07 (first detailed-route pass, R17), 911366b (sign-off run, R18), a856db3 with d61b4c5 (tree stage,
-global route and a detailed-route probe, R19 run 1) and b7588ad (placement density, R19 run 2), and from the runs named in each row (records in [runs/](runs/runs.rst)).
+global route and a detailed-route probe, R19 run 1), b7588ad (placement density, R19 run 2), 65e170d (six
+detailed-route passes, R20 section 1) and ac686e8 (gate buffers placed with the cells, R20 section 7), and from the
+runs named in each row (records in [runs/](runs/runs.rst)).
 
 The following table gives each target against its measured figure.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 5% OCV, placed, ideal clocks | within 5% of 943 ps | WNS -5.5 ps (func) on the floorplan of 2a8604f; -7.4 ps (func, mbist), +859 ps (shift) in R10 | 2a8604f, R10 | met |
-| Core clock at SS after the clock trees | 0 ps | -84.4 ps, 431 failing endpoints, after repair on the trees (placement estimate); -484.6 ps, 3,382 endpoints, at sign-off after two detailed-route passes, no repair after routing | R19 run 2, R18 | open |
-| Hold, every mode | 0 ps | +2.5 ps at FF after 7,600 hold buffers (placement estimate, func), shift -0.7 ps at FF (one endpoint, estimate, R19 run 1); at sign-off -118.3 ps at FF in func (490 endpoints) and -389.8 ps at SS in shift | R19 runs 1 and 2, R18 | open |
+| Core clock at SS, 5% OCV, placed, ideal clocks | within 5% of 943 ps | WNS -5.5 ps (func) on the floorplan of 2a8604f; -7.4 ps (func, mbist), +859 ps (shift) in R10; -24.3 ps (func) with the gate buffers placed with the cells | 2a8604f, R10, R20 (ac686e8) | met |
+| Core clock at SS after the clock trees | 0 ps | -50.4 ps, 132 failing endpoints, after repair on the trees (placement estimate), -391.0 ps on the global route's estimate; -484.6 ps, 3,382 endpoints, at sign-off after two detailed-route passes, no repair after routing | R20 (ac686e8), R18 | open |
+| Hold, every mode | 0 ps | +6.8 ps at FF after 4,657 hold buffers (placement estimate, func), -103.6 ps at SS on the global route's estimate (R20, ac686e8); shift -0.7 ps at FF (one endpoint, estimate, R19 run 1); at sign-off -118.3 ps at FF in func (490 endpoints) and -389.8 ps at SS in shift | R20, R19 run 1, R18 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
 | First beat, uncontended | at most 10 cycles | 6 cycles | bench `test=latency` | met |
 | Synthesized cells | plan 50,000 instances, lock 100,000 | 96,215 cells at 32 groups; 100,842 instances placed, 109,380 after the trees | R15, R16 | over the plan, under the lock |
@@ -66,7 +75,7 @@ The following table gives each target against its measured figure.
 | Coverage | 90% lines and branches | 99.8% of lines, 99.75% of branches | sign-off `coverage` at 691e72c | met |
 | Gate-level bench | every run on both netlists | every run passes on the synthesized and on the final netlist (24 of 24 items) | sign-off `gatesim` in R18 | met |
 | Sign-off verdict on every check | `make signoff` from a clean checkout | verdict reached on every check (R18); not signed off | R18 | open |
-| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak), 432,214 after the second; 162,298 after the first pass of a probe on the new trees and guides (29 minutes on 9 threads, 44.8 GB), 130,133 with placement at a density of 0.70 | R17, R18, R19 | open |
+| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak), 432,214 after the second; 162,298 after the first pass of a probe on the new trees and guides (29 minutes on 9 threads, 44.8 GB), 130,133 with placement at a density of 0.70; 28,153 after six passes, all in one block of the central band (65e170d); 104,065 after the first pass with the gate buffers placed with the cells (16 minutes on 14 threads, 44.8 GB) | R17, R18, R19, R20 | open |
 | Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches, reordered by clock arrival after the trees (within one region each since R19, not yet shifted); shift simulated through all 16 on the final netlist of R18 | `make check-scan` in R18 | met |
 
 Closed: specification, interface and review table; protocol models (`make model`) and their cases in the
@@ -77,13 +86,13 @@ mutants in CI; the own sign-off scripts with their refused bad inputs.
 
 Open:
 
-- routing, where the first detailed-route pass still leaves 130,133 violations, most of them in the central band
-  between the journal rows, and one pass needs about 45 GB (R19)
-- the clock nets' detours on the reduced global route, which cost hold on its estimate
-- 33 slot gates whose single buffer leaves up to 106 ps of clock slew at SS against the stage's 75 ps (R19)
+- routing: six passes on the layout of 65e170d left 28,153 violations in one block of the slot state, and the
+  passes of the flow of ac686e8, whose first left 104,065, have not been run to the end; one pass needs about
+  45 GB, so the router runs alone (R20)
+- the stage's bound of two detailed-route passes, which the router needs many more than
 - a sign-off run with the new tree stage and the repair stage on the routed wires, none of whose route sessions
   has finished yet
-- setup after the clock trees (-84.4 ps, R19 run 2), where the gates that keep a tree are reached about 240 ps
+- setup after the clock trees (-50.4 ps, R20), where the gates that keep a tree are reached about 240 ps
   before the free registers that drive their enables, and the successor lookup is a one-cycle loop
 - the clock insertion target of 350 ps, which the `clk` tree misses and the balanced `fab_clk` and `apb_clk`
   trees now miss with it
