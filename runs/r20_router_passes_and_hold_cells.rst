@@ -303,3 +303,31 @@ passes, in a scratch session, alone on the machine except where noted.
      - 104,065
      - 16 min
      - 44.8 GB peak
+   * - 1
+     - 43,727
+     - 20 min, CI beside it
+     - 46.4 GB peak, swap in use
+   * - 2
+     - 39,939
+     - 15 min
+     - 46.7 GB peak
+   * - 3
+     - 8,045
+     - 11 min
+     - 40.6 GB
+   * - 4 to 7
+     - 3,655, 2,120, 1,524, 998
+     - 5.0, 3.5, 2.6, 2.5 min
+     - 40.2 GB
+   * - 8 to 11
+     - 719, 592, 383, 294
+     - 2.4, 3.1, 3.6, 4.8 min
+     - 40.1 GB
+   * - 12 to 14
+     - 230, 178, 167
+     - 6.2, 7.8, 7.7 min
+     - 40.1 GB
+
+Unlike section 1, nothing piled up: after the fourth pass the markers were spread over the central band, up to 1,313
+in a 20 um square. The router takes off less with each late pass, and the stage now runs it to its own last pass
+or until it is clean (``route.tcl``), on 14 threads, since its memory does not follow the thread count.

@@ -275,6 +275,6 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - -1.3
      - +6.8 (FF)
      - 3,124 (0.25)
-     - 104,065 after the first pass
+     - 104,065 after the first pass, 167 after fifteen
      - 115,044 cells with taps, 16,583 um2
      - r20_router_passes_and_hold_cells.rst

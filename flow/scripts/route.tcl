@@ -59,14 +59,11 @@ if {$step eq "global"} {
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# In the first pass of the R16 database (R17, 6 threads, 47 GB machine) the
-# router's count of violations moved in four steps, at 30, 60, 80 and 100%,
-# and its memory rose with each step rather than with the routes: 31 GB at
-# 30 and 40%, 35.5 GB at 60 and 70%, 42 GB at 80 and 90%, 44.8 GB at its
-# peak. The pass took 65 minutes and left 475,431 violations. Ten passes at
-# that pace would not end within the time that sign-off needs, so the stage
-# is bounded to two passes (route_detail in stage.tcl). What they leave
-# stands in the report and in the sign-off list.
+# The router peaks at about 45 GB whatever its thread count (6, 10 and 14
+# threads tried), so it runs alone. On the layout of R20 its passes went
+# from 104,065 violations to 8,045 in four and to 719 in eight, the later
+# ones in 2 to 3 minutes each, so it runs until it is clean or at the
+# router's own last pass.
 route_detail 5_route
 
 check_antennas -report_file $::env(PNR_DIR)/reports/5_route_antennas.rpt

@@ -77,16 +77,13 @@ proc extract_corners {spef} {
     read_spef -corner fast $spef
 }
 
-# Detailed route for every stage that routes, NAME naming its reports. Six
-# threads keep the router within the machine's memory. The bound counts
-# passes from zero, so 1 runs two (R18).
+# Detailed route for every stage that routes, NAME naming its reports
 proc route_detail {name} {
-    set_thread_count 6
+    set_thread_count $::env(ROUTE_THREADS)
     detailed_route \
         -output_drc           $::env(PNR_DIR)/reports/${name}_drc.rpt \
         -output_maze          $::env(PNR_DIR)/logs/${name}_maze.log \
         -drc_report_iter_step 1 \
-        -droute_end_iter      1 \
         -verbose              1
 }
 

@@ -41,7 +41,8 @@ after the tree stage is 76%. The hold repair may use the kit's delay cells (4,65
 and clock nets are routed on M4 to M7. From the floorplan through the global route this gave setup -50.4 ps after
 the tree stage (was -81.4), and on the global route's estimate hold -103.6 ps (was -718.0) and setup -391.0 ps
 (was -658.7), with 3,124 edges of overflow. Its first detailed-route pass left 104,065 violations (130,741 before)
-in 16 minutes on 14 threads. Whether the router now converges is not yet known (R20, section 8).
+in 16 minutes on 14 threads, and the passes then went to 8,045 after four and to 167 after fifteen, spread over
+the band (R20, section 8). The route stage now runs the router until it is clean or at its own last pass.
 
 The tree stage also delays the `fab_clk` and `apb_clk` trees to the `clk` registers' mean arrival, which takes
 the shift-mode hold estimate from -300 ps to -0.7 ps at FF. A repair stage on the routed wires (`make eco`)
@@ -75,7 +76,7 @@ The following table gives each target against its measured figure.
 | Coverage | 90% lines and branches | 99.8% of lines, 99.75% of branches | sign-off `coverage` at 691e72c | met |
 | Gate-level bench | every run on both netlists | every run passes on the synthesized and on the final netlist (24 of 24 items) | sign-off `gatesim` in R18 | met |
 | Sign-off verdict on every check | `make signoff` from a clean checkout | verdict reached on every check (R18); not signed off | R18 | open |
-| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak), 432,214 after the second; 162,298 after the first pass of a probe on the new trees and guides (29 minutes on 9 threads, 44.8 GB), 130,133 with placement at a density of 0.70; 28,153 after six passes, all in one block of the central band (65e170d); 104,065 after the first pass with the gate buffers placed with the cells (16 minutes on 14 threads, 44.8 GB) | R17, R18, R19, R20 | open |
+| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak), 432,214 after the second; 162,298 after the first pass of a probe on the new trees and guides (29 minutes on 9 threads, 44.8 GB), 130,133 with placement at a density of 0.70; 28,153 after six passes, all in one block of the central band (65e170d); 104,065 after the first pass with the gate buffers placed with the cells (16 minutes on 14 threads, 44.8 GB), 8,045 after four passes, 167 after fifteen | R17, R18, R19, R20 | open |
 | Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches, reordered by clock arrival after the trees (within one region each since R19, not yet shifted); shift simulated through all 16 on the final netlist of R18 | `make check-scan` in R18 | met |
 
 Closed: specification, interface and review table; protocol models (`make model`) and their cases in the
@@ -86,10 +87,9 @@ mutants in CI; the own sign-off scripts with their refused bad inputs.
 
 Open:
 
-- routing: six passes on the layout of 65e170d left 28,153 violations in one block of the slot state, and the
-  passes of the flow of ac686e8, whose first left 104,065, have not been run to the end; one pass needs about
-  45 GB, so the router runs alone (R20)
-- the stage's bound of two detailed-route passes, which the router needs many more than
+- routing: on the layout of the flow of ac686e8 the router's passes went from 104,065 violations to 8,045 in four
+  and to 167 in fifteen (R20, section 8); none of its layouts is clean yet, and one pass needs about 45 GB, so the
+  router runs alone
 - a sign-off run with the new tree stage and the repair stage on the routed wires, none of whose route sessions
   has finished yet
 - setup after the clock trees (-50.4 ps, R20), where the gates that keep a tree are reached about 240 ps
@@ -126,7 +126,7 @@ floorplan check with its refused bad inputs, and it ends with a line `N passed, 
 | `make gplace` | `build/pnr/2_gplace.odb`, scan chains stitched |
 | `make place` | `build/pnr/3_place.odb`, timing reports for each mode, placed congestion |
 | `make cts` | `build/pnr/4_cts.odb`, trees built, SRAM clock buffers, scan chains reordered, setup and hold repaired |
-| `make grt`, `make route` | `build/pnr/5_1_grt.odb`, `build/pnr/5_route.odb` after two passes of the detailed router |
+| `make grt`, `make route` | `build/pnr/5_1_grt.odb`, `build/pnr/5_route.odb` once the detailed router is clean or at its last pass (about 45 GB, alone on the machine) |
 | `make eco` | `build/pnr/5_2_eco.odb`, timing repaired on the extracted routed database, then the changed nets routed again in sessions of their own, with slack before and after |
 | `make final`, `make gds` | `build/pnr/6_final.odb`, `.v`, `.def`, `.spef` and `build/pnr/6_final.gds` |
 | `make signoff` | every sign-off check on the rebuilt layout, then `make own-checks` |
