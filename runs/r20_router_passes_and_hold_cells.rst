@@ -327,7 +327,47 @@ passes, in a scratch session, alone on the machine except where noted.
      - 230, 178, 167
      - 6.2, 7.8, 7.7 min
      - 40.1 GB
+   * - 15, the last of the bound
+     - 149
+     - 15 min
+     - 40.0 GB
+
+The sixteen passes took 2 h 06 min and left 149 violations, 1,510,531 um of wire, and the database was written:
+
+.. code-block:: text
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     V5
+    CutSpcTbl            0      0      0      8      0      4      1
+    EOL                  8      0      1      0      1      0      0
+    Metal Spacing        3      0     44      0      1      0      0
+    Recheck              4      0      4      0      1      0      0
+    Short               16      2     13      0      3      0      0
+    eolKeepOut          24      0      2      0      9      0      0
+
+Extracted in a scratch session (``extract_corners`` of the stage procedures, func mode), the routed database gave:
+
+.. code-block:: text
+
+    func   setup SS        -552.7    -192157.8     2757
+    func   hold SS         -113.6      -2885.3      284
+    func   hold FF         -145.7      -6657.3      284
+
+The worst setup endpoints are the group state's refill registers (``refill_after_q``, ``refill_slot``), behind the
+successor lookup of the slot state, and the worst hold endpoints are the intake's third-stage slot registers, whose
+gated clock arrives at 706.6 ps at SS against 260.5 ps at a journal macro. The layout picture of this database is
+``runs/images/r20_route.png`` (power nets hidden).
 
 Unlike section 1, nothing piled up: after the fourth pass the markers were spread over the central band, up to 1,313
 in a 20 um square. The router takes off less with each late pass, and the stage now runs it to its own last pass
 or until it is clean (``route.tcl``), on 14 threads, since its memory does not follow the thread count.
+
+9. Not checked
+==============
+
+No run of this record went through the repair stage on the routed wires, the final stage or sign-off, and none ran
+from a clean checkout; the routed database of section 8 came from scratch sessions with the committed scripts, and
+the route stage's new setting (no bound, 14 threads) has not run inside ``make``. Whether the router would clean
+the last 149 violations in more passes is not known. The placement's ideal-clock setup lost 17 ps to the gate
+buffers (-24.3 ps against -7.1 ps), still within 5% of the period. The intake's gated clock tree, whose top net
+spans about 213 um, was not looked into, nor were the setup paths through the successor lookup. The CUGR router
+and the placement without padding were judged at the global route alone.

@@ -270,11 +270,11 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - r20_router_passes_and_hold_cells.rst
    * - R20 run 5
      - ac686e8
-     - placement, tree stage and global route of the committed flow; detailed-route passes in a scratch session
+     - placement, tree stage and global route of the committed flow; sixteen detailed-route passes and extraction in scratch sessions (setup -552.7, hold -145.7 FF on the routed wires)
      - -50.4
      - -1.3
      - +6.8 (FF)
      - 3,124 (0.25)
-     - 104,065 after the first pass, 167 after fifteen
+     - 104,065 after the first pass, 149 after sixteen
      - 115,044 cells with taps, 16,583 um2
      - r20_router_passes_and_hold_cells.rst

@@ -8,7 +8,7 @@ only then does the host get a completion. A nak or a timeout sends the line agai
 is one flat level, `figbird_rce`, in ASAP7 at 943 ps (1.06 GHz) at the slow corner, with 11 SRAM macros and
 its power grid fed from its own bumps.
 
-<img src="runs/images/r19_probe_route.png" width="520" alt="Layout of R19 run 2 after one detailed-route pass">
+<img src="runs/images/r20_route.png" width="520" alt="Layout of R20 run 5 after sixteen detailed-route passes">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
@@ -42,7 +42,9 @@ and clock nets are routed on M4 to M7. From the floorplan through the global rou
 the tree stage (was -81.4), and on the global route's estimate hold -103.6 ps (was -718.0) and setup -391.0 ps
 (was -658.7), with 3,124 edges of overflow. Its first detailed-route pass left 104,065 violations (130,741 before)
 in 16 minutes on 14 threads, and the passes then went to 8,045 after four and to 167 after fifteen, spread over
-the band (R20, section 8). The route stage now runs the router until it is clean or at its own last pass.
+the band (R20, section 8). Sixteen passes left 149 violations in 2 h 06 min, and the extracted routed database read setup
+-552.7 ps and hold -145.7 ps at FF before any repair on the wires. The route stage now runs the router until it is
+clean or at its own last pass.
 
 The tree stage also delays the `fab_clk` and `apb_clk` trees to the `clk` registers' mean arrival, which takes
 the shift-mode hold estimate from -300 ps to -0.7 ps at FF. A repair stage on the routed wires (`make eco`)
@@ -76,7 +78,7 @@ The following table gives each target against its measured figure.
 | Coverage | 90% lines and branches | 99.8% of lines, 99.75% of branches | sign-off `coverage` at 691e72c | met |
 | Gate-level bench | every run on both netlists | every run passes on the synthesized and on the final netlist (24 of 24 items) | sign-off `gatesim` in R18 | met |
 | Sign-off verdict on every check | `make signoff` from a clean checkout | verdict reached on every check (R18); not signed off | R18 | open |
-| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak), 432,214 after the second; 162,298 after the first pass of a probe on the new trees and guides (29 minutes on 9 threads, 44.8 GB), 130,133 with placement at a density of 0.70; 28,153 after six passes, all in one block of the central band (65e170d); 104,065 after the first pass with the gate buffers placed with the cells (16 minutes on 14 threads, 44.8 GB), 8,045 after four passes, 167 after fifteen | R17, R18, R19, R20 | open |
+| Detailed route | no violation | 475,431 violations after the first pass (65 minutes, 44.8 GB peak), 432,214 after the second; 162,298 after the first pass of a probe on the new trees and guides (29 minutes on 9 threads, 44.8 GB), 130,133 with placement at a density of 0.70; 28,153 after six passes, all in one block of the central band (65e170d); 104,065 after the first pass with the gate buffers placed with the cells (16 minutes on 14 threads, 44.8 GB), 8,045 after four passes, 149 after sixteen (2 h 06 min) | R17, R18, R19, R20 | open |
 | Scan | 16 balanced chains | 16 chains of 1,127 to 1,128 flops, 2 lockup latches, reordered by clock arrival after the trees (within one region each since R19, not yet shifted); shift simulated through all 16 on the final netlist of R18 | `make check-scan` in R18 | met |
 
 Closed: specification, interface and review table; protocol models (`make model`) and their cases in the
@@ -87,9 +89,10 @@ mutants in CI; the own sign-off scripts with their refused bad inputs.
 
 Open:
 
-- routing: on the layout of the flow of ac686e8 the router's passes went from 104,065 violations to 8,045 in four
-  and to 167 in fifteen (R20, section 8); none of its layouts is clean yet, and one pass needs about 45 GB, so the
-  router runs alone
+- routing: on the layout of the flow of ac686e8 sixteen detailed-route passes left 149 violations (R20, section
+  8); one pass needs about 45 GB, so the router runs alone
+- timing on the routed wires of that layout, setup -552.7 ps at the group state's refill registers and hold
+  -145.7 ps at the intake's third stage, which the repair stage has not yet run on
 - a sign-off run with the new tree stage and the repair stage on the routed wires, none of whose route sessions
   has finished yet
 - setup after the clock trees (-50.4 ps, R20), where the gates that keep a tree are reached about 240 ps
