@@ -278,3 +278,33 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 104,065 after the first pass, 149 after sixteen
      - 115,044 cells with taps, 16,583 um2
      - r20_router_passes_and_hold_cells.rst
+   * - R20 run 6
+     - 65e170d, clock nets on M4 to M7
+     - global route of the R20 run 1 tree database in a scratch session
+     - -500.3 (global route)
+     - -115.8
+     - -325.7 (SS, global route)
+     - 7,675 (0.25)
+     - \-
+     - as R20 run 1
+     - r20_router_passes_and_hold_cells.rst
+   * - R20 run 7
+     - 65e170d, ``-use_cugr``
+     - global route of the R20 run 1 tree database with the CUGR router in a scratch session
+     - -495.7 (global route)
+     - -310.9
+     - -725.9 (SS, global route)
+     - 155,571 (its own count)
+     - \-
+     - as R20 run 1
+     - r20_router_passes_and_hold_cells.rst
+   * - R20 run 8
+     - ac686e8, gate buffers moved among their registers and legalized
+     - placement only (stopped before the tree stage, fullest 10 um square 95%)
+     - -44.5 (placed)
+     - -28.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - r20_router_passes_and_hold_cells.rst

@@ -126,37 +126,16 @@ foreach entry $rams {
 # An ICGx4 alone gave 130 to 200 ps of slew at SS on a slot's 100 um of
 # net. A buffer among the registers meets the limit, and one by the gate,
 # 45 um away on average, did not (4,564 clock pins over 75 ps). The
-# placement stage inserts that buffer. A gate that lacks one gets it here,
-# at the middle of its registers.
-set micron      [[ord::get_db_tech] getDbUnitsPerMicron]
-set gate_buffer 0
+# placement stage inserts those buffers, so every gate without a tree must
+# drive them alone.
 foreach gate $small_gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set sum_x    0
-    set sum_y    0
-    set count    0
-    set buffered 1
-    foreach iterm [$gated getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        lassign [$load getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-        if {![string match clkbuf_gate_* [$load getName]]} {
-            set buffered 0
+    foreach buffer [gate_buffers $gate] {
+        if {![string match clkbuf_gate_* [$buffer getName]]} {
+            utl::error FLW 50 "[$gate getName] drives [$buffer getName], not a gate buffer of the placement stage"
         }
     }
-    if {$buffered} continue
-    insert_buffer \
-        -buffer_cell BUFx12f_ASAP7_75t_SL \
-        -net         [get_nets [$gated getName]] \
-        -location    [list [expr {double($sum_x) / $count / $micron}] [expr {double($sum_y) / $count / $micron}]] \
-        -buffer_name clkbuf_gate_late_$gate_buffer \
-        -net_name    clk_gate_late_$gate_buffer
-    incr gate_buffer
 }
-utl::info FLW 50 "$gate_buffer clock gate buffers added after placement"
+
 detailed_placement
 
 # The port budgets count from the mean clock arrival, so the constraints are
@@ -179,9 +158,8 @@ estimate_parasitics -placement
 # Clock pins behind a gate and its buffers
 proc gate_sinks {gate} {
     set pins {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        foreach sink [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+    foreach buffer [gate_buffers $gate] {
+        foreach sink [[[$buffer findITerm Y] getNet] getITerms] {
             if {![$sink isInputSignal]} continue
             lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
         }

@@ -73,12 +73,7 @@ if {$step eq "global"} {
     set micron [[ord::get_db_tech] getDbUnitsPerMicron]
     set split  0
     foreach gate $small_gates {
-        set buffer ""
-        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set buffer [$iterm getInst]
-            }
-        }
+        set buffer [lindex [gate_buffers $gate] 0]
         set xs {}
         set ys {}
         foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {

@@ -61,8 +61,8 @@ if {$step eq "global"} {
 
 # The router peaks at about 45 GB whatever its thread count (6, 10 and 14
 # threads tried), so it runs alone. On the layout of R20 its passes went
-# from 104,065 violations to 8,045 in four and to 719 in eight, the later
-# ones in 2 to 3 minutes each, so it runs until it is clean or at the
+# from 104,065 violations to 8,045 in four and to 149 in sixteen, the later
+# ones in 2 to 15 minutes each, so it runs until it is clean or at the
 # router's own last pass.
 route_detail 5_route
 

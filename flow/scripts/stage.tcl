@@ -87,17 +87,24 @@ proc route_detail {name} {
         -verbose              1
 }
 
-# A clock gate's registers halved along the longer side of their box, the
-# second half moved to a new buffer, and each buffer put at the middle of
-# its half
-proc split_gate_buffer {block gate} {
-    set gated [[$gate findITerm GCLK] getNet]
-    foreach iterm [$gated getITerms] {
+# Buffers that a clock gate drives
+proc gate_buffers {gate} {
+    set buffers {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
-            set buffer [$iterm getInst]
+            lappend buffers [$iterm getInst]
         }
     }
-    set net   [[$buffer findITerm Y] getNet]
+    return $buffers
+}
+
+# The registers of a clock gate's last buffer halved along the longer side
+# of their box, the second half moved to a new buffer, and each buffer put
+# at the middle of its half
+proc split_gate_buffer {block gate} {
+    set gated  [[$gate findITerm GCLK] getNet]
+    set buffer [lindex [gate_buffers $gate] end]
+    set net    [[$buffer findITerm Y] getNet]
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
