@@ -361,6 +361,13 @@ Unlike section 1, nothing piled up: after the fourth pass the markers were sprea
 in a 20 um square. The router takes off less with each late pass, and the stage now runs it to its own last pass
 or until it is clean (``route.tcl``), on 14 threads, since its memory does not follow the thread count.
 
+The tree stage's check that every gate without a tree drives only the placement stage's buffers (FLW-0050) was
+run once on a placement without them (that of section 1), and stopped the stage as it should:
+
+.. code-block:: text
+
+    [ERROR FLW-0050] u_gstate.g_group\[0\].u_limit_gate.u_icg drives u_gstate.g_group\[0\].limit_m1_q\[8\]$_DFF_P_, not a gate buffer of the placement stage
+
 9. Not checked
 ==============
 
