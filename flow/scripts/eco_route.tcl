@@ -23,7 +23,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # net that the repair did not touch: an unchanged routed database of R19
 # stopped so in its first pass on six register inputs.
 utl::teeStringBegin
-set failed [catch {route_detail 5_2_eco} message]
+set failed [catch {route_detail 5_2_eco $::env(ECO_ROUTE_PASSES)} message]
 set route_log [utl::teeStringEnd]
 
 if {$failed} {

@@ -61,10 +61,12 @@ if {$step eq "global"} {
 
 # The router peaks at about 45 GB whatever its thread count (6, 10 and 14
 # threads tried), so it runs alone. On the layout of R20 its passes went
-# from 104,065 violations to 8,045 in four and to 149 in sixteen, the later
-# ones in 2 to 15 minutes each, so it runs until it is clean or at the
-# router's own last pass.
-route_detail 5_route
+# from 104,065 violations to 8,045 in four, 294 in twelve (1 h 30 min) and
+# 149 in sixteen (2 h 06 min); the last passes took 6 to 15 minutes each,
+# mostly on one or two threads, for 5 to 25% fewer violations. The route
+# stage stops after ROUTE_PASSES, and the repair stage's route takes up what
+# is left.
+route_detail 5_route $::env(ROUTE_PASSES)
 
 check_antennas -report_file $::env(PNR_DIR)/reports/5_route_antennas.rpt
 write_db $::env(PNR_DIR)/5_route.odb

@@ -43,8 +43,8 @@ the tree stage (was -81.4), and on the global route's estimate hold -103.6 ps (w
 (was -658.7), with 3,124 edges of overflow. Its first detailed-route pass left 104,065 violations (130,741 before)
 in 16 minutes on 14 threads, and the passes then went to 8,045 after four and to 167 after fifteen, spread over
 the band (R20, section 8). Sixteen passes left 149 violations in 2 h 06 min, and the extracted routed database read setup
--552.7 ps and hold -145.7 ps at FF before any repair on the wires. The route stage now runs the router until it is
-clean or at its own last pass.
+-552.7 ps and hold -145.7 ps at FF before any repair on the wires. The route stage now stops after twelve passes
+(`ROUTE_PASSES`), and the repair stage's route, bounded at ten (`ECO_ROUTE_PASSES`), takes up what is left.
 
 The tree stage also delays the `fab_clk` and `apb_clk` trees to the `clk` registers' mean arrival, which takes
 the shift-mode hold estimate from -300 ps to -0.7 ps at FF. A repair stage on the routed wires (`make eco`)
@@ -129,7 +129,7 @@ floorplan check with its refused bad inputs, and it ends with a line `N passed, 
 | `make gplace` | `build/pnr/2_gplace.odb`, scan chains stitched |
 | `make place` | `build/pnr/3_place.odb`, timing reports for each mode, placed congestion |
 | `make cts` | `build/pnr/4_cts.odb`, trees built, SRAM clock buffers, scan chains reordered, setup and hold repaired |
-| `make grt`, `make route` | `build/pnr/5_1_grt.odb`, `build/pnr/5_route.odb` once the detailed router is clean or at its last pass (about 45 GB, alone on the machine) |
+| `make grt`, `make route` | `build/pnr/5_1_grt.odb`, `build/pnr/5_route.odb` after twelve detailed-route passes (`ROUTE_PASSES`) or once clean (about 45 GB, alone on the machine) |
 | `make eco` | `build/pnr/5_2_eco.odb`, timing repaired on the extracted routed database, then the changed nets routed again in sessions of their own, with slack before and after |
 | `make final`, `make gds` | `build/pnr/6_final.odb`, `.v`, `.def`, `.spef` and `build/pnr/6_final.gds` |
 | `make signoff` | every sign-off check on the rebuilt layout, then `make own-checks` |
