@@ -308,3 +308,43 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - \-
      - r20_router_passes_and_hold_cells.rst
+   * - R21 run 2
+     - 90ab148, ``-resistance_aware``
+     - global route of the R20 run 5 tree database in a scratch session
+     - -365.0 (global route)
+     - -77.8
+     - -34.3 (SS, global route)
+     - 1,697 (0.25)
+     - \-
+     - as R20 run 5
+     - r21_release_and_layer_assignment.rst
+   * - R21 run 3
+     - 90ab148, ``-resistance_aware -critical_nets_percentage 30``
+     - as R21 run 2
+     - -371.7 (global route)
+     - -69.6
+     - -80.5 (SS, global route)
+     - 1,378 (0.25)
+     - \-
+     - as R20 run 5
+     - r21_release_and_layer_assignment.rst
+   * - R21 run 4
+     - 90ab148, ``-critical_nets_percentage 10``
+     - as R21 run 2
+     - -391.0 (global route)
+     - -88.6
+     - -103.6 (SS, global route)
+     - 3,124 (0.25)
+     - \-
+     - as R20 run 5
+     - r21_release_and_layer_assignment.rst
+   * - R21 run 5
+     - 90ab148, ``-resistance_aware``, repair with the incremental global route
+     - stopped in the first iteration of ``repair_design`` after 30 minutes
+     - \-
+     - \-
+     - \-
+     - 1,697 (0.25)
+     - \-
+     - as R20 run 5
+     - r21_release_and_layer_assignment.rst

@@ -36,8 +36,12 @@ if {$step eq "global"} {
 
     # Repair after the tree is done in the tree stage, and on the routed
     # wires in the repair stage, since each incremental route here is slow.
+    # Resistance-aware layer assignment moves long nets to the upper layers:
+    # on the trees of R20 it took the overflow from 3,124 edges to 1,697 and
+    # hold on this estimate from -103.6 to -34.3 ps at SS (R21).
     global_route \
         -allow_congestion \
+        -resistance_aware \
         -congestion_iterations   10 \
         -congestion_report_file  $::env(PNR_DIR)/reports/5_1_grt_congestion.rpt \
         -verbose

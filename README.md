@@ -45,6 +45,9 @@ in 16 minutes on 14 threads, and the passes then went to 8,045 after four and to
 the band (R20, section 8). Sixteen passes left 149 violations in 2 h 06 min, and the extracted routed database read setup
 -552.7 ps and hold -145.7 ps at FF before any repair on the wires. The route stage now stops after twelve passes
 (`ROUTE_PASSES`), and the repair stage's route, bounded at ten (`ECO_ROUTE_PASSES`), takes up what is left.
+The global route now assigns long nets to the upper layers (`-resistance_aware`), which on the same trees halved
+the overflow (3,124 to 1,697 edges) and took hold on its estimate from -103.6 to -34.3 ps at SS (R21, section 2).
+No detailed route has been run on such a global route yet.
 
 The tree stage also delays the `fab_clk` and `apb_clk` trees to the `clk` registers' mean arrival, which takes
 the shift-mode hold estimate from -300 ps to -0.7 ps at FF. A repair stage on the routed wires (`make eco`)
