@@ -131,3 +131,146 @@ A repair on the global route's parasitics, with the incremental global route tha
 as well (``repair_design`` then ``repair_timing``). It was stopped after 30 minutes still in the first iteration of
 ``repair_design``, which reroutes each changed net globally before timing it
 (``grt::GlobalRouter::updateDirtyRoutes`` under ``rsz::Resizer::resizeToTargetSlew``).
+
+3. Clean-checkout run and the repair stage
+==========================================
+
+``make signoff`` was started in a fresh clone of commit 90ab148 with an empty build folder, on the thread counts
+of the Makefile (8, and 14 for the detailed router). Placement and the tree stage gave R20 run 5's figures again
+(setup -50.4 ps, hold +6.8 ps at FF after the tree stage). The global route took 18 minutes and the twelve
+detailed-route passes 1 h 54 min, with a peak of 46.6 GB:
+
+.. code-block:: text
+
+    passes 0 to 11: 104,065  43,730  39,997  9,022  4,054  2,518  1,556  1,035  797  655  404  236
+    [INFO DRT-0267] cpu time = 20:05:57, elapsed time = 01:54:33, memory = 35474.52 (MB), peak = 46583.40 (MB)
+
+The second pass left three violations more than in R20 run 5 (43,727), so the router is not exactly repeatable at
+14 threads, and from there the counts differ. The 236 left after twelve passes are 69 metal spacing, 77
+end-of-line keep-out, 43 shorts, 18 end-of-line spacing, 13 cut spacing, 15 rechecks and one cut short.
+
+The repair stage of that commit repaired the extracted routed database as planned:
+
+.. list-table:: Repair with buffers on the routed wires (repair stage of 90ab148)
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Before repair
+     - setup -551.3 ps (2,758 endpoints), hold -144.9 ps at FF (281)
+   * - Slew and capacitance
+     - 569 slew and 7 capacitance misses, 611 buffers, 37 cells resized
+   * - Setup
+     - 2,703 cells resized (2,144 by threshold flavour alone), 25 cloned, -376.7 ps and 672 endpoints after
+   * - Hold
+     - 415 endpoints, 451 buffers, -107.3 ps at FF at two endpoints after (RSZ-0064)
+   * - Wires
+     - 1,511 cells new, resized or moved, 2,968 nets changed, 1,880 of them without wires
+
+Its detailed route of those nets never finished. The first pass, which on the routed design read every net's
+wires as they stood, counted 2,778,945 violations at 30% of the die and printed 8,871 marker warnings, and the
+kernel stopped the router 25 minutes in, with 41.5 GB in memory and 16 GB in swap:
+
+.. code-block:: text
+
+        Completing 30% with 2778945 violations.
+    Out of memory: Killed process 30833 (openroad.bin) total-vm:59500100kB, anon-rss:41529236kB
+    make: *** [Makefile:181: build/pnr/5_2_eco.odb] Error 137
+
+A scratch global route of 4.4 GB ran beside it at the time. The route stage's router on the same design peaked at
+46.6 GB, so the repair stage's route of a routed design needed at least 11 GB more than a route from the guides,
+and the count of the first pass shows that the router did not take the existing wires as they were meant.
+
+The repair stage now swaps threshold flavours alone (``repair_timing -sequence vt_swap``), which keeps every cell's
+layout and so every wire, and hold is not repaired after routing. Four faults came up on the way, each in a run
+of the stage from the same routed database:
+
+.. list-table:: Faults of the threshold-swap repair
+   :header-rows: 1
+
+   * - Run of the stage
+     - What stopped it
+     - Mend
+   * - swaps, no incremental global route
+     - signal 11 in ``grt::GlobalRouter::addDirtyNet``, called from ``odb::dbInst::swapMaster``
+     - incremental global route opened around the repair
+   * - with the incremental global route
+     - the layout check (FLW-0080): the swap gave the hold buffer ``hold6364`` a cell of another layout, since
+       its own faster flavours are barred
+     - such swaps are dropped (four)
+   * - same, closed with ``-end_incremental``
+     - the stage passed, but sign-off read 7,660 of 109,833 nets open (``input1/A on M1 ... does not reach port
+       ack_grp[0]``): each was a net at one of the 2,572 swapped cells, and none had a wire left in the database
+     - the wire check (FLW-0082) added
+   * - same, left open
+     - FLW-0082: the same 7,660 nets without wires
+     - the swaps are chosen in one session and applied in another
+   * - two sessions
+     - passed: 2,572 swaps applied to the routed database as read, every wire kept
+     - \-
+
+A session that only reads the routed database and swaps a cell's master kept the wires of its nets, so the swaps
+are chosen by the repair in a session whose database is dropped, written to a list, and applied in a second
+session that loads no router. The repair took setup from -551.3 to -522.1 ps and the failing endpoints from
+2,758 to 889 (TNS -191.4 to -82.2 ns), on the extraction of the unchanged wires. The clone was moved to each
+mended commit in turn, and ``make signoff`` went on from the repair stage, its stamps keeping every earlier stage
+as built.
+
+The first sign-off run on the final stage's outputs stopped in every check that reads the final netlist:
+
+.. code-block:: text
+
+    ERROR rtl  ... final.v:393248: ERROR: Cannot add cell `\balance_apb_clk_0' because a signal with the same
+    name was already created
+
+The clock balance of the tree stage names each of its buffers' output nets after the buffer, which the database
+allows and Verilog does not. The final stage now renames such a net with a suffix (``_net``).
+
+4. Wire estimate of the tree stage
+==================================
+
+The routed wire runs 1.2 times the half-perimeter on average (section 1), and the tree stage repairs on a
+placement estimate. Three scratch runs of the tree stage on the placement of the clean-checkout run scaled the
+signal wire's resistance and capacitance per micron by 1.2 for some of its steps, and each was routed globally
+with the layer assignment of section 2.
+
+.. list-table:: Tree stage with the signal wire estimate scaled by 1.2, then the global route (estimate)
+   :header-rows: 1
+
+   * - Scaled for
+     - Tree stage setup (ps)
+     - Setup SS (ps)
+     - TNS (ns)
+     - Hold SS / FF (ps)
+     - Overflow
+   * - nothing (R21 run 2)
+     - -50.4
+     - -365.0
+     - -77.8
+     - -34.3 / -66.6
+     - 1,697
+   * - the whole stage
+     - -131.1 (scaled)
+     - -262.3
+     - -44.3
+     - -84.6 / -74.4
+     - 1,573
+   * - setup repair
+     - -53.0
+     - -317.5
+     - -57.5
+     - -45.3 / -63.6
+     - 1,413
+   * - net repair after the scan order, and setup repair
+     - -49.0
+     - -381.6
+     - -69.2
+     - -74.8 / -97.8
+     - 1,540
+
+Scaled for the whole stage, the net repair buffered 515 nets with 1,063 buffers (24 with 82 unscaled), and the
+clock-gate sizing split 14 gates, six of which stayed over the clock slew limit (FLW-0048). Scaled for the net
+repair and the setup repair alone, the same 1,062 buffers went in, but setup on the global route came out 16.6 ps
+worse than with no scaling. The gain of the first run therefore does not come from the buffers, and these
+figures move by 50 ps or more with details of the trees that the scaling changes. None of the three is taken into
+the flow.
