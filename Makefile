@@ -137,7 +137,7 @@ CTS_IN         := $(PNR)/3_place.odb flow/scripts/cts.tcl flow/scripts/scan_orde
                   $(SDC_FILE)
 GRT_IN         := $(PNR)/4_cts.odb flow/scripts/route.tcl flow/scripts/stage.tcl $(SDC_FILE)
 ROUTE_IN       := $(PNR)/5_1_grt.odb flow/scripts/route.tcl flow/scripts/stage.tcl
-ECO_IN         := $(PNR)/5_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/stage.tcl $(SDC_FILE)
+ECO_IN         := $(PNR)/5_route.odb flow/scripts/eco.tcl flow/scripts/stage.tcl $(SDC_FILE)
 FINAL_IN       := $(PNR)/5_2_eco.odb flow/scripts/final.tcl flow/scripts/stage.tcl $(SDC_FILE)
 
 .PHONY: cts grt route eco final gds
@@ -173,18 +173,9 @@ $(PNR)/5_1_grt.odb: $(PNR)/grt.stamp
 $(PNR)/5_route.odb: $(PNR)/route.stamp
 	ROUTE_STEP=detail $(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
 
-# A route session that ends with status 3 has unwired the nets of a DRT-1231
-# stop, and the next session routes again, five at the most.
 $(PNR)/5_2_eco.odb: $(PNR)/eco.stamp
 	@mkdir -p $(LOGS) $(PNR)/reports
 	$(OPENROAD) -log $(LOGS)/5_2_eco.log flow/scripts/eco.tcl
-	@for attempt in 1 2 3 4 5; do \
-	    $(OPENROAD) -log $(LOGS)/5_2_eco_route_$$attempt.log flow/scripts/eco_route.tcl; \
-	    status=$$?; \
-	    if [ $$status -ne 3 ]; then exit $$status; fi; \
-	done; \
-	echo "eco: the detailed route stopped with DRT-1231 in five sessions"; \
-	exit 1
 
 $(PNR)/6_final.odb: $(PNR)/final.stamp
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/scripts/final.tcl

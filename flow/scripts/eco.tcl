@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : timing repair and reroute of the routed database
+# eco.tcl : threshold swaps on the routed database
 # ==============================================================================
 
 source flow/scripts/stage.tcl
@@ -64,9 +64,11 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-set cells_before [dict create]
+set cells_before   [dict create]
+set masters_before [dict create]
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before [dict create]
 foreach net [$block getNets] {
@@ -78,99 +80,46 @@ foreach net [$block getNets] {
 # Repair
 # ------------------------------------------------------------------------------
 
-# The resizer times the nets that it changes without wire parasitics
-# (EST-0027), and every other net on the extraction.
-global_route -start_incremental
-
-repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 0 -max_iterations 200 -verbose
-
-# Hold repair that runs out of buffers keeps what it inserted. It may use
-# the kit's delay cells, as in the tree stage.
-set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
-unset_dont_use $hold_cells
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose} message]} {
-    if {$message ne "RSZ-0060"} {
-        error $message
-    }
-    utl::warn FLW 73 "hold repair stopped at its buffer limit (RSZ-0060)"
-}
-set_dont_use $hold_cells
+# Setup is repaired by threshold swaps alone, which keep every cell's layout
+# and so every wire. A repair with buffers and new sizes needs the changed
+# nets routed again, and the detailed router then passed 57 GB on the
+# routed design and was stopped by the kernel (R21).
+repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+    -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -setup_margin 0 -max_iterations 200 -verbose
 
 # ------------------------------------------------------------------------------
-# Legalization
+# Wires kept
 # ------------------------------------------------------------------------------
 
-# Cells that kept their footprint are locked, so that only new and resized
-# cells move. Unlocked, legalization of a trial's hold buffers moved 41,145
-# cells of the routed design.
-set locked {}
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [footprint $inst]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    if {![dict exists $cells_before $name]} {
+        utl::error FLW 79 "repair added $name, whose nets have no wires"
+    }
+    lassign [dict get $cells_before $name] cell location orient
+    if {$cell ne [footprint $inst] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        utl::error FLW 80 "repair changed the layout of $name"
+    }
+    if {[[$inst getMaster] getName] ne [dict get $masters_before $name]} {
+        incr changed
+    }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Wires of changed nets
-# ------------------------------------------------------------------------------
-
-set touched [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set touched $name $net
+        utl::error FLW 81 "repair changed the pins of net $name"
     }
 }
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
-set unwired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unwired
-    }
-}
-utl::info FLW 74 "$changed cells new, resized or moved, [dict size $touched] nets changed, $unwired of them lose their wires"
+utl::info FLW 74 "$changed cells swapped to another threshold flavour, every wire kept"
 
-global_route -end_incremental -verbose
-global_connect
-check_supplies $block
-
-# ------------------------------------------------------------------------------
-# Repaired database
-# ------------------------------------------------------------------------------
-
-# The detailed route runs in sessions of its own (eco_route.tcl): after a
-# stop with DRT-1231, a second detailed_route in the same session started
-# with 12 GB of the first still held (R19).
-write_db $::env(PNR_DIR)/5_2_eco_repaired.odb
+write_db $::env(PNR_DIR)/5_2_eco.odb
 
 set slack_after [slack_lines $report]
 set channel [open $report w]
 puts $channel [join [list \
     "Before repair, extracted wires of 5_route.odb" $slack_before "" \
-    "After repair, before detailed route (changed nets without wire parasitics)" $slack_after "" \
-    [format "%-30s %8d" "cells new, resized or moved" $changed] \
-    [format "%-30s %8d" "nets without wires" $unwired]] \n]
+    "After threshold swaps, same wires" $slack_after "" \
+    [format "%-30s %8d" "cells swapped" $changed]] \n]
 close $channel

@@ -130,7 +130,7 @@ floorplan check with its refused bad inputs, and it ends with a line `N passed, 
 | `make place` | `build/pnr/3_place.odb`, timing reports for each mode, placed congestion |
 | `make cts` | `build/pnr/4_cts.odb`, trees built, SRAM clock buffers, scan chains reordered, setup and hold repaired |
 | `make grt`, `make route` | `build/pnr/5_1_grt.odb`, `build/pnr/5_route.odb` after twelve detailed-route passes (`ROUTE_PASSES`) or once clean (about 45 GB, alone on the machine) |
-| `make eco` | `build/pnr/5_2_eco.odb`, timing repaired on the extracted routed database, then the changed nets routed again in sessions of their own, with slack before and after |
+| `make eco` | `build/pnr/5_2_eco.odb`, setup repaired by threshold swaps on the extracted routed database, every wire kept, with slack before and after |
 | `make final`, `make gds` | `build/pnr/6_final.odb`, `.v`, `.def`, `.spef` and `build/pnr/6_final.gds` |
 | `make signoff` | every sign-off check on the rebuilt layout, then `make own-checks` |
 | `make own-checks` | scan shift through every chain, four-state outputs after reset, SLVT share, clock skew and slew, routing layers |
