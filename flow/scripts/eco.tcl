@@ -83,9 +83,15 @@ foreach net [$block getNets] {
 # Setup is repaired by threshold swaps alone, which keep every cell's layout
 # and so every wire. A repair with buffers and new sizes needs the changed
 # nets routed again, and the detailed router then passed 57 GB on the
-# routed design and was stopped by the kernel (R21).
+# routed design and was stopped by the kernel (R21). The incremental global
+# route must be open while cells are swapped, or the swap callback of the
+# global router crashes (signal 11 in grt::GlobalRouter::addDirtyNet). It
+# changes only the guides of the nets at swapped cells.
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -setup_margin 0 -max_iterations 200 -verbose
+
+global_route -end_incremental
 
 # ------------------------------------------------------------------------------
 # Wires kept
