@@ -91,11 +91,24 @@ global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -setup_margin 0 -max_iterations 200 -verbose
 
-global_route -end_incremental
-
 # ------------------------------------------------------------------------------
 # Wires kept
 # ------------------------------------------------------------------------------
+
+# The swap may also pick a cell of another layout where the same flavour
+# of the cell is barred (the hold buffers' HB*xp67 cells). Those cells get
+# their own master back.
+set db       [ord::get_db]
+set reverted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] ne [footprint $inst]} {
+        $inst swapMaster [$db findMaster [dict get $masters_before $name]]
+        incr reverted
+    }
+}
+global_route -end_incremental
 
 set changed 0
 foreach inst [$block getInsts] {
@@ -118,7 +131,7 @@ foreach net [$block getNets] {
         utl::error FLW 81 "repair changed the pins of net $name"
     }
 }
-utl::info FLW 74 "$changed cells swapped to another threshold flavour, every wire kept"
+utl::info FLW 74 "$changed cells swapped to another threshold flavour, $reverted swaps to another layout undone, every wire kept"
 
 write_db $::env(PNR_DIR)/5_2_eco.odb
 
@@ -127,5 +140,6 @@ set channel [open $report w]
 puts $channel [join [list \
     "Before repair, extracted wires of 5_route.odb" $slack_before "" \
     "After threshold swaps, same wires" $slack_after "" \
-    [format "%-30s %8d" "cells swapped" $changed]] \n]
+    [format "%-30s %8d" "cells swapped" $changed] \
+    [format "%-30s %8d" "swaps to another layout undone" $reverted]] \n]
 close $channel
