@@ -85,8 +85,9 @@ foreach net [$block getNets] {
 # nets routed again, and the detailed router then passed 57 GB on the
 # routed design and was stopped by the kernel (R21). The incremental global
 # route must be open while cells are swapped, or the swap callback of the
-# global router crashes (signal 11 in grt::GlobalRouter::addDirtyNet). It
-# changes only the guides of the nets at swapped cells.
+# global router crashes (signal 11 in grt::GlobalRouter::addDirtyNet). It is
+# never closed, since closing it took the wires off the 7,660 nets at
+# swapped cells (R21).
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -setup_margin 0 -max_iterations 200 -verbose
@@ -108,8 +109,6 @@ foreach inst [$block getInsts] {
         incr reverted
     }
 }
-global_route -end_incremental
-
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -130,6 +129,17 @@ foreach net [$block getNets] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
         utl::error FLW 81 "repair changed the pins of net $name"
     }
+}
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+        incr unwired
+    }
+}
+if {$unwired > 0} {
+    utl::error FLW 82 "$unwired nets lost their wires in the repair"
 }
 utl::info FLW 74 "$changed cells swapped to another threshold flavour, $reverted swaps to another layout undone, every wire kept"
 
