@@ -175,7 +175,8 @@ $(PNR)/5_route.odb: $(PNR)/route.stamp
 
 $(PNR)/5_2_eco.odb: $(PNR)/eco.stamp
 	@mkdir -p $(LOGS) $(PNR)/reports
-	$(OPENROAD) -log $(LOGS)/5_2_eco.log flow/scripts/eco.tcl
+	ECO_STEP=choose $(OPENROAD) -log $(LOGS)/5_2_eco_choose.log flow/scripts/eco.tcl
+	ECO_STEP=apply $(OPENROAD) -log $(LOGS)/5_2_eco.log flow/scripts/eco.tcl
 
 $(PNR)/6_final.odb: $(PNR)/final.stamp
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/scripts/final.tcl
