@@ -1,37 +1,28 @@
 # ==============================================================================
-# eco.tcl : timing repair and reroute of the routed database
+# eco.tcl : threshold swaps on the routed database
 # ==============================================================================
 
 source flow/scripts/stage.tcl
 
-# ------------------------------------------------------------------------------
-# Routed database
-# ------------------------------------------------------------------------------
+# ECO_STEP: choose (the swaps, timed on the extracted wires) or apply (the
+# swaps on the routed database as read, to 5_2_eco)
+set step   $::env(ECO_STEP)
+set input  $::env(PNR_DIR)/5_route.odb
+set swaps  $::env(PNR_DIR)/5_2_eco_swaps.txt
+set report $::env(PNR_DIR)/reports/5_2_eco.rpt
 
-set input $::env(PNR_DIR)/5_route.odb
 if {![file exists $input]} {
     utl::error FLW 71 "routed database $input is missing"
 }
 read_db $input
 set block [ord::get_db_block]
 
-# An unrouted database would leave every net to the detailed router.
-set wired 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        incr wired
-    }
+# The threshold flavours of a cell share one layout, so a swap between them
+# keeps its wires.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} cell
+    return $cell
 }
-if {$wired == 0} {
-    utl::error FLW 72 "$input holds no detailed routing"
-}
-
-set ::clock_tree_built 1
-read_constraints func
-set_rc
-set_dont_use $::env(DONT_USE_CELLS)
-
-extract_corners $::env(PNR_DIR)/5_route.spef
 
 # Slack lines as report_slack writes them
 proc slack_lines {file} {
@@ -42,135 +33,135 @@ proc slack_lines {file} {
     return $lines
 }
 
-set report $::env(PNR_DIR)/reports/5_2_eco.rpt
-set slack_before [slack_lines $report]
-
 # ------------------------------------------------------------------------------
-# State before repair
+# Swaps chosen
 # ------------------------------------------------------------------------------
 
-# The threshold flavours of a cell share one layout, so a swap between them
-# keeps its wires.
-proc footprint {inst} {
-    regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} cell
-    return $cell
+# Setup is repaired by threshold swaps alone, which keep every cell's layout
+# and so every wire. A repair with buffers and new sizes needs the changed
+# nets routed again, and the detailed router then passed 57 GB on the
+# routed design and was stopped by the kernel (R21).
+#
+# The repair runs in a session of its own, whose database is not kept. With
+# no incremental global route open, the global router's callback on a swapped
+# cell crashed (signal 11 in grt::GlobalRouter::addDirtyNet), and with one
+# open, the wires of the 7,660 nets at swapped cells were taken off (R21).
+if {$step eq "choose"} {
+    # An unrouted database would leave every net to the detailed router.
+    set wired 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            incr wired
+        }
+    }
+    if {$wired == 0} {
+        utl::error FLW 72 "$input holds no detailed routing"
+    }
+
+    set ::clock_tree_built 1
+    read_constraints func
+    set_rc
+    set_dont_use $::env(DONT_USE_CELLS)
+    extract_corners $::env(PNR_DIR)/5_route.spef
+    set slack_before [slack_lines $report]
+
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [$inst getMaster]
+    }
+
+    global_route -start_incremental
+    repair_timing -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering \
+        -skip_buffer_removal -skip_size_down -skip_last_gasp -repair_tns 100 -setup_margin 0 \
+        -max_iterations 200 -verbose
+
+    # The swap may also pick a cell of another layout where the same flavour
+    # is barred (the hold buffers' HB*xp67 cells). Those swaps are dropped.
+    set chosen  {}
+    set dropped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} {
+            utl::error FLW 79 "repair added $name, whose nets have no wires"
+        }
+        set before [dict get $masters_before $name]
+        if {[$inst getMaster] eq $before} continue
+        if {[footprint [$inst getMaster]] ne [footprint $before]} {
+            incr dropped
+            continue
+        }
+        lappend chosen "$name [[$inst getMaster] getName]"
+    }
+    set channel [open $swaps w]
+    puts $channel [join $chosen \n]
+    close $channel
+
+    set channel [open $report w]
+    puts $channel [join [list \
+        "Before repair, extracted wires of 5_route.odb" $slack_before "" \
+        [format "%-30s %8d" "threshold swaps chosen" [llength $chosen]] \
+        [format "%-30s %8d" "swaps to another layout dropped" $dropped] ""] \n]
+    close $channel
+    exit
 }
 
-proc net_pins {net} {
+# ------------------------------------------------------------------------------
+# Swaps applied
+# ------------------------------------------------------------------------------
+
+set pins_before [dict create]
+foreach net [$block getNets] {
     set pins {}
     foreach iterm [$net getITerms] {
         lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     }
-    return [lsort $pins]
+    dict set pins_before [$net getName] [lsort $pins]
 }
 
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins_before [$net getName] [net_pins $net]
-}
-
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
-
-# The resizer times the nets that it changes without wire parasitics
-# (EST-0027), and every other net on the extraction.
-global_route -start_incremental
-
-repair_design
-repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 0 -max_iterations 200 -verbose
-
-# Hold repair that runs out of buffers keeps what it inserted. It may use
-# the kit's delay cells, as in the tree stage.
-set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
-unset_dont_use $hold_cells
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose} message]} {
-    if {$message ne "RSZ-0060"} {
-        error $message
+set db      [ord::get_db]
+set channel [open $swaps r]
+set applied 0
+foreach line [split [read -nonewline $channel] \n] {
+    lassign $line name cell
+    set inst   [$block findInst $name]
+    set master [$db findMaster $cell]
+    if {$inst eq "NULL" || $master eq "NULL" || [footprint $master] ne [footprint [$inst getMaster]]} {
+        utl::error FLW 80 "swap line '$line' names no instance and cell of one layout"
     }
-    utl::warn FLW 73 "hold repair stopped at its buffer limit (RSZ-0060)"
+    $inst swapMaster $master
+    incr applied
 }
-set_dont_use $hold_cells
+close $channel
 
-# ------------------------------------------------------------------------------
-# Legalization
-# ------------------------------------------------------------------------------
-
-# Cells that kept their footprint are locked, so that only new and resized
-# cells move. Unlocked, legalization of a trial's hold buffers moved 41,145
-# cells of the routed design.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} continue
-    if {[lindex [dict get $cells_before $name] 0] ne [footprint $inst]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-# Wires of changed nets
-# ------------------------------------------------------------------------------
-
-set touched [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set touched $name $net
-    }
-}
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [footprint $inst] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
+# Every net keeps its pins and its wires.
 set unwired 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    if {[lsort $pins] ne [dict get $pins_before [$net getName]]} {
+        utl::error FLW 81 "the swaps changed the pins of net [$net getName]"
+    }
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
         incr unwired
     }
 }
-utl::info FLW 74 "$changed cells new, resized or moved, [dict size $touched] nets changed, $unwired of them lose their wires"
+if {$unwired > 0} {
+    utl::error FLW 82 "$unwired nets have no wires after the swaps"
+}
+utl::info FLW 74 "$applied cells swapped to another threshold flavour, every wire kept"
 
-global_route -end_incremental -verbose
-global_connect
-check_supplies $block
+write_db $::env(PNR_DIR)/5_2_eco.odb
 
-# ------------------------------------------------------------------------------
-# Repaired database
-# ------------------------------------------------------------------------------
-
-# The detailed route runs in sessions of its own (eco_route.tcl): after a
-# stop with DRT-1231, a second detailed_route in the same session started
-# with 12 GB of the first still held (R19).
-write_db $::env(PNR_DIR)/5_2_eco_repaired.odb
-
-set slack_after [slack_lines $report]
-set channel [open $report w]
-puts $channel [join [list \
-    "Before repair, extracted wires of 5_route.odb" $slack_before "" \
-    "After repair, before detailed route (changed nets without wire parasitics)" $slack_after "" \
-    [format "%-30s %8d" "cells new, resized or moved" $changed] \
-    [format "%-30s %8d" "nets without wires" $unwired]] \n]
+# The swaps leave the wires as extracted.
+set ::clock_tree_built 1
+read_constraints func
+set_rc
+read_spef -corner slow $::env(PNR_DIR)/5_route.spef
+read_spef -corner fast $::env(PNR_DIR)/5_route.spef
+set slack_after [slack_lines $::env(PNR_DIR)/reports/5_2_eco_after.rpt]
+set channel [open $report a]
+puts $channel [join [list "After the threshold swaps, same wires" $slack_after] \n]
 close $channel
