@@ -32,9 +32,8 @@ cell_libs       = $(foreach vt,$(VT_TAGS),$(addprefix $(PLATFORM_DIR)/lib/NLDM/a
 export DESIGN          := figbird_rce
 export THREADS         := 8
 export ROUTE_THREADS   := 14
-# Detailed-route passes of the route stage and of the repair stage's route
+# Detailed-route passes of the route stage
 export ROUTE_PASSES    := 12
-export ECO_ROUTE_PASSES := 10
 export PLACE_SITE      := asap7sc7p5t
 export TAP_CELL        := TAPCELL_ASAP7_75t_L
 export TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -62,7 +61,7 @@ PNR            := $(PNR_DIR)
 LOGS           := $(PNR)/logs
 SETTINGS       := $(foreach name,PLATFORM_DIR DESIGN THREADS PLACE_SITE TAP_CELL CELL_LEFS \
                       MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE_CELLS SDC_FILE \
-                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_GATE_LIMIT ROUTE_THREADS ROUTE_PASSES ECO_ROUTE_PASSES,$(name)=$($(name)))
+                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_GATE_LIMIT ROUTE_THREADS ROUTE_PASSES,$(name)=$($(name)))
 
 FLOORPLAN_IN   := $(NETLIST) flow/scripts/floorplan.tcl flow/scripts/pdn.tcl \
                   flow/scripts/bumps.tcl $(wildcard flow/scripts/scan_swap.tcl)

@@ -274,3 +274,63 @@ repair and the setup repair alone, the same 1,062 buffers went in, but setup on 
 worse than with no scaling. The gain of the first run therefore does not come from the buffers, and these
 figures move by 50 ps or more with details of the trees that the scaling changes. None of the three is taken into
 the flow.
+
+5. Sign-off verdict
+===================
+
+With the repair and final stages mended, ``make signoff`` (commit d62170a in the clone) ran the repair stage,
+the final stage and the stream-out in 19 minutes, the sign-off command in 60 and the own checks in 12, and ended
+at 05:17 after starting at 23:04 the day before. The command's verdict:
+
+.. code-block:: text
+
+    SIGNOFF OPEN figbird_rce (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks,
+    electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check read no lock beside the clone's folder and was not applicable there. The following table gives
+the failed checks against R18's run after two detailed-route passes.
+
+.. list-table:: Failed sign-off checks, R18 and R21
+   :header-rows: 1
+
+   * - Check
+     - R18 (two passes)
+     - R21 (twelve passes, threshold swaps)
+   * - routing
+     - 137,949 shorts and markers under 37 rules and layers
+     - 221 markers under 19 rules and layers, 41 shorts, no open
+   * - lvs
+     - 1,167 shorts
+     - 24 shorts
+   * - drc
+     - 18 rules in the deck's 87 windows
+     - M4.S.2 alone, 4 markers
+   * - slack
+     - setup -484.6 ps (3,382 endpoints), hold -118.3 ps at FF (490), shift hold -389.8 ps
+     - setup -522.1 ps (899), hold -137.9 ps at FF (277), shift hold -139.8 ps at FF, pulse width -4.0 ps
+   * - clocks
+     - port skew 71.9 ps at SS, clock-pin slew 451.2 ps at TT at 2,210 pins
+     - port skew 262.4 ps at SS, clock-pin slew 464.3 ps at TT at 605 pins
+   * - electrical
+     - 2,559 pins over the slew limit at SS, 6 over capacitance
+     - 1,719 over the slew limit (worst 931.4 ps), 6 over capacitance
+   * - ir
+     - VSS 4.06%
+     - VSS 3.48% at the same spot (66.4, 162.0 um)
+
+The own checks passed scan (16 chains shifted on the final netlist, 34 items), the four-state outputs (8),
+the SLVT share (18.91% of 108,725 cells) and the routed layers (23), and failed the clock check: clk skew
+347.4 ps at SS and 263.4 ps at FF against 60 ps, insertion 325.0 to 672.4 ps at SS against 350 ps, 68 tree pins
+over the 320 ps slew limit (worst 517.5 ps at ``clkbuf_leaf_18_u_intake.s3_gated_clk``, the leaf of the net of
+section 1), and ``fab_clk`` and ``apb_clk`` insertion at 369.8 and 367.9 ps on average. ``runs/signoff.csv``
+holds the command's figures of this run.
+
+6. Not checked
+==============
+
+The layer-assigned global route of section 2 has no detailed route yet, so its effect on the router's
+convergence and on the routed timing is not known. The buffered repair's route was not tried with more swap
+space or fewer threads, and why its first pass counted 2.8 million violations on a routed design was not traced.
+The routed skew of the gated trees and the electrical misses were not repaired. The check that the repair stage
+stops on lost wires (FLW-0082) was seen to fail on the 7,660 unwired nets of the third repair run, and the layout
+check (FLW-0080) on ``hold6364``; the checks FLW-0079 and FLW-0081 of the apply session were not seen to fail.

@@ -308,6 +308,16 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - \-
      - r20_router_passes_and_hold_cells.rst
+   * - R21 run 1
+     - 90ab148, repair and final stages of d62170a
+     - ``make signoff`` from a clean checkout: twelve detailed-route passes, threshold swaps, fill, GDS, sign-off and own checks (SIGNOFF OPEN)
+     - -522.1 (sign-off)
+     - -83.3
+     - -137.9 (FF, sign-off)
+     - 3,124 (0.25)
+     - 236 after twelve passes; 221 markers and 41 shorts at sign-off
+     - 108,725 cells, 16,399 um2
+     - r21_release_and_layer_assignment.rst
    * - R21 run 2
      - 90ab148, ``-resistance_aware``
      - global route of the R20 run 5 tree database in a scratch session
@@ -347,4 +357,34 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 1,697 (0.25)
      - \-
      - as R20 run 5
+     - r21_release_and_layer_assignment.rst
+   * - R21 run 6
+     - cc9a266, signal wire estimate x1.2 in the whole tree stage
+     - tree stage and global route in scratch sessions
+     - -262.3 (global route)
+     - -44.3
+     - -84.6 (SS, global route)
+     - 1,573 (0.25)
+     - \-
+     - as R21 run 1
+     - r21_release_and_layer_assignment.rst
+   * - R21 run 7
+     - cc9a266, signal wire estimate x1.2 for the setup repair
+     - as R21 run 6
+     - -317.5 (global route)
+     - -57.5
+     - -45.3 (SS, global route)
+     - 1,413 (0.25)
+     - \-
+     - as R21 run 1
+     - r21_release_and_layer_assignment.rst
+   * - R21 run 8
+     - cc9a266, signal wire estimate x1.2 for the net repair and the setup repair
+     - as R21 run 6
+     - -381.6 (global route)
+     - -69.2
+     - -74.8 (SS, global route)
+     - 1,540 (0.25)
+     - \-
+     - as R21 run 1
      - r21_release_and_layer_assignment.rst

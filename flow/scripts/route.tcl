@@ -68,8 +68,7 @@ if {$step eq "global"} {
 # from 104,065 violations to 8,045 in four, 294 in twelve (1 h 30 min) and
 # 149 in sixteen (2 h 06 min); the last passes took 6 to 15 minutes each,
 # mostly on one or two threads, for 5 to 25% fewer violations. The route
-# stage stops after ROUTE_PASSES, and the repair stage's route takes up what
-# is left.
+# stage stops after ROUTE_PASSES.
 route_detail 5_route $::env(ROUTE_PASSES)
 
 check_antennas -report_file $::env(PNR_DIR)/reports/5_route_antennas.rpt
