@@ -332,5 +332,9 @@ The layer-assigned global route of section 2 has no detailed route yet, so its e
 convergence and on the routed timing is not known. The buffered repair's route was not tried with more swap
 space or fewer threads, and why its first pass counted 2.8 million violations on a routed design was not traced.
 The routed skew of the gated trees and the electrical misses were not repaired. The check that the repair stage
-stops on lost wires (FLW-0082) was seen to fail on the 7,660 unwired nets of the third repair run, and the layout
-check (FLW-0080) on ``hold6364``; the checks FLW-0079 and FLW-0081 of the apply session were not seen to fail.
+stops on lost wires (FLW-0082) was seen to fail on the 7,660 unwired nets of the third repair run. In the apply
+session, FLW-0080 now checks each line of the swap list, and was seen to fail on a list with one line that swaps
+``input1`` from ``BUFx2`` to ``BUFx4`` (``swap line 'input1 BUFx4_ASAP7_75t_SL' names no instance and cell of one
+layout``), while the list of the sign-off run applied again gave its 2,572 swaps and -522.1 ps. The checks of
+the apply session on net pins and of the repair session on added cells could not be reached through the list or
+the repair's flags, and were removed after the sign-off run.
