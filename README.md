@@ -28,8 +28,8 @@ on the final netlist, structure, crossings, constraints, placement, grid, macros
 failed, each a row in [signoff/pending](signoff/pending): slack (setup -522.1 ps at SS over 899 endpoints, hold
 -137.9 ps at FF over 277), clocks (clk port-register skew 262.4 ps at SS, clock-pin slew 464.3 ps at TT at 605
 of 18,037 pins), electrical (1,719 pins over the 320 ps slew limit at SS), lvs (24 shorts), drc (four M4
-spacing markers in the deck's 87 windows), routing (221 markers under 19 rules and 41 shorts, no open) and ir (VSS 3.48% at one spot against 2.4%). R18's
-run, after two passes, had 1,167 shorts and 14 failing DRC rules.
+spacing markers in the deck's 87 windows), routing (221 markers under 19 rules and 41 shorts, no open) and ir
+(VSS 3.48% at one spot against 2.4%). R18's run, after two passes, had 1,167 shorts and 18 failing DRC rules.
 
 Two faults of the flow were found on the way. The repair stage's route of its buffered repair passed 57 GB and
 was stopped by the kernel, so the stage now repairs setup by threshold swaps alone, which keep every wire, and
@@ -42,7 +42,7 @@ The routed wire runs 1.2 times its half-perimeter over the block, but 1.3 to 1.5
 between the SRAM rows, where single nets on the worst paths were routed at up to four times it (R21, section 1).
 Setup goes from -50.4 ps after the tree stage to -391.0 ps on the global route's estimate and -551.3 ps on the
 extracted routed wires, and hold at the intake's third stage is clock skew of a gated tree whose second level
-was routed in 363 um over 164 um of spread. Since the release run, the global route assigns long nets to the
+was routed in 363 um over 164 um of spread. Since the sign-off run, the global route assigns long nets to the
 upper layers (`-resistance_aware`), which on the same trees halved the overflow (3,124 to 1,697 edges) and took
 hold on its estimate from -103.6 to -34.3 ps at SS (R21, section 2). No detailed route has been run on such a
 global route yet.
