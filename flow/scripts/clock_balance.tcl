@@ -47,12 +47,14 @@ proc balance_estimate {buffer} {
 }
 
 # A new stage goes at the head of the chain, right after the input buffer,
-# and stands on the input buffer until detailed_placement moves it.
+# and stands on the input buffer until detailed_placement moves it. Its
+# input net takes a suffix, since Verilog gives nets and instances one
+# namespace.
 proc balance_add_stage {output master name} {
     set block  [ord::get_db_block]
     set driver [$output getInst]
     set head   [$output getNet]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block ${name}_in]
     $net setSigType CLOCK
     set buffer [odb::dbInst_create $block $master $name]
     lassign [$driver getLocation] x y

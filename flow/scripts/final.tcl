@@ -29,20 +29,18 @@ check_supplies $block
 # Outputs
 # ------------------------------------------------------------------------------
 
-# Verilog gives nets and instances one namespace, and the clock balance
-# names each buffer's output net after the buffer, which yosys refused in
-# the final netlist (R21). Such a net takes a suffix.
-set renamed 0
+# Verilog gives nets and instances one namespace, and yosys refused a final
+# netlist whose clock balance nets were named after their buffers (R21).
+set clashes 0
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    if {[$block findNet ${name}_net] ne "NULL"} {
-        utl::error FLW 90 "net $name shares its name with an instance, and ${name}_net is taken"
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        utl::warn FLW 91 "net [$net getName] shares its name with an instance"
+        incr clashes
     }
-    $net rename ${name}_net
-    incr renamed
 }
-utl::info FLW 91 "$renamed nets renamed apart from instances"
+if {$clashes > 0} {
+    utl::error FLW 90 "$clashes nets share their names with instances"
+}
 
 write_db      $::env(PNR_DIR)/6_final.odb
 write_def     $::env(PNR_DIR)/6_final.def

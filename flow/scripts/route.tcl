@@ -69,7 +69,14 @@ if {$step eq "global"} {
 # 149 in sixteen (2 h 06 min); the last passes took 6 to 15 minutes each,
 # mostly on one or two threads, for 5 to 25% fewer violations. The route
 # stage stops after ROUTE_PASSES.
-route_detail 5_route $::env(ROUTE_PASSES)
+# The router counts its last pass from zero.
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+    -output_drc           $::env(PNR_DIR)/reports/5_route_drc.rpt \
+    -output_maze          $::env(PNR_DIR)/logs/5_route_maze.log \
+    -drc_report_iter_step 1 \
+    -droute_end_iter      [expr {$::env(ROUTE_PASSES) - 1}] \
+    -verbose              1
 
 check_antennas -report_file $::env(PNR_DIR)/reports/5_route_antennas.rpt
 write_db $::env(PNR_DIR)/5_route.odb

@@ -77,19 +77,6 @@ proc extract_corners {spef} {
     read_spef -corner fast $spef
 }
 
-# Detailed route for every stage that routes, NAME naming its reports and
-# PASSES bounding the router's passes (its -droute_end_iter counts the last
-# pass from zero)
-proc route_detail {name passes} {
-    set_thread_count $::env(ROUTE_THREADS)
-    detailed_route \
-        -output_drc           $::env(PNR_DIR)/reports/${name}_drc.rpt \
-        -output_maze          $::env(PNR_DIR)/logs/${name}_maze.log \
-        -drc_report_iter_step 1 \
-        -droute_end_iter      [expr {$passes - 1}] \
-        -verbose              1
-}
-
 # Buffers that a clock gate drives
 proc gate_buffers {gate} {
     set buffers {}
