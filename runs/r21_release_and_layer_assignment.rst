@@ -224,7 +224,11 @@ The first sign-off run on the final stage's outputs stopped in every check that 
     name was already created
 
 The clock balance of the tree stage names each of its buffers' output nets after the buffer, which the database
-allows and Verilog does not. The final stage now renames such a net with a suffix (``_net``).
+allows and Verilog does not. The final stage of the sign-off run renamed such a net with a suffix (``_net``).
+After the run, the clock balance names its stages' input nets apart (``_in``), and the final stage instead stops
+on a net named like an instance (FLW-0090), which it did on the 21 nets of this run's repaired database. The
+tree stage rerun with the new names on this run's placement gave the same report (setup -50.4 ps, hold +6.8 ps
+at FF, 4,657 hold buffers) and no net named like an instance.
 
 4. Wire estimate of the tree stage
 ==================================

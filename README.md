@@ -35,8 +35,8 @@ Two faults of the flow were found on the way. The repair stage's route of its bu
 was stopped by the kernel, so the stage now repairs setup by threshold swaps alone, which keep every wire, and
 hold is not repaired after routing. The swaps are chosen in one session and applied to the routed database in
 another, since the repair session's router took the wires off the swapped cells' nets. The final netlist had
-21 nets that shared their names with instances, which Verilog does not allow, and the final stage now renames
-them.
+21 nets that shared their names with instances, which Verilog does not allow. The sign-off run renamed them in
+the final stage; the clock balance now names them apart, and the final stage stops on any such net.
 
 The routed wire runs 1.2 times its half-perimeter over the block, but 1.3 to 1.5 times in the central band
 between the SRAM rows, where single nets on the worst paths were routed at up to four times it (R21, section 1).
