@@ -13,6 +13,7 @@ SIGNOFF_CONFIG := signoff/figbird_rce.toml
 
 include flow/synth.mk
 include flow/checks.mk
+include flow/analysis.mk
 
 # ------------------------------------------------------------------------------
 # Kit

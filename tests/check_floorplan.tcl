@@ -243,14 +243,16 @@ if {$north eq "NULL" || $south eq "NULL"} {
     }
 
     # No power on M5 or M7 in the corridor between the stages, nor a via that
-    # lands on either. The stages keep their straps.
+    # lands on either. The stages keep their straps, which reach two rows past
+    # each stage's edge to feed its edge rail.
+    set reach   [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
     set blocked {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach wire [$net getSWires] {
             foreach box [$wire getWires] {
                 if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
-                if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+                if {[$box yMax] <= $y0 + $reach || [$box yMin] >= $y1 - $reach} continue
                 if {[$box isVia]} {
                     set via [$box getTechVia]
                     if {$via eq "NULL"} {

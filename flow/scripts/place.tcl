@@ -194,8 +194,16 @@ if {$step eq "detail"} {
 
 # A global route of the placed design, not kept in the database
 if {$step eq "congestion"} {
+    save_image -width 1600 \
+        -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+        -display_option {Nets/Signal false} \
+        -display_option {Nets/Power false} \
+        -display_option {Nets/Ground false} \
+        $::env(PNR_DIR)/reports/3_place_congestion.png
+
     utl::teeFileBegin $::env(PNR_DIR)/reports/3_place_congestion.rpt
-    global_route -allow_congestion -verbose
+    global_route -allow_congestion -verbose \
+        -congestion_report_file $::env(PNR_DIR)/reports/3_place_overflow.rpt
     utl::teeFileEnd
     exit
 }

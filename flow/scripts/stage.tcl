@@ -55,8 +55,18 @@ proc check_supplies {block} {
 # nets keep to M4 and above, at 12 to 20 ohm/um against 36 to 46 on M2 and
 # M3: on the whole stack the global route's estimate put a slot register's
 # clock 600 ps late at FF, and hold at -718 ps at SS, against -326 ps (R20).
+#
+# The signal wire estimate of placement is fitted to the extracted wires of
+# R21 (108,794 nets): per micron of Steiner length they carried 1.30 times
+# the kit's capacitance and 1.34 times its resistance, mostly from pin access
+# and vias. With the fit, the placed estimate of the same netlist read the
+# extracted slack with no mean error (39 ps standard deviation over all
+# endpoints), against 34 ps optimistic (53 ps) with the kit's values. No
+# per-micron value models a detoured net: the 50 worst endpoints stayed
+# 267 ps optimistic.
 proc set_rc {} {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -signal -resistance 4.457E-02 -capacitance 2.252E-01
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
     set_wire_rc -clock -layer M5

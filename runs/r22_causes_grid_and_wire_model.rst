@@ -1,0 +1,337 @@
+=====================================================
+R22 Causes of the Routed Misses, Grid and Wire Model
+=====================================================
+
+1. Congestion of the R21 placement
+==================================
+
+The placed database of the R21 sign-off run was read again and drawn with the placer's estimated congestion
+(RUDY). The hot spots are the central band between the two SRAM rows (x 120 to 145 um, y 70 to 95 um), a patch
+east of the journal rows (x 180 to 200 um, y 60 to 70 um) and the west region around y 60 um.
+
+.. image:: images/r21_place_congestion.png
+   :width: 100%
+
+The global route of the sign-off run overflowed 3,124 edges. The following tables were made by
+``flow/scripts/overflow.py`` from its log and its congestion report. The report lists the 429 edges that
+overflow once the layers are summed, so its region counts are smaller than the layer totals.
+
+.. code-block:: text
+
+   Overflow by layer
+     layer   resource    demand   usage  overflow
+     M2        882928    502339  56.89%        81
+     M3       1174420    761062  64.80%         0
+     M4        917559    474315  51.69%      2031
+     M5        912337    440329  48.26%       255
+     M6        593530    257425  43.37%       667
+     M7        618638    129384  20.91%        90
+     Total    5099412   2564854  50.30%      3124
+
+   Overflow by region (429 congested edges; horizontal/vertical, north row first)
+                             x 0-59        x 59-118       x 118-177       x 177-236
+     y   118-177                 0/0            29/0             5/0             0/0
+     y    59-118                 0/0           101/0           291/1             0/0
+     y     0-59                  0/0             7/0            74/1             6/2
+
+Nearly all overflow is horizontal, on M4 and M6, in the middle third of the die. The nets listed on the
+congested edges are mostly the slot state's gated clock nets (``u_slot_state.g_slot[*].gated_clk`` and the
+``clk_gate_*`` nets of their buffers): each of the 512 slot gates drives 11 registers spread over a median
+half-perimeter of 118 um, routed on M4 and above.
+
+2. The grid's share of the routing tracks
+=========================================
+
+For each routing layer, the share of its track length that the power grid takes was measured on the floorplan
+database: a track is blocked wherever a grid wire or via pad lies within the layer's width and spacing of it.
+
+.. list-table:: Share of each layer's track length taken by the grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch (um)
+     - Grid of R21
+     - Grid of R22
+   * - M2
+     - horizontal
+     - 0.036
+     - 10.8%
+     - 10.8%
+   * - M3
+     - vertical
+     - 0.036
+     - 1.0%
+     - 1.0%
+   * - M4
+     - horizontal
+     - 0.048
+     - 1.8%
+     - 1.8%
+   * - M5
+     - vertical
+     - 0.048
+     - 13.7%
+     - 13.7%
+   * - M6
+     - horizontal
+     - 0.064
+     - 28.2%
+     - 18.8%
+   * - M7
+     - vertical
+     - 0.064
+     - 22.0%
+     - 13.3%
+
+M2 carries the cell rails, and the via stacks from M2 to M5 take little of M3 and M4. The grid's largest shares
+are on M6 and M7, the layers that only carry current from the M5 straps up to M8.
+
+Grid variants were built on the R21 routed database (signal wires removed in the session) and their static drop
+estimated with each instance at its power in the sign-off run's power report (81.7 mW in all), the bumps as
+sources, and each layer's sheet resistance taken from the kit's resistance per micron at minimum width. This
+estimate reads more drop than sign-off (2.24% against 1.29% on VDD for the R21 grid), so it serves to compare
+variants. M5 keeps 0.120 um straps every 2.7 um in every variant: the rails need a via stack that often, and a
+0.024 um M5 strap left the rails between the west macros without vias.
+
+.. list-table:: Static drop estimate of grid variants (worst VDD and VSS drop in % of 0.70 V)
+   :header-rows: 1
+
+   * - Variant
+     - M6 width / pitch (um)
+     - M7 width / pitch (um)
+     - Corridor keep-out
+     - VDD
+     - VSS
+   * - R21 grid
+     - 0.288 / 2.7
+     - 0.544 / 5.4
+     - to the stage edge
+     - 2.24
+     - 4.07
+   * - corridor only
+     - 0.288 / 2.7
+     - 0.544 / 5.4
+     - two rows short
+     - 2.24
+     - 1.90
+   * - M6 narrow
+     - 0.160 / 2.7
+     - 0.544 / 5.4
+     - two rows short
+     - 2.58
+     - 2.23
+   * - M6 sparse
+     - 0.288 / 5.4
+     - 0.544 / 5.4
+     - two rows short
+     - 2.74
+     - 2.30
+   * - **R22 grid**
+     - **0.160 / 2.7**
+     - **0.288 / 5.4**
+     - **two rows short**
+     - **2.60**
+     - **2.32**
+   * - M7 narrower
+     - 0.160 / 2.7
+     - 0.160 / 5.4
+     - two rows short
+     - 2.78
+     - 2.49
+   * - M7 sparse
+     - 0.160 / 2.7
+     - 0.288 / 8.1
+     - two rows short
+     - 2.81
+     - 2.63
+   * - M6 and M7 sparse
+     - 0.160 / 5.4
+     - 0.288 / 10.8
+     - two rows short
+     - 3.77
+     - 3.32
+
+A 0.032 um M6 strap lost its vias to M5. The R22 grid frees a third of the M6 and M7 tracks that the grid took,
+for a 16% higher drop estimate. Scaled by the estimate's ratio to sign-off on the R21 grid, it should read about
+1.5% at sign-off, against the 2.4% limit.
+
+3. The VSS drop spot at the north stage
+=======================================
+
+Sign-off read the worst VSS drop of R21 (24.4 mV, 3.48%) on the M1 rail at y = 162.0 um, between x = 64 and
+69 um, in the pass-through corridor. That rail is the lower edge of the north stage. The corridor's M5 and M7
+keep-out ran up to the stage's edge, so the straps of the stage stopped above the rail and pdngen reported
+``PDN-0110 No via inserted between M5 and M6`` along that edge. The rail was fed only from the corridor's two
+sides, 18 um apart, and its middle read the drop. Away from the corridor the worst VSS drop was 11.2 mV. The
+keep-out now stops two rows short of each stage, so that the stage's straps reach its edge rail. With that
+change alone the estimate's worst VSS drop fell from 4.07% to 1.90% and the warnings were gone.
+
+4. Placement estimate against the routed design
+===============================================
+
+Every endpoint of the R21 sign-off run was timed at SS in func mode on three databases of the same netlist:
+(a) after the tree stage, with the placement estimate, (b) on the global route, with its estimate, and (c) on
+the detailed route, with its extraction (``5_route.spef``, before the threshold swaps). All 38,343 endpoints
+matched by name, since no stage between them adds or removes a cell. Each session read one corner and gave the
+flow's own worst slack: -50.4 ps (a), -391.0 ps (b) and -551.3 ps (c). The scripts are in ``flow/analysis``.
+
+.. list-table:: Slack difference between the stages (ps)
+   :header-rows: 1
+
+   * - Endpoints
+     - (c) - (a), mean / standard deviation
+     - (c) - (b), mean / standard deviation
+   * - 50 worst routed
+     - -415.9 / 53.0
+     - -108.2 / 42.2
+   * - 50 spread over the rest
+     - -40.6 / 70.6
+     - -13.6 / 22.5
+   * - all 38,343
+     - -33.8 / 53.0
+     - -12.6 / 24.2
+
+The 50 worst routed endpoints averaged +1.4 ps at (a), since the tree stage's repair had brought them to zero,
+and -414.6 ps at (c). The ten worst all start at ``u_gstate.refill_slot[3]``. For the worst path of each of
+the 19 worst startpoints, the loss from (a) to (c) was split into launch, cell, wire and capture terms.
+
+.. list-table:: Worst paths, slack at each stage and where path 1 and 13 lost it (ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - (a)
+     - (b)
+     - (c)
+     - Launch
+     - Cells
+     - Wires
+   * - ``u_gstate.refill_after_q[3]``
+     - 42.3
+     - -359.2
+     - -551.3
+     - -17.2
+     - -212.5
+     - -359.8
+   * - ``u_gstate.refill_slot[4]``
+     - 30.1
+     - -391.0
+     - -521.9
+     - -17.2
+     - -191.6
+     - -359.4
+   * - ``u_tscan.slot_open``
+     - 1.5
+     - -307.2
+     - -405.5
+     - -18.4
+     - -321.5
+     - -81.0
+   * - ``u_journal.u_bank1_m0/addr_in[4]``
+     - -15.0
+     - -251.0
+     - -400.1
+     - -227.2
+     - -54.5
+     - -105.0
+
+A handful of detoured nets cost most of it, each through its own wire delay and through the slew it hands the
+next cell. On the worst path the net ``_040167_`` (Steiner length 63 um) was routed in 246 um: its capacitance
+went from 10.9 to 47.3 fF, its wire delay from 14 to 173 ps, its slew from 46 to 519 ps, and the ``OR4x2`` behind
+it from 57 to 156 ps, 258 ps of the path's 594. The global route already showed the detour (44 fF). The journal
+address paths lose 227 ps at launch, in the clock of the intake's third-stage registers (section 5).
+
+Over all 108,794 signal nets the extracted capacitance was 1.30 times the placement estimate and the resistance
+1.34 times (1.36 and 1.12 for nets over 50 um), most of the extra resistance in short nets, from pin access and
+vias. Fitted per micron of Steiner length, the wires carry 0.2252 fF/um and 44.57 ohm/um, against the kit's
+0.1733 fF/um and 32.3 ohm/um. With the fitted values on the same database, (c) - (a) over all endpoints became
+0.1 ps (standard deviation 38.6 ps), but the 50 worst stayed 266.8 ps optimistic, since no per-micron value
+models a detour. The placement stages now use the fitted values (``set_rc`` in ``flow/scripts/stage.tcl``). What
+is left of the gap on the worst paths is the route's detours, which section 1's overflow explains.
+
+5. Gated clock trees
+====================
+
+All 660 clock gates of clk sit directly below the free tree. The following table gives each family's registers,
+their spread, the tree buffers below each gate, and the register clock arrivals at SS after the tree stage (a)
+and on the final database with its extraction (c). Arrivals are nominal, without the derates, as the project's
+clock check reads them.
+
+.. list-table:: Gate families of clk, R21
+   :header-rows: 1
+
+   * - Family
+     - Gates
+     - Registers a gate
+     - Register spread, median half-perimeter (um)
+     - Buffers a gate
+     - Arrivals (a) (ps)
+     - Arrivals (c) (ps)
+     - Worst register clock slew (c) (ps)
+   * - intake third stage
+     - 1
+     - 304
+     - 245
+     - 23
+     - 446 to 467
+     - 494 to 672
+     - 68.5
+   * - slot state
+     - 512
+     - 11
+     - 118
+     - 2
+     - 340 to 395
+     - 352 to 578
+     - 469.8
+   * - intake, other stages
+     - 6
+     - 262 to 299
+     - 77
+     - 18
+     - 414 to 490
+     - 414 to 541
+     - 64.8
+   * - framers
+     - 12
+     - 64 to 320
+     - 108
+     - 15
+     - 381 to 452
+     - 383 to 457
+     - 75.9
+   * - group state (retire, chain, stamp, limit)
+     - 4 x 32
+     - 26, 53, 9, 9
+     - 103, 120, 25, 8
+     - 3, 5, 1, 1
+     - 321 to 405
+     - 325 to 458
+     - 201.2
+   * - retransmit lines
+     - 1
+     - 256
+     - 94
+     - 16
+     - 417 to 427
+     - 457 to 470
+     - 61.5
+   * - free registers
+     - \-
+     - 3,815
+     - 395
+     - 431
+     - 351 to 386
+     - 357 to 436
+     - 137.2
+
+Removing the family that narrows the spread most, one at a time, ranks the causes of the 347.4 ps of routed
+skew: the intake third stage (to 253.1 ps), the slot state (215.9 ps), the other intake stages (144.6 ps), then
+the group-state limit and stamp gates (112.2 ps). The free registers alone spread over 78.5 ps. After the tree
+stage the skew was already 168.8 ps, led by the intake second stage, 104 ps after the latest free register.
+
+The intake third stage spread from 21 ps after the tree stage to 178 ps routed: two of its leaf buffers, about
+66 um from the buffer that drives them, saw 481 and 518 ps of input slew routed (85 ps on the estimate). The slot
+gates drive two buffers each, and the net from the gate to its buffers already had a median slew of 133 ps after
+the tree stage, where the stage's sizing checks only the register pins against 75 ps. Routed, that net read a
+median of 184 ps and up to 476 ps, and it holds 61 of the slot family's 66 tree pins over 320 ps.
