@@ -14,6 +14,7 @@ SIGNOFF_CONFIG := signoff/figbird_rce.toml
 include flow/synth.mk
 include flow/checks.mk
 include flow/analysis.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Kit
