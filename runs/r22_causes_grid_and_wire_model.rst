@@ -335,3 +335,70 @@ The intake third stage spread from 21 ps after the tree stage to 178 ps routed: 
 gates drive two buffers each, and the net from the gate to its buffers already had a median slew of 133 ps after
 the tree stage, where the stage's sizing checks only the register pins against 75 ps. Routed, that net read a
 median of 184 ps and up to 476 ps, and it holds 61 of the slot family's 66 tree pins over 320 ps.
+
+6. Run 1: the R21 netlist on the new grid and wire model
+========================================================
+
+The netlist of R21 was placed, given its trees and globally routed with the R22 grid, the corridor change and the
+fitted wire model, on the flow of 03abc21 (the layer-assigned global route included). The floorplan check passed
+once its corridor test allowed the straps two rows into the corridor. The placed congestion route had no overflow.
+
+.. list-table:: Global route of R21 and of run 1 (slack at SS in ps, hold at SS and FF)
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - Placement wire
+     - Setup after the trees
+     - Setup on the global route
+     - Hold on the global route
+     - Overflow
+   * - R21 sign-off run
+     - R21
+     - kit
+     - -50.4
+     - -391.0
+     - -103.6 / -121.3
+     - 3,124 (M4 2,031, M6 667)
+   * - R21 run 1 (layer-assigned route on R20's trees)
+     - R21
+     - kit
+     - -50.4
+     - -365.0
+     - -34.3 / -66.6
+     - 1,697
+   * - R22 run 1
+     - R22
+     - fitted
+     - -215.8
+     - -282.3
+     - -54.3 / -76.0
+     - 747 (M4 183, M5 429, M6 34)
+
+.. code-block:: text
+
+   Overflow by layer (R22 run 1)
+     layer   resource    demand   usage  overflow
+     M2        882714    494545  56.03%        57
+     M3       1174386    737587  62.81%         5
+     M4        917545    459918  50.12%       183
+     M5        912304    398656  43.70%       429
+     M6        661718    284802  43.04%        34
+     M7        686639    183151  26.67%        39
+     Total    5235306   2558659  48.87%       747
+
+   Overflow by region (148 congested edges; horizontal/vertical, north row first)
+                             x 0-59        x 59-118       x 118-177       x 177-236
+     y   118-177                 0/0             5/0             2/0             0/0
+     y    59-118                 0/0            22/0            86/0             0/0
+     y     0-59                  0/0             1/0            21/8            36/8
+
+M6 gained 68,188 units of resource and its overflow fell from 667 to 34. M4 fell from 2,031 to 183. With the fitted
+wire, the tree stage reads -215.8 ps where it read -50.4 ps, and the global route loses only 66 ps more, against
+341 ps in R21, so the placement stages now see most of what routing costs. The tree stage's setup repair stalled
+on the refill loop and on ``u_gstate.g_group[*].count_q``. The worst count path at the tree stage starts at
+``u_intake.lookup_hot[25]``, a register of an intake gated tree clocked at 503 ps, and ends at a group-state
+register clocked at 352 ps: 151 ps of the path's 203 ps miss is that skew. On the global route the worst setup
+endpoints are the journal and dependency-table macro inputs driven from the intake's third stage, and the refill
+loop. Hold misses sit on scan inputs of slot-state registers behind their gates. The detailed route was not run,
+since the global route overflows and misses setup by 30% of the period.

@@ -80,53 +80,28 @@ foreach inst [$block getInsts] {
     }
 }
 
-set utilization 0.53
-set aspect      [expr {4.0 / 3.0}]
+# The outline was frozen at RTL freeze, from the first scan netlist at 53%
+# utilization and an aspect of 4:3. Rows and M2 tracks repeat every 0.27 um
+# and M4 tracks every 0.048 um, so the core height and its bottom edge are
+# whole 2.16 um steps, and the journal rows flush with both core edges keep
+# their pins on M4 tracks. A later netlist is placed in the same outline.
+set die_width   236.250
+set die_height  177.120
+set side_margin 2.484
 set margin      2.16
 set site_width  0.054
 set row_height  0.27
-set tap_master  [$db findMaster $::env(TAP_CELL)]
-set tap_size    [expr {[microns [$tap_master getWidth]] * $row_height}]
-
-# Taps: an endcap at both ends of every row and about one tap every 25 um of
-# row. Two passes settle the estimate.
-set tap_area 0.0
-foreach pass {1 2} {
-    set core_area   [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
-    set b           [expr {2.0 * $margin * ($aspect - 1.0)}]
-    set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-    set core_width  [expr {$core_area / $core_height}]
-    set tap_area    [expr {$core_height / $row_height * ($core_width / 25.0 + 2.0) * $tap_size}]
-}
-
-# Rows and M2 tracks repeat every 0.27 um and M4 tracks every 0.048 um, so the
-# core height and its bottom edge are whole 2.16 um steps, and the journal
-# rows flush with both core edges keep their pins on M4 tracks. The side
-# margins (whole 0.108 um steps) then bring the die to 4:3.
-set best 1e9
-foreach height [list [expr {[snap_up $core_height 2.16] - 2.16}] [snap_up $core_height 2.16]] {
-    set width  [snap [expr {$core_area / $height}] $site_width]
-    set side   [expr {max($margin, [snap [expr {(($height + 2 * $margin) * $aspect - $width) / 2}] 0.108])}]
-    set error  [expr {abs(($width + 2 * $side) / ($height + 2 * $margin) - $aspect)}]
-    if {$error < $best} {
-        set best        $error
-        set core_height $height
-        set core_width  $width
-        set side_margin $side
-    }
-}
-set die_width  [expr {$core_width + 2 * $side_margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_x0    $side_margin
-set core_y0    $margin
-set core_x1    [expr {$side_margin + $core_width}]
-set core_y1    [expr {$margin + $core_height}]
+set core_x0     $side_margin
+set core_y0     $margin
+set core_x1     [expr {$die_width - $side_margin}]
+set core_y1     [expr {$die_height - $margin}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
 puts "Die size"
 puts [format "  standard cells, scan netlist  %10.1f um2" $cell_area]
-puts [format "  taps (estimate)               %10.1f um2" $tap_area]
 puts [format "  macros                        %10.1f um2" $macro_area]
-puts [format "  core at %.0f%% utilization      %10.1f um2" [expr {$utilization * 100}] $core_area]
+puts [format "  core utilization              %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "  core                          %10.3f x %.3f um" $core_width $core_height]
 puts [format "  die, margins %.3f and %.3f  %10.3f x %.3f um, aspect %.4f" \
     $side_margin $margin $die_width $die_height [expr {$die_width / $die_height}]]
