@@ -340,7 +340,7 @@ foreach flops [list $north_flops $south_flops] {
 # below pt_in[i] (above pt_out[i]). Flops take every second row, leaving the
 # row beside each for its reset gate and buffers.
 set flop_width   [microns [[[lindex $north_flops 0] getMaster] getWidth]]
-set endcap       [microns [$tap_master getWidth]]
+set endcap       [microns [[$db findMaster $::env(TAP_CELL)] getWidth]]
 set usable       [expr {$corridor - 2 * $endcap}]
 set columns      [expr {int(floor($usable / $flop_width))}]
 set depth        [expr {int(ceil(288.0 / $columns))}]
