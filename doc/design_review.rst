@@ -8,12 +8,13 @@ Figbird-RCE Design Review
 The architecture plan was reviewed before any design work by reviewers who had no part in it and who worked from
 the requirements and the plan alone. They worked concrete cases through the plan step by step and reported only
 faults that they could show. Their findings are DR-1 to DR-10. A second reading of the plan found six more cases,
-R2-1 to R2-6. Every fix below is part of the Figbird-RCE Specification and the Figbird-RCE Interface document.
-The runs named in the last column are the testbench runs (``+test=NAME``), the protocol models of ``model/``
-(``make model``), the floorplan check in CI and the records in ``runs/``. The testbench has twelve runs:
-``workload``, ``latency``, ``resets``, ``retx``, ``acks``, ``backpressure``, ``bist``, ``config``, ``longwrite``,
-``fulljournal``, and ``random`` with seeds 1 and 2. A bench case written for a finding is named by its task, with
-its run in parentheses.
+R2-1 to R2-6. The last change of section 4 was read against the Figbird-RCE Specification apart from its design,
+which gave R3-1 and R3-2. Every fix below is part of the Figbird-RCE Specification and the
+Figbird-RCE Interface document. The runs named in the last column are the testbench runs (``+test=NAME``), the
+protocol models of ``model/`` (``make model``), the unit tests of ``tests/unit``, the floorplan check in CI and the
+records in ``runs/``. The testbench has twelve runs: ``workload``, ``latency``, ``resets``, ``retx``, ``acks``,
+``backpressure``, ``bist``, ``config``, ``longwrite``, ``fulljournal``, and ``random`` with seeds 1 and 2. A bench
+case written for a finding is named by its task, with its run in parentheses.
 
 2. Findings
 ===========
@@ -146,6 +147,30 @@ The findings, their fixes and the runs that cover them are given in the followin
      - The scanner skips the slot that the engine holds and discards its reads of that slot issued before the
        write-back. Naks may still ask for a retransmission.
      - ``retx_case_resend_sweep`` (``retx``), pipeline model
+   * - R3-1
+     - DRAIN is written, and ``apb_rst_n`` falls 5 ns before the end of a 40 ns core reset. The core takes the
+       settings request of the core reset before the APB reset clears the registers, so its copy keeps DRAIN and
+       the written flag, and the drain counts the old DRAIN without waiting for a DRAIN write. An APB reset alone
+       during the drain does the same. The specification said that the drain waits for a DRAIN write after a
+       joint reset.
+     - medium
+     - None in the RTL. The kept value is one that software wrote, so the drain of zero length of R2-5 does not
+       return. The rule is stated: the drain waits for a DRAIN write when ``apb_rst_n`` falls 40 ns or more before
+       ``rst_n`` rises, counts the DRAIN written before when it falls after ``rst_n`` rises, and either may be seen
+       in between.
+     - message model (``messages_reset``), unit test of the APB registers, which sweeps the fall of
+       ``apb_rst_n`` from 5.6 ns before to 69.3 ns after the fall of ``rst_n``
+   * - R3-2
+     - A 40 ns core reset whose first sample is lost in the synchronizer of the APB side. The settings request is
+       raised up to 10 ns after ``rst_n`` rises, and the copies are loaded on the 13th core edge after the reset
+       instead of the 4th. The drain starts up to nine cycles late and can end after the stated bound of
+       1,048,564 cycles.
+     - low
+     - The later start is stated, and the bound becomes 1,048,574 cycles, which also allows for a lost sample in
+       the core's request synchronizer. The reset minimum stays at 40 ns, because the intake stays closed until
+       the drain has ended.
+     - unit test of the APB registers, which models the lost sample and sees the drain start in the 13th cycle at
+       the latest
 
 3. Observations
 ===============
@@ -173,8 +198,9 @@ The review also noted three points without a failing case. They are given in the
 4. Changes Since the Review
 ===========================
 
-The following changes to the architecture were made after the first synthesis and have not yet had a review of
-their own. Each is stated in the Figbird-RCE Specification, and the bench runs named pass with it.
+The following changes to the architecture were made after the first synthesis. The last was read against the
+specification (section 1), and the others have not yet had a review of their own. Each is stated in the Figbird-RCE
+Specification, and the bench runs named pass with it.
 
 .. list-table::
    :header-rows: 1
@@ -198,11 +224,16 @@ their own. Each is stated in the Figbird-RCE Specification, and the bench runs n
    * - The APB response is registered, with one wait state on every access.
      - A path from an APB input to an APB output has no time in shift mode.
      - ``config``, ``bist``, ``resets``
+   * - Skip links two lines ahead, a successor lookup over three cycles (issue, pick within clusters of 16 slots,
+       answer) that looks up a group's fourth line, and the core's own copies of DRAIN, RETRY and TIMEOUT.
+     - The one-cycle successor lookup was the worst setup path of every routed database, each slot's link
+       registers were placed about 100 um apart, and an APB reset changed the settings under a running core.
+     - ``random``, ``longwrite``, ``resets``, unit test of the APB registers
 
 5. Weaknesses Found in Verification
 ===================================
 
-Two more weaknesses were found after the review. They are given in the following table in the form of
+Six more weaknesses were found after the review. They are given in the following table in the form of
 section 2.
 
 .. list-table::
@@ -221,9 +252,10 @@ section 2.
      - low
      - None. A reader is served within 22 cycles of waiting (Figbird-RCE Specification, section 3.2), so the
        counters never pass 22, but the design relies on that bound.
-     - ``fulljournal_lost_ack`` (``fulljournal``) with one bank full. No check reads the counters, and a mutant
-       whose ``scan_wait`` counts to 31 after reset and stays there, which removes the scanner's stall, is not
-       caught.
+     - ``fulljournal_lost_ack`` (``fulljournal``) with one bank full. The lost line is the only line of its group,
+       so only the scanner's own intake stall lets it be read, and its resend must meet the timeout bound of the
+       Figbird-RCE Interface document, section 6. A ``scan_wait`` that counts to 31 after reset and stays there
+       misses the bound, as the fault ``scanner_wait_stuck`` of the sign-off configuration shows.
    * - V-2
      - After a BIST run the settings words read 0, but every group keeps the limit mirror that it had. GCFG then
        does not show the limit in force, and a disabled group with limit 5 still holds 5 lines behind a full
@@ -232,3 +264,39 @@ section 2.
      - None in the RTL. The Figbird-RCE Interface document states the behaviour (section 8), and software writes
        each group's settings word after BIST, which sets the enable and the limit together.
      - ``bist_kept_limit`` (``bist``), at limits 5 and 2
+   * - V-3
+     - With RETRY 1 and TIMEOUT 1 in force, an APB reset alone makes RETRY and TIMEOUT read 3 and 0x100C, while a
+       nakked line still fails its group after one resend. No register shows the settings that the core applies,
+       so software that reads them back after the reset is misled.
+     - low
+     - None in the RTL. Software keeps its own record of DRAIN, RETRY and TIMEOUT and writes the three registers
+       again after an APB reset, which also sets the DRAIN written flag that the next core reset waits for.
+     - ``resets_kept_settings`` (``resets``)
+   * - V-4
+     - No run of the testbench notices a line that retires in the cycle of its own table write. With the second
+       line's written flag held at 1, lines of disabled and failed groups retire a cycle early, and ``random``
+       seeds 1 and 2 show other completion cycles and tags at the pins, yet every run passes. The three mutants
+       that survive on the three-cycle lookup (the table write's slot compares at the head and at the second line,
+       and the third line's written flag) change nothing at the pins, since the table write follows the stamp by
+       exactly two cycles in stamp order, and a line stamped third reaches the head three cycles after its stamp
+       at the earliest.
+     - medium
+     - Open. The testbench needs a check that no slot retires before the cycle after its table write, and a check
+       of the retire cycle of unsent and failed lines against the reference model. ``rce_gstate`` also relies on
+       a waiting fourth line being answered in its issue's answer cycle, which no assertion states, and its
+       comment says "this cycle or the next".
+     - mutants (29 of 30 and 18 of 20 caught, the three survivors above)
+   * - V-5
+     - The pipeline model of ``model/`` keeps a plain next-slot link per line and an outstanding limit of three, so
+       it does not cover the skip links and the three-cycle lookup of section 4, which read protocol state and
+       write it later.
+     - medium
+     - Open: the model needs the skip links, the lookup's three stages and groups of four or more lines.
+     - \-
+   * - V-6
+     - Random stimulus with seeds outside the testbench's runs fails with "line seq N of an enabled group was never
+       sent" (seeds 6 and 10, seed 10 also on the RTL before section 4's last change), and a stress run of one to
+       four groups with RETRY 1 fails with "status outside the expected set" at seed 40 on the changed RTL only.
+     - not yet known
+     - Open: each failure is to be sorted into a testbench or an RTL fault.
+     - \-

@@ -41,9 +41,9 @@ The chip must provide the clocks and resets in the following table.
 In scan shift all three clock ports carry the 100 MHz tester clock as one synchronous clock, and ``scan_en`` is 1.
 In functional and BIST operation ``scan_en`` must be 0.
 
-An APB reset alone returns RETRY and TIMEOUT to their reset values under a running core, while the core expects
-them to change only when no line is held. The APB reset should therefore be asserted together with the core
-reset, or while no line is held.
+An APB reset alone may be asserted under running traffic. The core keeps working with its own copies of DRAIN,
+RETRY and TIMEOUT, while the registers read their reset values until software writes them again (Figbird-RCE
+Interface document, section 9.4).
 
 3. Port Budgets
 ===============
@@ -99,7 +99,8 @@ After power-up, software must bring the block up in the following order:
 
 After a core reset alone, DRAIN is kept and the drain runs by itself. Every group is disabled, so step 5 must be
 repeated, and writes that were in flight must be sent again because they get no completion. After an APB reset,
-steps 3 and 4 must be repeated, or the next core reset will keep the intake closed.
+steps 3 and 4 must be repeated, or the next core reset will keep the intake closed and return RETRY and TIMEOUT to
+their reset values. While lines are held, TIMEOUT must be written with the EPOCH_SHIFT already in force.
 
 A failed group is cleared by a write of its number to GCLEAR. The clear takes effect once the group holds no lines,
 and GSTAT shows whether it is still pending.

@@ -451,7 +451,8 @@ word.
 The register file is an APB slave on ``apb_clk`` with 32-bit words. The response is registered, so that no path
 runs from an APB input to an APB output. Registers in the APB domain answer after one wait state, and a write to
 them takes effect at the end of the cycle in which ``apb_pready`` is 1. Registers in the core domain hold
-``apb_pready`` low while the request crosses to the core and back, and then answer one cycle later.
+``apb_pready`` low while the request crosses to the core and back, and then answer one cycle later. A copy of
+DRAIN, RETRY or TIMEOUT that is still on its way to the core (section 9.4) crosses first.
 The outcomes of the accesses that fail are given in the following table. A failed access ends with
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and its write has no effect unless the table says otherwise.
 
@@ -576,18 +577,22 @@ The fields that need more than the map are given in the following table.
    * - Field
      - Behaviour
    * - DRAIN[15:0]
-     - After a core reset every ack is dropped until the drain has ended. The drain lasts DRAIN x 16 + 1 core
-       cycles, counted from the second core cycle after the reset or, if later, from the first DRAIN write since
-       the last APB reset as seen through its synchronizer (Figbird-RCE Specification, section 6.3). ``wr_tready``
-       is low throughout and can rise two cycles after the last cycle of the drain. With DRAIN written before the
-       reset, the drain ends at most 1,048,562 cycles (989 us) after it.
+     - After a core reset every ack is dropped until the drain has ended. The drain lasts DRAIN x 16 + 1 core cycles
+       and is counted with the core's copy of DRAIN (section 9.4). It starts in the fourth core cycle after the
+       reset when that copy holds a written value, and otherwise in the first cycle after the next DRAIN write has
+       reached the core. Lost synchronizer samples can delay the start to the 14th cycle (Figbird-RCE Specification,
+       section 6.3). ``wr_tready`` is low throughout and can rise two cycles after the last cycle of the drain. With
+       DRAIN written before the reset, the drain ends at most 1,048,574 cycles (989 us) after it.
    * - DRAIN[31]
-     - Set by a DRAIN write, cleared by APB reset.
+     - Set by a DRAIN write, cleared by APB reset. The core's copy of it is kept through an APB reset alone
+       (section 9.4).
    * - RETRY[2:0]
-     - A write of 0 stores 1. Changed only while no line is held or during core reset.
+     - A write of 0 stores 1. RETRY can be written while lines are held, and the core applies the new value from
+       its next decision to send a line again or fail its group.
    * - TIMEOUT[3:0]
-     - EPOCH_SHIFT. A write below 9 stores 9. Changed only while no line is held or during core reset. The reset
-       value 12 gives epochs of 4,096 cycles.
+     - EPOCH_SHIFT. A write below 9 stores 9. It must be changed only while no line is held or during core reset,
+       because the epochs already stored for held lines count in the old epoch length. The reset value 12 gives
+       epochs of 4,096 cycles.
    * - TIMEOUT[13:8]
      - TIMEOUT in epochs. A write of 0 stores 1. The reset value is 16.
    * - ENGINE[10]
@@ -618,6 +623,42 @@ The fields that need more than the map are given in the following table.
      - write-error bits, [29] for status bit 0 and [30] for status bit 1
 
 DRAIN, RETRY and TIMEOUT keep their values through a core reset.
+
+9.4 Settings in the Core
+------------------------
+
+The core works with its own copies of DRAIN (DRAIN[31] included), RETRY and TIMEOUT. Outside a core reset, a write
+to DRAIN or TIMEOUT is copied into the core within 8 ``apb_clk`` cycles after the cycle in which ``apb_pready`` is
+1, and within 4 core cycles of that edge when no other copy or core-domain access is crossing and no synchronizer
+loses a sample. A write to RETRY is copied with the next write to DRAIN or TIMEOUT. Otherwise it is copied within 8
+``apb_clk`` cycles after the next access of any other kind starts, a read of RETRY included, or after the second
+idle bus cycle. Every write is in force in the core before any core-domain register access that starts after the
+write is answered.
+
+A core reset returns the copies to the reset values of section 9.2, and the three registers are copied again as the
+reset ends, in time for the drain to start in the fourth core cycle after the reset. If the APB side's synchronizer
+loses the first sample of a core reset shorter than 50 ns, the copy can follow up to 10 ns after ``rst_n`` rises,
+and the drain then starts as late as the 13th cycle. A lost sample in the core's request synchronizer adds one cycle
+to either figure.
+
+An APB reset alone leaves the copies as they are. The core then keeps working with its DRAIN, RETRY and TIMEOUT
+while the registers read their reset values, until software writes them or a core reset copies them again. A write
+that an APB reset meets may or may not reach the core. An APB reset that overlaps the end of a core reset clears the
+copies only if it takes effect before the core has taken the copy request that follows the core reset. The outcomes
+are given in the following table, with the copies either all at their reset values or all kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - ``apb_rst_n`` falls
+     - Core copies after both resets
+   * - 40 ns or more before ``rst_n`` rises, a joint reset asserted together included
+     - reset values, so the drain waits for a DRAIN write
+   * - less than 40 ns before ``rst_n`` rises
+     - free, either reset values or the values copied at the end of the core reset
+   * - after ``rst_n`` rises, during the drain included
+     - the values copied at the end of the core reset, so the drain counts the DRAIN written before
 
 10. Outputs at Reset and While Idle
 ===================================
@@ -717,6 +758,12 @@ that either order may be seen and a test must accept both.
      - APB-domain registers work. Core-domain registers fail (section 9.1).
    * - an APB reset during a core-register access
      - The access ends unanswered. The request completes in the core, and its response is dropped.
+   * - an APB reset while the core runs, lines are held or the drain is counted
+     - The core keeps its copies of DRAIN, RETRY and TIMEOUT (section 9.4).
+   * - an APB reset that overlaps the end of a core reset
+     - The core copies are cleared or kept as section 9.4 gives, by when ``apb_rst_n`` falls.
+   * - a DRAIN, RETRY or TIMEOUT write and a core-domain register access that starts after it ends
+     - The write is in force in the core before the access is answered.
    * - a DRAIN write while a drain is being counted
      - Whether that drain uses the old or the new value is free.
    * - a core reset in the middle of a line on a link

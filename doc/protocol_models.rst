@@ -23,7 +23,9 @@ entry with its retry count. A stamp and its table write are separate steps, as
 are the engine's take of a slot and its send with write-back. The transport
 holds acks filed under the slot tag that they echo. It delays, loses,
 duplicates and reorders them, and returns stale ones. Core reset, APB reset,
-the DRAIN write and the end of the drain are steps of their own.
+the DRAIN write and the end of the drain are steps of their own. The DRAIN
+written flag is held twice, in the register and in the core's copy, which the
+core reset loads from the register and the APB reset leaves alone.
 
 Every ack that reaches the engine is classified. It is live for the line that
 its slot holds, or it is dropped as stale, duplicate, for an unsent line or
@@ -133,26 +135,27 @@ pipeline_epochs        Real epochs, one line held at once, one ack in flight, no
 4. Results
 ----------
 
-The runs below used rumur 2025.02.02 with four threads. Each run with the
-engine's rules passed, and the whole ``make model`` took about 14 minutes.
+The runs below used rumur 2025.02.02 with four threads on a shared machine.
+Each run with the engine's rules passed, and the whole ``make model`` took
+about 18 minutes.
 
 =====================  ==========  =======  ===========
 Run                    States      Seconds  Drain check
 =====================  ==========  =======  ===========
-messages_traffic        1,381,774       96  yes
-messages_reset            636,104       53  yes
-messages_writes         4,959,155      107  no
-pipeline_lines          4,268,400      139  no
-pipeline_channels         395,872       73  yes
-pipeline_writes         2,329,088       96  no
-pipeline_epochs         3,633,664      122  no
+messages_traffic        1,381,774      108  yes
+messages_reset            636,126       55  yes
+messages_writes         4,959,155      150  no
+pipeline_lines          4,268,400      159  no
+pipeline_channels         395,872       89  yes
+pipeline_writes         2,329,088      142  no
+pipeline_epochs         3,633,664      180  no
 =====================  ==========  =======  ===========
 
 5. The plan's rules against the engine's
 ----------------------------------------
 
 Each rule that the second review changed is a switch in the models. With the
-plan's rule each run below fails within 9,000 states, and with the engine's
+plan's rule each run below fails within 13,000 states, and with the engine's
 rule it passes.
 
 =====  ===================================  ===========================  ==========================================================
@@ -246,7 +249,11 @@ must state them.
 * Two channels that carry the same group and sequence number in one cycle count
   once, for the lowest channel, and an ack or nak is checked against the state
   before the cycle's stamp and retirement.
-* An APB reset during the drain restarts the wait for DRAIN to be written.
+* An APB reset clears DRAIN and its written flag in the registers but not the
+  core's copy, which is loaded from the registers as a core reset ends. An APB
+  reset that comes after that load, during the drain for example, leaves the
+  drain counting the DRAIN written before. Only one that comes before the load
+  makes the drain wait for a new DRAIN write.
 * The transport must not return an ack more than 65,024 stamps of its group
   after the line was stamped (one lap of the 16-bit sequence number less the
   512 slots), because an older ack can fall into the window again.
@@ -302,18 +309,19 @@ short timeout means EPOCH_SHIFT 9 and TIMEOUT 1.
    completion queue for 2,000 cycles. None may be sent, and each completes
    with 10.
 4. At a short timeout, the first line of group 0 is never answered, so the
-   other 255 lines of group 0, which share its bank, are acked but can't
-   retire. The intake then writes the other bank in every cycle under traffic
-   over groups 2 to 15, and one line of group 5 loses its first ack. Its
-   retransmission must be presented within (TIMEOUT + 2) x 2^EPOCH_SHIFT +
-   512 x 34 cycles of its first beat 0, that is 18,944 cycles. Note that this
-   is looser than the interface's bound of (TIMEOUT + 26) x 2^EPOCH_SHIFT
-   cycles to the mark (13,824 cycles), so a sweep up to about ten epochs
-   slower than the specification's would still pass. The case is not run at
-   TIMEOUT 63, because the line can't time out before 63 x 512 = 32,256
-   cycles, about 4.5 s of the bench's 40 s budget. At the largest timeout only
-   the absence of epoch aliasing is checked, by the scaled ``pipeline_epochs``
-   run.
+   other lines of group 0 are acked but can't retire, and the case fails
+   unless they fill one bank with 256 lines. The intake then writes the other
+   bank in every cycle under traffic over groups 2 to 14, and a one-line write
+   to group 15 loses its first ack. It must sit in the open bank, and it is
+   the only line of its group, so only the scanner's own intake stall lets it
+   be read. Its retransmission must be presented no earlier than TIMEOUT x
+   2^EPOCH_SHIFT - 1 and no later than (TIMEOUT + 26) x 2^EPOCH_SHIFT + 128
+   cycles after its first beat 0, which is the interface's bound to the mark
+   plus two passes of the retransmit engine, since the engine may first have
+   to finish the blocked head line. The case is not run at TIMEOUT 63, because
+   the line can't time out before 63 x 512 = 32,256 cycles, about 4.5 s of the
+   bench's 40 s budget. At the largest timeout only the absence of epoch
+   aliasing is checked, by the scaled ``pipeline_epochs`` run.
 5. Twenty lines of group 20 are sent with their acks held, and rst_n and
    apb_rst_n are asserted together for 40 ns. The old acks are replayed for
    240 cycles while DRAIN is unwritten, and ``wr_tready`` must stay 0. DRAIN

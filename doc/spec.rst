@@ -57,7 +57,7 @@ estimates at 64 groups. No synthesis has yet been split by unit at 32 groups.
      - per-group state in flops: stamp lookup, retire, failure, settings mirror
      - 250 a group
    * - ``rce_slot_state``
-     - per-slot state in flops: next slot of the group with its last and unsent bits, written, acked
+     - per-slot state in flops: skip link of the group's chain with its last and unsent bits, written, acked
      - 12,000
    * - ``rce_ack``, ``rce_retx``, ``rce_tscan``
      - pipelined ack and nak checks, pending map and retransmit engine, timeout scanner and epoch counter
@@ -186,8 +186,8 @@ The window test splits the sequence number at bit 10. A count of at most 512 let
 live, so the upper six bits of the number must equal those of the oldest number, or exceed them by one when the
 lower ten bits borrow. The lower difference minus the count must be negative, or below -1024 after a borrow. The
 upper compares run beside a 12-bit carry-save sum with a log-depth carry, so no carry runs into the upper six
-bits. The line's place in its group (first, second, third or later) comes from equality tests of the oldest
-number against seq, seq - 1 and seq - 2, which are formed from flops while the window is selected.
+bits. The line's place in its group (first to fourth, or later) comes from equality tests of the oldest number
+against seq, seq - 1, seq - 2 and seq - 3, which are formed from flops while the window is selected.
 
 The slot's open bit is read in two steps. The word of eight bits that holds it is registered in the first cycle and
 the bit is picked in the second, and both steps see the flags of the first cycle. The bit position, the line's
@@ -200,9 +200,10 @@ the end of the second cycle after the one in which it is at the pins, and the li
 The acked and pending maps take an ack without the two corrections, and the pending map takes a nak without the
 retire correction, because these settle last in the cycle. This changes no state. A repeated ack marks a slot that
 is already acked, and the slot of the line that retired in the check cycle is freed in the update cycle, which
-clears its written and pending bits. The corrections still apply to the group's head and second-line flags and to
-the live acks that the successor lookup of section 4.3 folds into its flags, and the repeat correction applies to
-naks as well.
+clears its written and pending bits. The corrections still apply to the flags that each group keeps for its first
+three lines, and the repeat correction applies to naks as well. The successor lookup of section 4.3 reads the acked
+map, which is exact for every slot that a group still holds, because only the slot of a line already retired can
+differ.
 
 The window and flags are those of the check cycle, before that cycle's stamp. An ack for a line stamped in the
 check cycle is therefore not live. Such an ack can only come from a transport that echoes a line before it was
@@ -321,9 +322,9 @@ outstanding, modulo 65536.
    * - lines outstanding
      - 10
      - 0 to 512, checked against the limit
-   * - head slot, tail slot
-     - 9 + 9
-     - ends of the group's chain
+   * - head slot, tail slot, slot before the tail
+     - 9 + 9 + 9
+     - ends of the group's chain, and the line that a new line is linked from
    * - enable, limit minus one (mirror)
      - 1 + 9
      - written with the settings word
@@ -340,14 +341,14 @@ outstanding, modulo 65536.
      - 2
      - sticky until the write's last line retires
 
-This is 67 flops a group, or 2,144 at 32 groups. For the single-cycle retire each group also keeps a copy of its
-head's flags (4 bits), its second slot with that slot's flags and a valid bit (14 bits), its third slot with that
-line's last and unsent bits and a valid bit (12 bits), a bit that marks a head still waiting for its lookup, and
-two bits that hold the head's eligibility for the next cycle. The file therefore holds 100 flops a group, or 3,200
-in all. The successor lookup uses 99 shared flops (the slot being read with its last and unsent bits, the
-registered result with its flags and the link behind it, and two one-hot group marks of 32 bits), and the copy of
-the round-robin mask another 32. The per-slot part, in ``rce_slot_state`` and the pending map of ``rce_retx``, is
-given in the next table.
+This is 76 flops a group, or 2,432 at 32 groups. For the single-cycle retire each group also keeps a copy of its
+head's flags (4 bits), its second and third slots, each with that line's flags and a wait bit (14 bits each), its
+fourth and fifth slots, each with that line's last and unsent bits and a wait bit (12 bits each), two bits that
+hold the head's eligibility for the next cycle, and four bits that follow its lookups in flight. The file
+therefore holds 138 flops a group, or 4,416 in all. The copy of the round-robin mask takes another 32 and the
+count of lines held 10. ``rce_slot_state`` holds the successor lookup's issued slot with its valid bit (10 flops),
+its pick in 32 clusters of 13 flops, and the cluster select (5 flops). The per-slot part, in ``rce_slot_state``
+and the pending map of ``rce_retx``, is given in the next table.
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +357,9 @@ given in the next table.
    * - Field
      - Bits
      - Use
-   * - next slot, with its last and unsent bits
+   * - skip link, the slot two places behind in the group, with that line's last and unsent bits
      - 9 + 2
-     - chain of the group's lines in stamp order, written in the cycle after the next line of the group is stamped
+     - chain of the group's lines in stamp order, written in the cycle after the line that it points to is stamped
    * - written
      - 1
      - table entry written, so the slot is visible to acks and readers and may retire
@@ -373,13 +374,13 @@ This is 14 flops a slot, or 7,168 in all. The table write reaches the 512 writte
 parts, both registered in the intake. The upper five slot bits are one-hot with the valid bit folded in (and, for
 the acked flag, the unsent bit), and the lower four bits are one-hot, so each flag takes a two-input AND.
 
-Each group's state and each slot's next pointer sit behind a clock gate. The stamp, the tail slot and the new link
-are registered before the link is written, because the stamp decision settles late in its cycle and the 512
-clock-gate enables and next pointers would otherwise hang off it. A lookup uses the link that it reads only when
-the group held four lines at the retire, so the line that the link points to was stamped at least two cycles
-before the read. A third line stamped later is taken from its stamp instead. The slot read by a lookup was
-stamped at least two cycles before as well, so neither the delayed link write nor the delayed acked clear needs a
-bypass.
+Each group's state and each slot's skip link sit behind a clock gate. The stamp, the slot before the tail and the
+new link are registered before the link is written, because the stamp decision settles late in its cycle and the
+512 clock-gate enables and links would otherwise hang off it. A lookup uses the link that it reads only when the
+group held six lines at the issue. The line that the link points to was then stamped at least one cycle before the
+issue, so the link is in its register by the end of the issue cycle and the pick in the next cycle needs no
+bypass. A fifth line stamped later is taken from its stamp. The looked-up slot itself was stamped before the issue
+as well, so its acked bit has been cleared by the pick.
 
 4.2 Stamp and Acks
 ------------------
@@ -430,16 +431,32 @@ second slot and that slot's flags ready, and the retire loads them as the new he
 also steps its own oldest sequence number, running length and write-error bits, so only the one-hot grant reaches
 the groups in the retire cycle.
 
-Behind the second slot each group keeps its third, with that line's last and unsent bits. A retire makes the third
-slot the second, and in the next cycle ``rce_slot_state`` reads that slot's written and acked bits and its link
-side by side, so no 512-way select waits on another. The result is registered and handed to the group in the cycle
-after, the flags with the second slot and the link as the new third slot. A group that retires again before the
-result is handed over marks its head as waiting. The waiting head is then read from the result register, with its
-eligibility taken from the registered flags. The table write and the acks of the lookup cycle are folded into the
-registered flags, and those of the hand-over cycle are applied as to any head or second slot, so the retire and ack
-timing of a group does not change. When the third slot of a retiring group is still in the lookup, the next lookup
-takes its slot straight from the link that the current lookup reads. That link select must close in one cycle for a
-group that retires in every cycle.
+Behind the second slot each group keeps its third slot with that line's flags, and its fourth and fifth slots
+with each line's last and unsent bits. A slot links to the slot two places behind it in its group. A retire makes
+the fourth slot the third and issues the lookup of its flags and skip link, which is answered two cycles later. A
+group that retires in every cycle therefore has two lookups in flight.
+
+``rce_slot_state`` holds the slots in 32 clusters of 16, which lie across the whole slot region. In the issue cycle
+the one-hot grant selects the retiring group's fourth slot, and the slot is registered in ``rce_slot_state``. In
+the pick cycle the registered slot fans out to every cluster, and each cluster picks the slot's skip link and its
+written and acked bits among its own 16 slots and registers them beside its links. In the answer cycle the slot's
+cluster is selected and the answer goes to the group that issued the lookup. The retire arbitration and the
+fan-out to the clusters each end at a register, so no path in a cycle runs from the grant through the fan-out.
+The select across the clusters does not end at a register: the answer goes on to the group's slots and, through
+the grant's select, to the issue register of the next lookup.
+
+Answers come back in issue order. The flags go to the first of the second and third slots that waits for them,
+and the skip link, which points to the sixth line at the issue, goes to the first of the fourth and fifth slots
+that waits for it. The flags are picked from their registers as they stand at the start of the pick cycle. The
+table write and acks of the pick cycle reach the line as the group's third, and those of the answer cycle as its
+second or third, through the same per-line updates that the head takes, so a group's retire and ack timing does
+not depend on the lookup's latency. A group that retires in every cycle takes the flags of its next head from the
+answer of that cycle, and issues its next lookup from the fourth slot that the same answer delivers.
+
+The cluster of 16 slots matches the two-part decodes of the table write and the acks, which split the slot number
+at bit 4, and gives two stages of about equal depth, a 16-way select within a cluster and a 32-way select across
+the clusters. Each link register then feeds only the select of its own cluster, so the 11 registers behind a
+slot's clock gate have one consumer close by.
 
 A retired line with its last bit set pushes a completion built from the group's running length and write-error
 bits, and clears both. A full completion FIFO stops retirement.
@@ -575,14 +592,32 @@ Only the APB and core domains exchange signals. The crossings are listed below.
    * - core register request and response
      - four-phase handshake (``rce_cdc_handshake``), request and acknowledge levels through two-flop
        synchronizers, data held stable while the request is up
-   * - DRAIN written flag
-     - two-flop synchronizer into ``clk``
-   * - DRAIN, RETRY, TIMEOUT values
-     - static, changed by software only while no line is held or during core reset
+   * - DRAIN with its written flag, RETRY, TIMEOUT
+     - copied into registers of the core domain by a request on the same handshake
    * - core reset
      - reset synchronizer into ``apb_clk``
 
 The pass-through bus never leaves the ``fab_clk`` domain.
+
+The core works with its own copies of DRAIN (written flag included), RETRY and TIMEOUT, which take the core reset. A
+write to one of these registers marks it, and the APB side sends the marked values through the handshake as a
+request of its own, which loads the copies and answers at once. A request holds the handshake for six APB cycles. A
+DRAIN or TIMEOUT write starts its request on the edge where the register takes the value. With the handshake free,
+the copy is loaded on the fourth ``clk`` edge after that edge, or on the fifth if the request synchronizer loses a
+sample. A line taken on the intake after the write can still be in its stamp cycle or the cycle after it (section
+2.1) when the copy lands. This is harmless, because neither stage reads the settings. RETRY is read only when a line
+is sent again, so a RETRY write waits for the next DRAIN or TIMEOUT write, for any other access (a read of RETRY
+included) or for two idle APB cycles. RETRY and TIMEOUT written back to back cross as one request. A core register
+access that has not yet started waits for a marked register, so a settings write is in force in the core before any
+later core register access is answered.
+
+The first APB cycle that sees a core reset abandons any request in flight and marks all three registers. The
+request that follows is not abandoned by the reset. It is raised two APB edges after the synchronized reset rises,
+waits at the handshake and loads the cleared copies on the fourth ``clk`` edge after the core's synchronizer output
+falls. If the APB side loses the first sample of a core reset shorter than 50 ns, the request is raised up to 10 ns
+after ``rst_n`` rises, and the copies are loaded as late as the 13th edge. An APB reset clears the registers but not
+the copies. It leaves the copies unchanged when it comes alone, and also when it comes after the core has taken
+the request of a core reset (section 6.3).
 
 6.3 Resets
 ----------
@@ -643,14 +678,15 @@ alone does.
      - Keeps and holds
    * - ``rst_n``
      - group state, slot state, pending map, allocator, intake pipeline, framers, completion FIFO, epoch counter,
-       BIST controller and status, core side of the crossing
-     - macro contents, APB-domain registers (DRAIN among them). ``wr_tready``, ``cpl_valid`` and every
-       ``lnk_valid`` are 0, core registers answer with an error, and every group is disabled afterwards.
+       BIST controller and status, core side of the crossing with the copies of DRAIN, RETRY and TIMEOUT
+     - macro contents, APB-domain registers (DRAIN among them), which are copied into the core again as the reset
+       ends. ``wr_tready``, ``cpl_valid`` and every ``lnk_valid`` are 0, core registers answer with an error, and
+       every group is disabled afterwards.
    * - ``apb_rst_n``
      - APB-domain registers (DRAIN and its written flag, RETRY and TIMEOUT to their reset values), APB side of
        the crossing
-     - the core, which keeps running. ``apb_pready`` is 0, and a core request in flight completes in the core
-       with its response dropped.
+     - the core, which keeps running under its own copies of DRAIN, RETRY, EPOCH_SHIFT and TIMEOUT.
+       ``apb_pready`` is 0, and a core request in flight completes in the core with its response dropped.
    * - ``fab_rst_n``
      - both pass-through stages
      - everything else. ``pt_out`` is 0 until data has passed both stages.
@@ -658,11 +694,23 @@ alone does.
 A core reset ends every write in flight without a completion, and may cut a line between ``lnk_sop`` and
 ``lnk_eop``. After it ends, the engine drops every ack and holds ``wr_tready`` low for the drain, so that acks of
 lines sent before the reset cannot match new lines. The drain lasts DRAIN x 16 + 1 core cycles, counted from the
-first cycle in which the intake is out of reset and sees the DRAIN written flag, and ``wr_tready`` can rise two
-cycles after its last cycle. The intake leaves reset one cycle after the synchronizer output, so the drain starts
-at the earliest in the second core cycle after the reset. The flag is set by a DRAIN write, cleared by an APB
-reset, and reaches the core through a two-flop synchronizer. After a joint reset, or an APB reset followed by a
-core reset, the engine therefore waits for software to write DRAIN and then counts the full drain.
+first cycle in which the intake is out of reset and the core's copy of DRAIN holds a written value, and
+``wr_tready`` can rise two cycles after its last cycle. The intake leaves reset one edge after the synchronizer
+output falls, and the copy is loaded three edges later (section 6.2). Counting the first cycle in which the intake
+is out of reset as the first cycle after the reset, the drain therefore starts at the earliest in the fourth. A lost
+APB sample of a core reset shorter than 50 ns delays the start to the 13th cycle at the latest, and a lost sample in
+the core's request synchronizer adds one cycle to either figure. The intake stays closed until the drain ends, so a
+late start only opens it later.
+
+The written flag DRAIN[31] is set by a DRAIN write and cleared by an APB reset. Its copy in the core travels with
+the DRAIN value, is cleared only by a core reset, and is loaded from the register by the request that follows the
+reset. When ``apb_rst_n`` falls 40 ns or more before ``rst_n`` rises, which covers a joint reset asserted together
+and an APB reset followed by a core reset, the APB reset takes effect before the core takes the request, and the
+copies keep their reset values. The engine then waits for software to write DRAIN and counts the full drain. When
+``apb_rst_n`` falls after ``rst_n`` has risen, as for an APB reset alone during the drain, the copy keeps the DRAIN
+value written before, and the drain counts it without waiting for a new write. For a fall in between, either outcome
+may be seen. A kept copy holds a value that software wrote, so the drain is never cut to zero length by an APB
+reset.
 
 No port accepts a transfer while the logic behind it is in reset. The intake, completion and link ports are held
 by the core reset as stated above. The ack channels have no ready, and acks are dropped during core reset and the
@@ -682,9 +730,10 @@ Each reset's minimum length, asserted low, is derived in the following table.
      - 40 ns
      - The core logic is cleared by one ``clk`` edge under reset, and 40 ns gives at least 42. The binding
        constraint is the APB side, which must see the core reset through its own synchronizer to abort a
-       transfer and answer with an error. A 40 ns pulse spans four ``apb_clk`` periods, so at least three APB
-       edges fall inside it. Allowing one for metastability, the synchronized reset is high for at least two APB
-       cycles.
+       transfer, answer with an error and send the settings again. A 40 ns pulse spans four ``apb_clk`` periods,
+       so at least three APB edges fall inside it. Allowing one for metastability, the synchronized reset is
+       high for at least two APB cycles. The settings request can then be raised up to 10 ns after ``rst_n``
+       rises, which only delays the start of the drain.
    * - ``apb_rst_n``
      - 40 ns
      - One APB edge clears the APB registers. The request level falls with them, reaches the core within three
@@ -991,21 +1040,23 @@ it is recorded in ``runs/``. No such record exists yet.
 ---------------
 
 The core tree starts at ``clk`` on the west edge. Wide registers with an enable sit behind ``rce_clock_gate``
-(each group's state, each slot's next pointer, the framer buffers and the intake stages). The macros' clock pins
-are taken off the tree before clock tree synthesis and hung on the register tree afterwards, so that a macro is
-not clocked far ahead of the flops that it talks to. Each macro then has a clock buffer of its own beside its pin,
-fed from the net that drives the nearest leaf buffer, since the 25 fF pin at the end of a leaf net had a slew of
-221 ps.
+(each group's state, each slot's skip link, each cluster's lookup stage, the framer buffers and the intake
+stages). The macros' clock pins are taken off the tree before clock tree synthesis and hung on the register tree
+afterwards, so that a macro is not clocked far ahead of the flops that it talks to. Each macro then has a clock
+buffer of its own beside its pin, fed from the net that drives the nearest leaf buffer, since the 25 fF pin at the
+end of a leaf net had a slew of 221 ps.
 
 A gate of 16 registers or fewer gets no tree of its own. It drives one ``BUFx12f`` among its registers, which the
 placement stage inserts before global placement. Once the registers have settled, each such buffer is put at the
 middle of its registers, split in two where they span more than 60 um (half-perimeter), and placed again by the
 incremental placer, so that the buffers are spread with the cells around them. The slot state's 512 gates drive 11
-registers each, which lie about 100 um apart, and the middles of all 512 lie on one or two vertical lines, so
-buffers placed there after placement stacked up to 97% full in the central band. In the tree stage each gate's
-size is chosen from ``ICGx1`` to ``ICGx5`` so that its registers' mean arrival at SS comes nearest the median of
-the ungated registers. Where no size keeps the registers' clock slew within 75 ps at SS, the registers of one of
-its buffers are halved again, and the gate is sized again.
+link registers each. Each slot's registers feed only the select of its own cluster of 16 slots, so placement can
+keep them beside that cluster's lookup stage. With the earlier one-cycle lookup across all 512 slots, a slot's
+registers were placed about 100 um apart and the middles of all 512 gates lay on one or two vertical lines, so
+buffers placed there stacked up to 97% full in the central band. In the tree stage each gate's size is chosen from
+``ICGx1`` to ``ICGx5`` so that its registers' mean arrival at SS comes nearest the median of the ungated registers.
+Where no size keeps the registers' clock slew within 75 ps at SS, the registers of one of its buffers are halved
+again, and the gate is sized again.
 
 Clock nets are routed on M4 to M7, whose resistance is 12 to 20 ohm/um against 36 to 46 ohm/um on M2 and M3.
 
@@ -1114,9 +1165,10 @@ The following weaknesses are known and accepted or still open.
      - Open until the first IR estimate on the placed design.
    * - A GCFG read after a core reset returns the old macro word, enable included, while the group is disabled.
      - Accepted. GSTAT reports the enable in force.
-   * - An APB reset alone returns RETRY and TIMEOUT to their reset values while the core may hold lines, and a
-       static value that changes under a running core can be sampled half changed for a cycle.
-     - Open. The integration notes ask for the APB reset only together with a core reset or while no line is
-       held.
+   * - After an APB reset alone, DRAIN, RETRY and TIMEOUT read their reset values while the core keeps working
+       with the copies that it had, until software writes the registers again or a core reset copies the
+       registers into the core.
+     - Accepted. The core's settings do not change under running traffic, and software writes the three
+       registers after an APB reset.
    * - The pipelined ack checks and the one-hot group and slot selects are not yet timed.
      - Open until placed timing.

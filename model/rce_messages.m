@@ -100,6 +100,7 @@ var
   engine        : engine_state;
   drain         : boolean;
   drain_written : boolean;
+  core_written  : boolean;
 
 -- ==============================================================================
 -- Helpers
@@ -305,6 +306,7 @@ startstate
   clear_engine();
   drain         := false;
   drain_written := true;
+  core_written  := true;
 end;
 
 -- ==============================================================================
@@ -578,9 +580,13 @@ begin
   end;
   clear_queue();
   clear_engine();
-  drain := true;
+  drain        := true;
+  core_written := drain_written;
 end;
 
+-- The core's copy of DRAIN is loaded from the register as the core reset
+-- ends. An APB reset clears only the register, so one that comes after that
+-- load leaves the copy and its written flag as they are.
 rule "APB reset"
   CORE_RESET & drain_written
 ==>
@@ -593,13 +599,14 @@ rule "DRAIN written"
 ==>
 begin
   drain_written := true;
+  core_written  := true;
 end;
 
 -- Once programmed, the drain outlasts the longest ack delay, so it ends only
 -- when no message from before the reset is left.
 rule "drain ends"
-  drain & (DRAIN_WRITTEN ? drain_written & !old_in_flight()
-                         : !drain_written | !old_in_flight())
+  drain & (DRAIN_WRITTEN ? core_written & !old_in_flight()
+                         : !core_written | !old_in_flight())
 ==>
 begin
   drain := false;

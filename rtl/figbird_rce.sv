@@ -275,6 +275,7 @@ module figbird_rce
   logic [GROUPS-1:0]                 retire_eligible;
   logic                              link_write;
   logic [SLOT_BITS-1:0]              link_tail;
+  logic                              refill_issue;
   logic [SLOT_BITS-1:0]              refill_slot;
   logic                              refill_written;
   logic                              refill_acked;
@@ -287,8 +288,7 @@ module figbird_rce
   logic [SLOTS-1:0]                nak_set;
   logic [GROUPS-1:0]               head_acked;
   logic [GROUPS-1:0]               succ_acked;
-  logic [LINKS-1:0]                ack_live;
-  logic [LINKS-1:0][SLOT_BITS-1:0] ack_slot;
+  logic [GROUPS-1:0]               third_acked;
 
   // Retirement
   logic                   retire_room;
@@ -681,6 +681,8 @@ module figbird_rce
     .written_slot    (s3_slot),
     .head_acked      (head_acked),
     .succ_acked      (succ_acked),
+    .third_acked     (third_acked),
+    .refill_issue    (refill_issue),
     .refill_slot     (refill_slot),
     .refill_written  (refill_written),
     .refill_acked    (refill_acked),
@@ -719,16 +721,13 @@ module figbird_rce
     .stamp_unsent   (stamp_unsent),
     .link_write     (link_write),
     .link_tail      (link_tail),
-    .written_valid  (s3_valid),
-    .written_slot   (s3_slot),
     .written_upper  (s3_upper_hot),
     .unsent_upper   (s3_unsent_hot),
     .written_lower  (s3_lower_hot),
     .ack_set        (ack_set),
-    .ack_live       (ack_live),
-    .ack_slot       (ack_slot),
     .free_valid     (free_valid),
     .free_slot      (free_slot),
+    .refill_issue   (refill_issue),
     .refill_slot    (refill_slot),
     .refill_written (refill_written),
     .refill_acked   (refill_acked),
@@ -758,8 +757,9 @@ module figbird_rce
     .nak_set      (nak_set),
     .head_acked   (head_acked),
     .succ_acked   (succ_acked),
-    .ack_live     (ack_live),
-    .ack_slot     (ack_slot)
+    .third_acked  (third_acked),
+    .ack_live     (),
+    .ack_slot     ()
   );
 
   rce_retx u_retx (

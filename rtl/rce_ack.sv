@@ -30,6 +30,7 @@ module rce_ack
   output logic [SLOTS-1:0]                  nak_set,
   output logic [GROUPS-1:0]                 head_acked,
   output logic [GROUPS-1:0]                 succ_acked,
+  output logic [GROUPS-1:0]                 third_acked,
 
   // Live acks per channel, for bypasses
   output logic [LINKS-1:0]                  ack_live,
@@ -101,9 +102,10 @@ module rce_ack
   logic [LINKS-1:0]                 duplicate;
   logic [LINKS-1:0]                 in_window;
   logic [LINKS-1:0]                 candidate;
-  logic [LINKS-1:0][2:0]            place;
+  logic [LINKS-1:0][3:0]            place;
   logic [LINKS-1:0][SEQ_BITS-1:0]   seq_less_one;
   logic [LINKS-1:0][SEQ_BITS-1:0]   seq_less_two;
+  logic [LINKS-1:0][SEQ_BITS-1:0]   seq_less_three;
   logic [LINKS-1:0]                 borrow;
   logic [LINKS-1:0]                 high_ok;
   logic [LINKS-1:0]                 low_ok;
@@ -156,11 +158,15 @@ module rce_ack
       low_ok[i]        = borrow[i] ? excess[i][LOW_BITS+1:LOW_BITS] == 2'b10 : excess[i][LOW_BITS+1];
       in_window[i]     = high_ok[i] && low_ok[i] && 32'(grp_q[i]) < GROUPS;
 
-      // The first three places are equality tests against seq, seq - 1 and
-      // seq - 2, which are formed from flops while the window is selected
-      seq_less_one[i] = seq_q[i] - 1'b1;
-      seq_less_two[i] = seq_q[i] - SEQ_BITS'(2);
-      place[i]        = {seq_less_two[i] == oldest[i], seq_less_one[i] == oldest[i], seq_q[i] == oldest[i]};
+      // The first four places are equality tests against seq to seq - 3,
+      // which are formed from flops while the window is selected
+      seq_less_one[i]   = seq_q[i] - 1'b1;
+      seq_less_two[i]   = seq_q[i] - SEQ_BITS'(2);
+      seq_less_three[i] = seq_q[i] - SEQ_BITS'(3);
+      place[i]          = {seq_less_three[i] == oldest[i],
+                           seq_less_two[i] == oldest[i],
+                           seq_less_one[i] == oldest[i],
+                           seq_q[i] == oldest[i]};
 
       // The lowest channel speaks for a repeated group and sequence number
       duplicate[i] = 1'b0;
@@ -175,7 +181,7 @@ module rce_ack
   end
 
   // Check results. The position is the line's place in its group, one-hot
-  // for the first three places, with none set for any later place. The bit
+  // for the first four places, with none set for any later place. The bit
   // of the open word and the group are also kept one-hot, so the update
   // stage picks and decodes with single gates.
   logic [LINKS-1:0]                 candidate_q;
@@ -186,7 +192,7 @@ module rce_ack
   logic [LINKS-1:0][SLOT_BITS-1:0]  check_tag_q;
   logic [LINKS-1:0][GROUP_BITS-1:0] check_group_q;
   logic [LINKS-1:0][GROUPS-1:0]     check_hot_q;
-  logic [LINKS-1:0][2:0]            position_q;
+  logic [LINKS-1:0][3:0]            position_q;
 
   // Open bits are read in two steps to keep the 512-way select off one
   // cycle: a word of eight here and the bit in the update stage
@@ -265,6 +271,7 @@ module rce_ack
   logic [LINKS-1:0] moved;
   logic [LINKS-1:0] at_head;
   logic [LINKS-1:0] at_second;
+  logic [LINKS-1:0] at_third;
 
   always_comb begin
     for (int i = 0; i < LINKS; i++) begin
@@ -273,6 +280,7 @@ module rce_ack
       moved[i]       = retired_valid_q && retired_group_q == check_group_q[i];
       at_head[i]     = moved[i] ? position_q[i][1] : position_q[i][0];
       at_second[i]   = moved[i] ? position_q[i][2] : position_q[i][1];
+      at_third[i]    = moved[i] ? position_q[i][3] : position_q[i][2];
       live[i]        = candidate_q[i] && open[i] && !acked_since[i] && !(moved[i] && position_q[i][0]);
     end
   end
@@ -318,11 +326,13 @@ module rce_ack
   end
 
   always_comb begin
-    head_acked = '0;
-    succ_acked = '0;
+    head_acked  = '0;
+    succ_acked  = '0;
+    third_acked = '0;
     for (int i = 0; i < LINKS; i++) begin
-      head_acked |= check_hot_q[i] & {GROUPS{ack_live[i] && at_head[i]}};
-      succ_acked |= check_hot_q[i] & {GROUPS{ack_live[i] && at_second[i]}};
+      head_acked  |= check_hot_q[i] & {GROUPS{ack_live[i] && at_head[i]}};
+      succ_acked  |= check_hot_q[i] & {GROUPS{ack_live[i] && at_second[i]}};
+      third_acked |= check_hot_q[i] & {GROUPS{ack_live[i] && at_third[i]}};
     end
   end
 

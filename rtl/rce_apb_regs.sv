@@ -75,9 +75,22 @@ module rce_apb_regs #(
   localparam logic [2:0] KIND_GCFG_WRITE  = 3'd4;
   localparam logic [2:0] KIND_GCLEAR      = 3'd5;
   localparam logic [2:0] KIND_BIST_CTRL   = 3'd6;
+  localparam logic [2:0] KIND_SETTINGS    = 3'd7;
 
   localparam int REQUEST_WIDTH  = 37;
   localparam int RESPONSE_WIDTH = 33;
+
+  // Settings push, in the group and data fields of a request
+  typedef struct packed {
+    logic        drain_field;
+    logic        retry_field;
+    logic        timeout_field;
+    logic        drain_written;
+    logic [15:0] drain;
+    logic [2:0]  retry;
+    logic [3:0]  shift;
+    logic [5:0]  epochs;
+  } push_t;
 
   // ----------------------------------------------------------------------------
   // Address decode
@@ -156,10 +169,19 @@ module rce_apb_regs #(
   logic        answer;
   logic        ready_q;
 
+  logic [2:0]  retry_value;
+  logic [3:0]  shift_value;
+  logic [5:0]  epochs_value;
+
   assign access      = apb_psel & apb_penable & ~apb_rst;
   // A local write lands at the end of the cycle that completes the access, as
   // it did before the response was registered.
   assign local_write = access & ready_q & apb_pwrite & ~core_select & local_ok;
+
+  // Written values, with the floors of RETRY and TIMEOUT
+  assign retry_value  = (apb_pwdata[2:0] == 3'd0) ? 3'd1 : apb_pwdata[2:0];
+  assign shift_value  = (apb_pwdata[3:0] < SHIFT_MIN) ? SHIFT_MIN : apb_pwdata[3:0];
+  assign epochs_value = (apb_pwdata[13:8] == 6'd0) ? 6'd1 : apb_pwdata[13:8];
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst) begin
@@ -174,11 +196,11 @@ module rce_apb_regs #(
         drain_written_q <= 1'b1;
       end
       if (word == WORD_RETRY) begin
-        retry_q <= (apb_pwdata[2:0] == 3'd0) ? 3'd1 : apb_pwdata[2:0];
+        retry_q <= retry_value;
       end
       if (word == WORD_TIMEOUT) begin
-        shift_q  <= (apb_pwdata[3:0] < SHIFT_MIN) ? SHIFT_MIN : apb_pwdata[3:0];
-        epochs_q <= (apb_pwdata[13:8] == 6'd0) ? 6'd1 : apb_pwdata[13:8];
+        shift_q  <= shift_value;
+        epochs_q <= epochs_value;
       end
     end
   end
@@ -197,23 +219,29 @@ module rce_apb_regs #(
     endcase
   end
 
-  // Quasi-static settings into the core
-  assign drain_time     = drain_q;
-  assign retry_limit    = retry_q;
-  assign epoch_shift    = shift_q;
-  assign timeout_epochs = epochs_q;
-
-  rce_sync2 u_drain_written_sync (
-    .clk (clk),
-    .rst (core_rst),
-    .d   (drain_written_q),
-    .q   (drain_written)
-  );
-
   // ----------------------------------------------------------------------------
-  // Crossing to the core
+  // Settings copies for the core
   // ----------------------------------------------------------------------------
 
+  // The core runs on its own copies of DRAIN, RETRY and TIMEOUT, so an APB
+  // reset alone leaves them as they were. A write marks its register for a
+  // push through the request crossing, which carries the marked fields with
+  // the DRAIN written flag. A DRAIN or TIMEOUT push starts on the edge where
+  // the register takes the value, so the copy is in force a few core cycles
+  // later, before a line taken after the write is stamped. A push holds the
+  // crossing for six APB cycles, and RETRY is read only when a line is sent
+  // again, so a RETRY push waits for the next DRAIN or TIMEOUT write, any
+  // other access or two idle bus cycles. RETRY and TIMEOUT written back to
+  // back then cross as one push.
+  //
+  // The first cycle of a core reset abandons any push and marks every field.
+  // The push that follows is not aborted by the reset: it waits at the
+  // crossing and reloads the cleared copies as soon as the core leaves reset.
+  // A core reset already under way when an APB reset ends needs no push,
+  // because the copies and the registers then both hold their reset values.
+  logic                      source_start;
+  logic                      source_abort;
+  logic [REQUEST_WIDTH-1:0]  source_request;
   logic                      source_done;
   logic [RESPONSE_WIDTH-1:0] source_response;
   logic                      target_valid;
@@ -221,11 +249,96 @@ module rce_apb_regs #(
   logic                      target_done;
   logic [RESPONSE_WIDTH-1:0] target_response;
   logic                      core_start;
+  logic                      reset_seen_q;
+  logic                      reset_edge;
+  logic [2:0]                push_pending_q;
+  logic                      push_busy_q;
+  logic                      push_start;
+  logic                      access_busy_q;
+  logic                      setting_access;
+  logic [2:0]                setting_new;
+  logic [2:0]                push_fields;
+  logic                      push_due;
+  logic [1:0]                quiet_q;
+  push_t                     push_word;
+  push_t                     push_word_q;
+
+  assign reset_edge     = core_rst_apb & ~reset_seen_q;
+  assign setting_access = access & apb_pwrite & ((word == WORD_DRAIN) | (word == WORD_RETRY) | (word == WORD_TIMEOUT));
+  assign setting_new    = {3{local_write}} & {word == WORD_DRAIN, word == WORD_RETRY, word == WORD_TIMEOUT};
+  assign push_fields    = push_pending_q | setting_new;
+  assign push_due       = push_fields[2] | push_fields[0] | (access & ~setting_access) | (quiet_q == 2'd2);
+  assign push_start     = ~push_busy_q & (push_fields != '0) & push_due & ~access_busy_q & ~reset_edge;
+  assign push_word      = '{drain_field:   push_fields[2],
+                            retry_field:   push_fields[1],
+                            timeout_field: push_fields[0],
+                            drain_written: drain_written_q | setting_new[2],
+                            drain:         setting_new[2] ? apb_pwdata[15:0] : drain_q,
+                            retry:         setting_new[1] ? retry_value : retry_q,
+                            shift:         setting_new[0] ? shift_value : shift_q,
+                            epochs:        setting_new[0] ? epochs_value : epochs_q};
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      reset_seen_q   <= 1'b1;
+      push_pending_q <= '0;
+      push_busy_q    <= 1'b0;
+    end else begin
+      reset_seen_q <= core_rst_apb;
+      if (reset_edge) begin
+        push_pending_q <= '1;
+        push_busy_q    <= 1'b0;
+      end else begin
+        push_pending_q <= push_start ? '0 : push_fields;
+        if (push_start) begin
+          push_busy_q <= 1'b1;
+        end else if (source_done) begin
+          push_busy_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge apb_clk) begin
+    if (push_start) begin
+      push_word_q <= push_word;
+    end
+  end
+
+  // Idle bus cycles, counted to two
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst || apb_psel) begin
+      quiet_q <= '0;
+    end else if (quiet_q != 2'd2) begin
+      quiet_q <= quiet_q + 1'b1;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Crossing to the core
+  // ----------------------------------------------------------------------------
 
   // A core reset ends every core access at once and drops the request in flight.
   // The request falls within three APB cycles of rst_n, well inside the shortest
   // core reset, so the core never takes a stale request once its reset ends.
-  assign core_start = access & core_select & ~core_rst_apb & ~ready_q;
+  // An access that has not yet started lets a settings push go first, so a
+  // settings write is in force in the core before any later access is answered.
+  assign core_start = access & core_select & ~core_rst_apb & ~ready_q & ~push_busy_q
+                    & (access_busy_q | push_pending_q == '0);
+
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      access_busy_q <= 1'b0;
+    end else begin
+      access_busy_q <= core_start;
+    end
+  end
+
+  assign source_start   = core_start | push_start | push_busy_q;
+  assign source_abort   = core_rst_apb & (reset_edge | ~(push_busy_q | push_start));
+  assign source_request = push_busy_q ? {KIND_SETTINGS, 1'b0, push_word_q}
+                        : push_start  ? {KIND_SETTINGS, 1'b0, push_word}
+                        :               {core_kind, core_group, apb_pwdata[27:0]};
 
   rce_cdc_handshake #(
     .REQUEST_WIDTH  (REQUEST_WIDTH),
@@ -233,9 +346,9 @@ module rce_apb_regs #(
   ) u_handshake (
     .source_clk      (apb_clk),
     .source_rst      (apb_rst),
-    .source_start    (core_start),
-    .source_abort    (core_rst_apb),
-    .source_request  ({core_kind, core_group, apb_pwdata[27:0]}),
+    .source_start    (source_start),
+    .source_abort    (source_abort),
+    .source_request  (source_request),
     .source_done     (source_done),
     .source_response (source_response),
     .target_clk      (clk),
@@ -258,7 +371,7 @@ module rce_apb_regs #(
   logic        pslverr_q;
   logic [31:0] prdata_q;
 
-  assign core_answer = core_rst_apb | source_done;
+  assign core_answer = core_rst_apb | (source_done & ~push_busy_q);
   assign answer      = access & ~ready_q & (~core_select | core_answer);
   assign error       = core_select ? (core_rst_apb | (source_done & source_response[32])) : ~local_ok;
 
@@ -312,6 +425,36 @@ module rce_apb_regs #(
 
   assign gcfg_access  = (kind_q == KIND_GCFG_READ) | (kind_q == KIND_GCFG_WRITE);
   assign target_done  = busy_q & (~gcfg_access | gcfg_done);
+
+  // Settings copies, loaded field by field from a push. They take the core
+  // reset and keep their values through an APB reset.
+  logic  settings_load;
+  push_t settings;
+
+  assign settings_load = busy_q & (kind_q == KIND_SETTINGS);
+  assign settings      = {group_q[4:0], data_q};
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      drain_time     <= '0;
+      drain_written  <= 1'b0;
+      retry_limit    <= RETRY_RESET;
+      epoch_shift    <= SHIFT_RESET;
+      timeout_epochs <= EPOCHS_RESET;
+    end else if (settings_load) begin
+      if (settings.drain_field) begin
+        drain_time    <= settings.drain;
+        drain_written <= settings.drain_written;
+      end
+      if (settings.retry_field) begin
+        retry_limit <= settings.retry;
+      end
+      if (settings.timeout_field) begin
+        epoch_shift    <= settings.shift;
+        timeout_epochs <= settings.epochs;
+      end
+    end
+  end
 
   assign gcfg_wr_req  = busy_q & (kind_q == KIND_GCFG_WRITE);
   assign gcfg_rd_req  = busy_q & (kind_q == KIND_GCFG_READ);

@@ -30,11 +30,13 @@ module rce_gstate
   input  logic [GROUP_BITS-1:0]             written_group,
   input  logic [SLOT_BITS-1:0]              written_slot,
 
-  // Live acks on the first and second line of a group
+  // Live acks on the first three lines of a group
   input  logic [GROUPS-1:0]                 head_acked,
   input  logic [GROUPS-1:0]                 succ_acked,
+  input  logic [GROUPS-1:0]                 third_acked,
 
-  // Successor lookup after a retire
+  // Successor lookup after a retire, answered two cycles later
+  output logic                              refill_issue,
   output logic [SLOT_BITS-1:0]              refill_slot,
   input  logic                              refill_written,
   input  logic                              refill_acked,
@@ -86,7 +88,7 @@ module rce_gstate
 
   logic [GROUPS-1:0][SEQ_BITS-1:0]    oldest_seq;
   logic [GROUPS-1:0][COUNT_BITS-1:0]  count;
-  logic [GROUPS-1:0][SLOT_BITS-1:0]   tail;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]   tail_prev;
   logic [GROUPS-1:0]                  enable;
   logic [GROUPS-1:0]                  failed;
   logic [GROUPS-1:0]                  room;
@@ -98,53 +100,9 @@ module rce_gstate
   logic [GROUPS-1:0][SLOT_BITS-1:0]   head_slot;
   logic [GROUPS-1:0]                  head_last;
   logic [GROUPS-1:0][1:0]             head_status;
-  logic [GROUPS-1:0][SLOT_BITS-1:0]   succ_slot;
-  logic [GROUPS-1:0]                  succ_known;
-  link_t [GROUPS-1:0]                 third;
-  logic [GROUPS-1:0]                  third_known;
+  logic [GROUPS-1:0][SLOT_BITS-1:0]   fourth_slot;
+  logic [GROUPS-1:0]                  fourth_wait;
   logic [GROUPS-1:0]                  refill_request;
-
-  // ============================================================================
-  // Successor lookup
-  // ============================================================================
-
-  // After a retire the group's new second line is read in rce_slot_state,
-  // its flags and its link side by side. The result is registered here and
-  // handed to its group one cycle later, the line as the second slot and its
-  // link as the third. refill_group_q marks the group whose lookup runs this
-  // cycle, arrive_q the group whose result sits in the refill registers.
-  logic [GROUPS-1:0]    refill_group_q;
-  logic [GROUPS-1:0]    arrive_q;
-  link_t                refill_q;
-  logic [SLOT_BITS-1:0] refill_line_q;
-  slot_flags_t          refill_flags_q;
-  link_t                refill_after_q;
-
-  assign refill_slot = refill_q.slot;
-
-  // A head still in the lookup is the lookup's slot next cycle
-  logic refill_held;
-
-  assign refill_held = held_next == refill_q.slot;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      refill_group_q <= '0;
-      arrive_q       <= '0;
-    end else begin
-      refill_group_q <= refill_request;
-      arrive_q       <= refill_group_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    refill_line_q  <= refill_q.slot;
-    refill_flags_q <= '{written: refill_written,
-                        acked:   refill_acked,
-                        unsent:  refill_q.unsent,
-                        last:    refill_q.last};
-    refill_after_q <= refill_link;
-  end
 
   // ============================================================================
   // Group selects
@@ -190,6 +148,33 @@ module rce_gstate
   end
 
   // ============================================================================
+  // Successor lookup
+  // ============================================================================
+
+  // A retire issues the lookup of the group's fourth line, which becomes its
+  // third. rce_slot_state registers the slot, picks the line's flags and skip
+  // link inside its cluster in the next cycle and across the clusters in the
+  // cycle after, when the answer reaches the group. A fourth slot that is
+  // itself still in a lookup is taken from this cycle's answer.
+  link_t                answer_link;
+  logic [SLOT_BITS-1:0] issue_held;
+  logic                 issue_answered;
+
+  assign answer_link = refill_link;
+
+  always_comb begin
+    issue_held     = '0;
+    issue_answered = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      issue_held     |= fourth_slot[g] & {SLOT_BITS{retire_hot[g]}};
+      issue_answered |= fourth_wait[g] & retire_hot[g];
+    end
+  end
+
+  assign refill_issue = refill_request != '0;
+  assign refill_slot  = issue_answered ? answer_link.slot : issue_held;
+
+  // ============================================================================
   // Stamp lookup
   // ============================================================================
 
@@ -209,7 +194,7 @@ module rce_gstate
       lookup_room   |= room[g] & lookup_hot[g];
       lookup_enable |= enable[g] & lookup_hot[g];
       lookup_failed |= failed[g] & lookup_hot[g];
-      link_tail     |= tail[g] & {SLOT_BITS{lookup_hot[g]}};
+      link_tail     |= tail_prev[g] & {SLOT_BITS{lookup_hot[g]}};
     end
   end
 
@@ -217,43 +202,27 @@ module rce_gstate
   // intake a cycle after the stamp, so it needs no register of its own
   assign lookup_unsent = !lookup_enable || lookup_failed;
 
-  // A tail is linked only while its group holds lines, because the tail of an
-  // empty group may already belong to another group
-  assign link_write = stamp_valid && lookup_count != '0;
+  // The new line is linked from the line two places ahead of it, which the
+  // group holds only from two lines on. A line that left the group may
+  // already belong to another group.
+  assign link_write = stamp_valid && lookup_count > COUNT_BITS'(1);
 
   // ============================================================================
   // Retire fields of the granted group
   // ============================================================================
 
-  logic  retire_third_known;
-  link_t retire_third;
-
   always_comb begin
-    retire_slot        = '0;
-    retire_last        = 1'b0;
-    retire_status      = '0;
-    retire_seq         = '0;
-    retire_length      = '0;
-    retire_third_known = 1'b0;
-    retire_third       = '0;
+    retire_slot   = '0;
+    retire_last   = 1'b0;
+    retire_status = '0;
+    retire_seq    = '0;
+    retire_length = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      retire_slot        |= head_slot[g] & {SLOT_BITS{retire_hot[g]}};
-      retire_last        |= head_last[g] & retire_hot[g];
-      retire_status      |= head_status[g] & {2{retire_hot[g]}};
-      retire_seq         |= oldest_seq[g] & {SEQ_BITS{retire_hot[g]}};
-      retire_length      |= length[g] & {LENGTH_BITS{retire_hot[g]}};
-      retire_third_known |= third_known[g] & retire_hot[g];
-      retire_third       |= third[g] & {$bits(link_t){retire_hot[g]}};
-    end
-  end
-
-  // The third line becomes the second and is read next cycle. A third line
-  // that is still in this cycle's lookup is chained straight from its link.
-  always_ff @(posedge clk) begin
-    if (retire_third_known) begin
-      refill_q <= retire_third;
-    end else begin
-      refill_q <= refill_link;
+      retire_slot   |= head_slot[g] & {SLOT_BITS{retire_hot[g]}};
+      retire_last   |= head_last[g] & retire_hot[g];
+      retire_status |= head_status[g] & {2{retire_hot[g]}};
+      retire_seq    |= oldest_seq[g] & {SEQ_BITS{retire_hot[g]}};
+      retire_length |= length[g] & {LENGTH_BITS{retire_hot[g]}};
     end
   end
 
@@ -268,7 +237,11 @@ module rce_gstate
     logic        written_here;
     logic        written_head;
     logic        written_succ;
-    logic        succ_arriving;
+    logic        written_third;
+    logic        answer_succ;
+    logic        answer_third;
+    logic        answer_fourth;
+    logic        answer_fifth;
     logic        fail_here;
     logic        settings_here;
     logic        clear_here;
@@ -277,13 +250,22 @@ module rce_gstate
     logic        one;
     logic        two;
     logic        three;
+    logic        four;
+    logic        has_second;
+    logic        has_third;
+    logic        has_fourth;
+    logic        has_sixth;
     logic [1:0]  head_error;
     slot_flags_t head_flags;
     slot_flags_t succ_flags;
+    slot_flags_t third_flags;
     slot_flags_t head_now;
     slot_flags_t succ_now;
+    slot_flags_t third_now;
     slot_flags_t new_flags;
     link_t       new_link;
+    link_t       fourth;
+    link_t       fifth;
     slot_flags_t next_flags;
     logic        next_failed;
     logic        next_ready;
@@ -291,6 +273,7 @@ module rce_gstate
 
     // Registers of this group
     logic [SLOT_BITS-1:0]   tail_q;
+    logic [SLOT_BITS-1:0]   tail_prev_q;
     logic [SEQ_BITS-1:0]    oldest_seq_q;
     logic [LENGTH_BITS-1:0] length_q;
     logic [1:0]             write_error_q;
@@ -298,20 +281,28 @@ module rce_gstate
     logic [LIMIT_BITS-1:0]  limit_m1_q;
     logic [COUNT_BITS-1:0]  count_q;
     logic [SLOT_BITS-1:0]   head_q;
-    logic                   head_wait_q;
     logic [SLOT_BITS-1:0]   succ_q;
-    logic                   succ_valid_q;
+    logic [SLOT_BITS-1:0]   third_q;
     slot_flags_t            head_flags_q;
     slot_flags_t            succ_flags_q;
-    link_t                  third_q;
-    logic                   third_valid_q;
+    slot_flags_t            third_flags_q;
+    logic                   succ_wait_q;
+    logic                   third_wait_q;
+    link_t                  fourth_q;
+    link_t                  fifth_q;
+    logic                   fourth_wait_q;
+    logic                   fifth_wait_q;
+    logic                   issued_q;
+    logic                   issued_deep_q;
+    logic                   arrive_q;
+    logic                   arrive_deep_q;
     logic                   ready_q;
     logic                   held_q;
     logic                   failed_q;
     logic                   clear_pending_q;
     logic                   room_q;
 
-    assign tail[g]          = tail_q;
+    assign tail_prev[g]     = tail_prev_q;
     assign oldest_seq[g]    = oldest_seq_q;
     assign length[g]        = length_q;
     assign write_error[g]   = write_error_q;
@@ -329,57 +320,100 @@ module rce_gstate
     assign clear_here    = clear_valid && clear_group == GROUP_BITS'(g);
     assign clear_done    = clear_pending_q && empty;
 
-    assign empty = count_q == COUNT_BITS'(0);
-    assign one   = count_q == COUNT_BITS'(1);
-    assign two   = count_q == COUNT_BITS'(2);
-    assign three = count_q == COUNT_BITS'(3);
+    assign empty      = count_q == COUNT_BITS'(0);
+    assign one        = count_q == COUNT_BITS'(1);
+    assign two        = count_q == COUNT_BITS'(2);
+    assign three      = count_q == COUNT_BITS'(3);
+    assign four       = count_q == COUNT_BITS'(4);
+    assign has_second = count_q > COUNT_BITS'(1);
+    assign has_third  = count_q > COUNT_BITS'(2);
+    assign has_fourth = count_q > COUNT_BITS'(3);
+    assign has_sixth  = count_q > COUNT_BITS'(5);
 
-    // Head and successor as seen this cycle. A registered lookup result goes
-    // to the head while the head waits for it, otherwise to the successor.
-    assign succ_arriving = arrive_q[g] && !head_wait_q;
-    assign succ_known[g] = succ_valid_q || succ_arriving;
-    assign head_slot[g]  = head_wait_q ? refill_line_q : head_q;
-    assign head_flags    = head_wait_q ? refill_flags_q : head_flags_q;
-    assign succ_slot[g]  = succ_valid_q ? succ_q : refill_line_q;
-    assign succ_flags    = succ_valid_q ? succ_flags_q : refill_flags_q;
+    // ==========================================================================
+    // Lookup answers
+    // ==========================================================================
 
-    // The third line arrives with the second as the link of the lookup
-    assign third_known[g] = third_valid_q || succ_arriving;
-    assign third[g]       = third_valid_q ? third_q : refill_after_q;
+    // A retire from four lines or more looks up the fourth, which becomes the
+    // third. Its skip link, the sixth line, counts only when the group held
+    // six lines at the issue, because a shorter group takes that line from
+    // the stamp.
+    assign refill_request[g] = retire_here && has_fourth;
 
-    assign written_here = written_valid && written_group == GROUP_BITS'(g);
-    assign written_head = written_here && written_slot == head_slot[g];
-    assign written_succ = written_here && written_slot == succ_slot[g] && succ_known[g];
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        issued_q <= 1'b0;
+        arrive_q <= 1'b0;
+      end else begin
+        issued_q <= refill_request[g];
+        arrive_q <= issued_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      issued_deep_q <= has_sixth;
+      arrive_deep_q <= issued_deep_q;
+    end
+
+    // Answers come back in issue order. The flags go to the first of the
+    // second and third lines that waits for them, and the link to the first
+    // of the fourth and fifth. A second line that waits is always answered
+    // in this cycle, and a third or fourth line in this cycle or the next.
+    assign answer_succ   = arrive_q && succ_wait_q;
+    assign answer_third  = arrive_q && !succ_wait_q;
+    assign answer_fourth = arrive_q && arrive_deep_q && fourth_wait_q;
+    assign answer_fifth  = arrive_q && arrive_deep_q && !fourth_wait_q;
+
+    // The answer carries the flags as they stood at the start of the pick
+    // cycle. A waiting line collects the table write and acks of the pick
+    // cycle in its own flag bits, as the third line, and the answer is ORed
+    // in.
+    always_comb begin
+      succ_flags          = succ_flags_q;
+      succ_flags.written  = succ_flags_q.written || (answer_succ && refill_written);
+      succ_flags.acked    = succ_flags_q.acked || (answer_succ && refill_acked);
+      third_flags         = third_flags_q;
+      third_flags.written = third_flags_q.written || (answer_third && refill_written);
+      third_flags.acked   = third_flags_q.acked || (answer_third && refill_acked);
+    end
+
+    assign head_flags     = head_flags_q;
+    assign head_slot[g]   = head_q;
+    assign fourth         = fourth_wait_q ? answer_link : fourth_q;
+    assign fifth          = fifth_wait_q ? answer_link : fifth_q;
+    assign fourth_slot[g] = fourth_q.slot;
+    assign fourth_wait[g] = fourth_wait_q;
+
+    // ==========================================================================
+    // Flags of the first three lines
+    // ==========================================================================
+
+    assign written_here  = written_valid && written_group == GROUP_BITS'(g);
+    assign written_head  = written_here && written_slot == head_q;
+    assign written_succ  = written_here && written_slot == succ_q && has_second;
+    assign written_third = written_here && written_slot == third_q && has_third;
 
     // Flags with this cycle's updates folded in
     always_comb begin
-      head_now         = head_flags;
-      head_now.written = head_flags.written || written_head;
-      head_now.acked   = head_flags.acked || head_acked[g];
-      succ_now         = succ_flags;
-      succ_now.written = succ_flags.written || written_succ;
-      succ_now.acked   = succ_flags.acked || succ_acked[g];
-      new_flags        = '{written: 1'b0, acked: 1'b0, unsent: stamp_unsent, last: stamp_last};
-      new_link         = '{slot: stamp_slot, last: stamp_last, unsent: stamp_unsent};
+      head_now          = head_flags;
+      head_now.written  = head_flags.written || written_head;
+      head_now.acked    = head_flags.acked || head_acked[g];
+      succ_now          = succ_flags;
+      succ_now.written  = succ_flags.written || written_succ;
+      succ_now.acked    = succ_flags.acked || succ_acked[g];
+      third_now         = third_flags;
+      third_now.written = third_flags.written || written_third;
+      third_now.acked   = third_flags.acked || third_acked[g];
+      new_flags         = '{written: 1'b0, acked: 1'b0, unsent: stamp_unsent, last: stamp_last};
+      new_link          = '{slot: stamp_slot, last: stamp_last, unsent: stamp_unsent};
     end
-
-    // Refill request for the line behind the new head
-    assign refill_request[g] = retire_here && !empty && !one && !two;
 
     // Eligibility needs the table write and no hold by the retransmit engine.
     // Both parts are prepared a cycle ahead from the values that the head
     // registers take, so the round robin starts from flops.
     assign retire_eligible[g] = ready_q && !held_q;
 
-    always_comb begin
-      if (!retire_here) begin
-        next_flags = head_now;
-      end else if (succ_known[g]) begin
-        next_flags = succ_now;
-      end else begin
-        next_flags = '{written: refill_written, acked: refill_acked, unsent: refill_q.unsent, last: refill_q.last};
-      end
-    end
+    assign next_flags = retire_here ? succ_now : head_now;
 
     // A head taken from a stamp is not written yet
     assign next_failed = fail_here || (failed_q && !clear_done);
@@ -387,15 +421,7 @@ module rce_gstate
                       && next_flags.written
                       && (next_flags.acked || next_flags.unsent || next_failed);
 
-    always_comb begin
-      if (!retire_here) begin
-        next_held = held_next == head_slot[g];
-      end else if (succ_known[g]) begin
-        next_held = held_next == succ_slot[g];
-      end else begin
-        next_held = refill_held;
-      end
-    end
+    assign next_held = held_next == (retire_here ? succ_q : head_q);
 
     always_ff @(posedge clk) begin
       held_q <= held_next_valid && next_held;
@@ -421,7 +447,8 @@ module rce_gstate
     );
 
     always_ff @(posedge stamp_gated_clk) begin
-      tail_q <= stamp_slot;
+      tail_q      <= stamp_slot;
+      tail_prev_q <= tail_q;
     end
 
     // ==========================================================================
@@ -512,7 +539,7 @@ module rce_gstate
     end
 
     // ==========================================================================
-    // Count, head and successor
+    // Count and the first five lines
     // ==========================================================================
 
     logic chain_enable;
@@ -522,11 +549,13 @@ module rce_gstate
     assign chain_enable = rst
                        || stamp_here
                        || ready_q
-                       || arrive_q[g]
+                       || arrive_q
                        || written_head
                        || written_succ
+                       || written_third
                        || head_acked[g]
                        || succ_acked[g]
+                       || third_acked[g]
                        || fail_here
                        || clear_here
                        || clear_done;
@@ -538,48 +567,69 @@ module rce_gstate
       .gated_clk   (chain_gated_clk)
     );
 
-    // Head, successor and third line need no reset, because they are read
-    // only while the count and valid bits say they hold lines. A retire whose
-    // successor is still in the lookup loads a stale head and sets
-    // head_wait_q instead. A retire makes the third line the successor, whose
-    // flags the next lookup reads. The stamp slot is loaded wherever a stamp
-    // would land, with or without a stamp, since the count and valid bits
-    // then ignore it. That keeps the late stamp decision off these registers.
+    // The line registers need no reset, because they are read only while the
+    // count says they hold lines and no wait bit is set. A stamp lands in the
+    // first five places, counted after this cycle's retire, and a later line
+    // comes from the skip links. The stamp slot is loaded wherever a stamp
+    // would land, with or without a stamp, since the count then ignores it.
+    // That keeps the late stamp decision off these registers.
     always_ff @(posedge chain_gated_clk) begin
       if (retire_here) begin
         if (one) begin
           head_q       <= stamp_slot;
           head_flags_q <= new_flags;
         end else begin
-          head_q       <= succ_slot[g];
+          head_q       <= succ_q;
           head_flags_q <= succ_now;
         end
         if (two) begin
           succ_q       <= stamp_slot;
           succ_flags_q <= new_flags;
+        end else begin
+          succ_q       <= third_q;
+          succ_flags_q <= third_now;
         end
         if (three) begin
-          third_q <= new_link;
+          third_q       <= stamp_slot;
+          third_flags_q <= new_flags;
+        end else begin
+          third_q       <= fourth.slot;
+          third_flags_q <= '{written: 1'b0, acked: 1'b0, unsent: fourth.unsent, last: fourth.last};
         end
+        if (four) begin
+          fourth_q <= new_link;
+        end else begin
+          fourth_q <= fifth;
+        end
+        fifth_q <= new_link;
       end else begin
         if (empty) begin
           head_q       <= stamp_slot;
           head_flags_q <= new_flags;
         end else begin
-          head_q       <= head_slot[g];
           head_flags_q <= head_now;
         end
         if (one) begin
           succ_q       <= stamp_slot;
           succ_flags_q <= new_flags;
         end else begin
-          succ_q       <= succ_slot[g];
           succ_flags_q <= succ_now;
         end
         if (two) begin
-          third_q <= new_link;
+          third_q       <= stamp_slot;
+          third_flags_q <= new_flags;
         end else begin
-          third_q <= third[g];
+          third_flags_q <= third_now;
+        end
+        if (three) begin
+          fourth_q <= new_link;
+        end else begin
+          fourth_q <= fourth;
+        end
+        if (four) begin
+          fifth_q <= new_link;
+        end else begin
+          fifth_q <= fifth;
         end
       end
     end
@@ -587,9 +637,10 @@ module rce_gstate
     always_ff @(posedge chain_gated_clk) begin
       if (rst) begin
         count_q         <= '0;
-        head_wait_q     <= 1'b0;
-        succ_valid_q    <= 1'b0;
-        third_valid_q   <= 1'b0;
+        succ_wait_q     <= 1'b0;
+        third_wait_q    <= 1'b0;
+        fourth_wait_q   <= 1'b0;
+        fifth_wait_q    <= 1'b0;
         ready_q         <= 1'b0;
         failed_q        <= 1'b0;
         clear_pending_q <= 1'b0;
@@ -597,30 +648,19 @@ module rce_gstate
         count_q <= count_q + COUNT_BITS'(stamp_here) - COUNT_BITS'(retire_here);
         ready_q <= next_ready;
 
-        // The head waits when it retires onto a successor that is still in
-        // the lookup
-        head_wait_q <= retire_here && !one && !succ_known[g];
-
-        // A successor is held while the group keeps two lines or more, except
-        // while the refill lookup for it is under way
-        if (stamp_here && ((one && !retire_here) || (two && retire_here))) begin
-          succ_valid_q <= 1'b1;
-        end else if (retire_here) begin
-          succ_valid_q <= 1'b0;
-        end else if (succ_arriving) begin
-          succ_valid_q <= 1'b1;
-        end
-
-        // A third line is held from its stamp or from the lookup of the line
-        // in front of it. The lookup result counts only while the group holds
-        // three lines, and a third line stamped after that lookup is taken
-        // from the stamp.
+        // A retire moves every line up one place. The new third line waits
+        // for the flags of the lookup issued now, and the new fifth for its
+        // skip link when that counts.
         if (retire_here) begin
-          third_valid_q <= stamp_here && three;
-        end else if (stamp_here && two) begin
-          third_valid_q <= 1'b1;
-        end else if (succ_arriving && !empty && !one && !two) begin
-          third_valid_q <= 1'b1;
+          succ_wait_q   <= third_wait_q && !answer_third;
+          third_wait_q  <= has_fourth;
+          fourth_wait_q <= fifth_wait_q && !answer_fifth;
+          fifth_wait_q  <= has_sixth;
+        end else begin
+          succ_wait_q   <= succ_wait_q && !answer_succ;
+          third_wait_q  <= third_wait_q && !answer_third;
+          fourth_wait_q <= fourth_wait_q && !answer_fourth;
+          fifth_wait_q  <= fifth_wait_q && !answer_fifth;
         end
 
         // Failure and clear

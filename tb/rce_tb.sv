@@ -329,6 +329,9 @@ module rce_tb;
   longint last_ready_cycle   = 0;
   int     drain_units        = 0;
   bit     drain_written      = 0;
+  int     apb_retry          = 3;
+  int     apb_shift          = 12;
+  int     apb_epochs         = 16;
   real    core_fall_times[$];
   real    core_rise_times[$];
 
@@ -803,6 +806,7 @@ module rce_tb;
       core_pulse_acted   = 0;
       core_release_cycle = cycle;
       first_ready_cycle  = 0;
+      model.set_timing(apb_retry, apb_shift, apb_epochs);
       if (drain_written) begin
         block_until    = cycle + 16 * drain_units - 2;
         ack_drop_until = cycle + 16 * drain_units + 2;
@@ -1224,6 +1228,9 @@ module rce_tb;
   task automatic set_timing(input int retry, input int shift, input int epochs);
     reg_write(REG_RETRY, retry);
     reg_write(REG_TIMEOUT, (epochs << 8) | shift);
+    apb_retry  = retry;
+    apb_shift  = shift;
+    apb_epochs = epochs;
     model.set_timing(retry, shift, epochs);
   endtask
 
@@ -1383,17 +1390,25 @@ module rce_tb;
     core_reset_release();
   endtask
 
+  // The APB registers return to their reset values, while the core keeps the
+  // settings in force until its own next reset.
+  function automatic void apb_registers_reset();
+    drain_units   = 0;
+    drain_written = 0;
+    apb_retry     = 3;
+    apb_shift     = 12;
+    apb_epochs    = 16;
+  endfunction
+
   task automatic apb_reset_assert();
     apb_rst_n = 1'b0;
+    apb_registers_reset();
   endtask
 
-  // The APB registers return to their reset values.
   task automatic apb_reset_release();
     apb_rst_n        = 1'b1;
     apb_release_time = $realtime;
-    drain_units   = 0;
-    drain_written = 0;
-    model.set_timing(3, 12, 16);
+    apb_registers_reset();
   endtask
 
   // ============================================================================
@@ -2092,6 +2107,230 @@ module rce_tb;
     reg_write(REG_DRAIN, 8);
   endtask
 
+  // ----------------------------------------------------------------------------
+  // Resets at their minimum lengths
+  // ----------------------------------------------------------------------------
+
+  function automatic int error_completions(int first, int count);
+    int total;
+    total = 0;
+    for (int g = first; g < first + count; g++) begin
+      total += cpl_status_count[g][1] + cpl_status_count[g][2] + cpl_status_count[g][3];
+    end
+    return total;
+  endfunction
+
+  // Each reset held for exactly its minimum (Specification section 6.3), alone
+  // or all three together, in mid-traffic or in the first cycle after its
+  // domain's traffic ends: the intake's last handshake for the core, the end
+  // of a core-register access for APB, and the last new pass-through word for
+  // the fabric. A reset that leaves the core running must lose, repeat or fail
+  // no line.
+  task automatic resets_at_minimum(input bit core, input bit apb, input bit fabric, input bit after_traffic);
+    string       name;
+    logic [31:0] data;
+    bit          slverr;
+    bit          aborted;
+    int          errors_before;
+    int          retx_before;
+    int          compares_before;
+    int          lines_target;
+    longint      ready_from;
+
+    name = "";
+    if (core) name = {name, "core "};
+    if (apb) name = {name, "APB "};
+    if (fabric) name = {name, "fabric "};
+    if (after_traffic) name = {name, "reset after traffic"};
+    else name = {name, "reset in mid-traffic"};
+    ack_delay_min   = 20;
+    ack_delay_max   = 60;
+    retx_before     = model.retransmissions;
+    errors_before   = error_completions(0, 8);
+    compares_before = fab_compares;
+    set_traffic_groups(0, 8);
+    traffic_on = 1;
+    wait_cycles(200);
+
+    // the moment
+    if (after_traffic && core) begin
+      traffic_on   = 0;
+      lines_target = lines_in + intake_queue.size() + intake_presenting;
+      do begin
+        @(posedge clk);
+        #0.3;
+      end while (lines_in < lines_target);
+    end else if (after_traffic && apb) begin
+      reg_read(REG_GSTAT + 8, data);
+      #2.0;
+    end else if (after_traffic) begin
+      @(posedge fab_clk);
+      pt_mode = 2;
+      #0.3;
+    end else begin
+      @(posedge clk);
+      #0.3;
+    end
+
+    // 40 ns for rst_n and apb_rst_n, four periods for fab_rst_n
+    if (core) begin
+      traffic_on = 0;
+      core_reset_assert();
+    end
+    if (apb) apb_reset_assert();
+    if (fabric) fab_rst_n = 1'b0;
+    #4.0;
+    if (fabric) fab_rst_n = 1'b1;
+    if (core || apb) #36.0;
+    if (apb) apb_reset_release();
+    if (core) core_reset_release();
+
+    // a line offered and an access started in the first cycle after the end
+    queue_write(1, 2);
+    apb_access(0, REG_GSTAT + 4, '0, data, slverr, aborted);
+    if (!core && (slverr || aborted)) fail($sformatf("%s: GSTAT[1] read right after it ended with an error", name));
+    if (core && (aborted || (!slverr && (data[15:0] != 0 || data[25:16] != 0 || data[27])))) begin
+      fail($sformatf("%s: GSTAT[1] read right after it returned 0x%08h, expected pslverr or an empty disabled group",
+                     name, data));
+    end
+
+    if (apb) begin
+      reg_expect(REG_DRAIN, 32'h0, '1);
+      reg_expect(REG_RETRY, 32'h3, '1);
+      reg_expect(REG_TIMEOUT, 32'h0000_100C, '1);
+    end
+    if (core) wait_core_visible();
+    if (apb) reg_write(REG_DRAIN, 8);
+
+    // intake back one drain after the core reset, or after the DRAIN write
+    if (core) begin
+      ready_from = apb ? apb_end_cycle : core_release_cycle;
+      while (first_ready_cycle == 0 && cycle <= ready_from + 16 * drain_units + 200) @(posedge clk);
+      if (first_ready_cycle == 0 || first_ready_cycle > ready_from + 16 * drain_units + 30) begin
+        fail($sformatf("%s: wr_tready not back %0d cycles after the drain could start (drain %0d cycles)", name,
+                       cycle - ready_from, 16 * drain_units));
+      end
+      set_groups(0, 8, 512);
+    end
+
+    traffic_on = 1;
+    wait_cycles(200);
+    pt_mode = 0;
+    wait_quiet(3000);
+    if (!core && model.retransmissions != retx_before) begin
+      fail($sformatf("%s: %0d lines sent again with the core running", name, model.retransmissions - retx_before));
+    end
+    if (!core && error_completions(0, 8) != errors_before) fail($sformatf("%s: completions with error status", name));
+    if (fabric && fab_compares == compares_before) fail($sformatf("%s: pass-through not checked", name));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Settings across resets
+  // ----------------------------------------------------------------------------
+
+  // A line whose first send went unanswered is marked no earlier than
+  // TIMEOUT x 2^EPOCH_SHIFT - 1 and no later than (TIMEOUT + 26) x
+  // 2^EPOCH_SHIFT cycles after beat 0 (Interface section 6). The resend
+  // follows once the engine has taken the line, read it after at most 22
+  // cycles of waiting, recomputed its CRC and found its framer free, which is
+  // about 40 cycles. The caller allows 64 for each pass of the engine.
+  task automatic expect_timeout_resend(input string name, input int key, input int engine_cycles);
+    rce_line line;
+    longint  start;
+    int      earliest;
+    int      latest;
+    int      gap;
+
+    while (!(model.by_key.exists(key) && model.by_key[key].sent)) @(posedge clk);
+    line     = model.by_key[key];
+    start    = line.send_present[0];
+    earliest = (model.timeout_epochs << model.epoch_shift) - 1;
+    latest   = ((model.timeout_epochs + 26) << model.epoch_shift) + engine_cycles;
+    while (line.send_present.size() < 2 && cycle <= start + latest + 8) @(posedge clk);
+    if (line.send_present.size() < 2) begin
+      fail($sformatf("%s: group %0d seq %0d not sent again within %0d cycles of beat 0 (TIMEOUT %0d, EPOCH_SHIFT %0d)",
+                     name, line.group, line.seq, latest, model.timeout_epochs, model.epoch_shift));
+      return;
+    end
+    gap = line.send_present[1] - start;
+    $display("INFO %s: %s: group %0d seq %0d sent again %0d cycles after beat 0 (bounds %0d to %0d)", test_name,
+             name, line.group, line.seq, gap, earliest, latest);
+    if (gap < earliest || gap > latest) begin
+      fail($sformatf("%s: group %0d seq %0d sent again %0d cycles after beat 0, outside %0d to %0d", name, line.group,
+                     line.seq, gap, earliest, latest));
+    end
+  endtask
+
+  // A line nakked on every send goes out twice at RETRY 1 and fails its group,
+  // and a line whose first send is lost is sent again once.
+  task automatic expect_kept_settings(input string name, input int nak_key, input int lost_key);
+    longint start;
+    start = cycle;
+    expect_timeout_resend(name, lost_key, 64);
+    while (!(line_done(nak_key) && line_done(lost_key)) && cycle < start + 20000) @(posedge clk);
+    if (model.by_key.exists(nak_key) && model.by_key[nak_key].retx_count != 1) begin
+      fail($sformatf("%s: nakked line sent again %0d times, expected once under RETRY 1", name,
+                     model.by_key[nak_key].retx_count));
+    end
+    expect_line(name, nak_key, 1, 1);
+    expect_line(name, lost_key, 1, 0);
+  endtask
+
+  // An APB reset alone returns DRAIN, RETRY and TIMEOUT to their reset values
+  // as read, while the core keeps the values written before it until its own
+  // next reset (Specification section 6.3). A core reset keeps them as well,
+  // since the APB registers hold them through it.
+  task automatic resets_kept_settings();
+    int nak_key;
+    int lost_key;
+
+    set_timing(1, 9, 1);
+    set_groups(0, 8, 512);
+    ack_delay_min = 20;
+    ack_delay_max = 60;
+    set_traffic_groups(0, 4);
+    traffic_on = 1;
+    wait_cycles(100);
+
+    // both lines sent before the APB reset, the naks answered after it
+    nak_key  = scripted_line(5, 1, ANSWER_NAK, 300, ANSWER_NAK, 20, 0, ANSWER_NAK, 20);
+    lost_key = scripted_line(6, 1, ANSWER_NONE, 0, ANSWER_ACK, 20, 0, ANSWER_ACK, 20);
+    while (!(model.by_key.exists(nak_key) && model.by_key[nak_key].sent && model.by_key.exists(lost_key) &&
+             model.by_key[lost_key].sent)) @(posedge clk);
+    wait_cycles(50);
+    @(negedge apb_clk);
+    #2.0;
+    apb_reset_assert();
+    #40.0;
+    apb_reset_release();
+    reg_expect(REG_DRAIN, 32'h0, '1);
+    reg_expect(REG_RETRY, 32'h3, '1);
+    reg_expect(REG_TIMEOUT, 32'h0000_100C, '1);
+    expect_kept_settings("lines in flight at an APB reset", nak_key, lost_key);
+
+    // lines taken after the APB reset
+    nak_key  = scripted_line(7, 1, ANSWER_NAK, 20, ANSWER_NAK, 20, 0, ANSWER_NAK, 20);
+    lost_key = scripted_line(4, 1, ANSWER_NONE, 0, ANSWER_ACK, 20, 0, ANSWER_ACK, 20);
+    expect_kept_settings("lines taken after an APB reset", nak_key, lost_key);
+    wait_quiet(3000);
+    clear_groups(5, 1);
+    clear_groups(7, 1);
+    reg_write(REG_DRAIN, 8);
+
+    // a core reset alone
+    set_timing(1, 9, 1);
+    core_reset_pulse(40.0);
+    wait_core_visible();
+    while (first_ready_cycle == 0 && cycle <= core_release_cycle + 16 * drain_units + 200) @(posedge clk);
+    set_groups(0, 8, 512);
+    nak_key  = scripted_line(5, 1, ANSWER_NAK, 20, ANSWER_NAK, 20, 0, ANSWER_NAK, 20);
+    lost_key = scripted_line(6, 1, ANSWER_NONE, 0, ANSWER_ACK, 20, 0, ANSWER_ACK, 20);
+    expect_kept_settings("lines after a core reset", nak_key, lost_key);
+    wait_quiet(3000);
+    clear_groups(5, 1);
+    set_timing(3, 12, 16);
+  endtask
+
   task automatic test_resets();
     watchdog_cycles = 60000;
     start_up(1);
@@ -2106,6 +2345,14 @@ module rce_tb;
     resets_joint();
     set_groups(0, 8, 512);
     resets_transfer_sweep();
+    set_groups(0, 8, 512);
+    for (int moment = 0; moment < 2; moment++) begin
+      resets_at_minimum(1, 0, 0, moment);
+      resets_at_minimum(0, 1, 0, moment);
+      resets_at_minimum(0, 0, 1, moment);
+      resets_at_minimum(1, 1, 1, moment);
+    end
+    resets_kept_settings();
 
     // traffic again after everything
     set_groups(0, 8, 512);
@@ -3037,9 +3284,10 @@ module rce_tb;
   // A lost ack in the open bank while the other bank is full. The full bank
   // holds acknowledged lines queued behind one unanswered head line, so the
   // scanner finds nothing there to time out and the intake writes the open
-  // bank in every cycle.
+  // bank in every cycle. The lost line is the only line of its group, so no
+  // line queues behind it and the open bank never runs short of slots. Only
+  // the reader's own intake stall then lets the scanner read the lost line.
   task automatic fulljournal_lost_ack();
-    logic [31:0] data;
     rce_line     blocker;
     rce_line     lost;
     response_t   item;
@@ -3047,7 +3295,6 @@ module rce_tb;
     int          lost_key;
     int          bank_count[2];
     int          full_bank;
-    int          bound;
     int          in_start;
     longint      start;
 
@@ -3072,31 +3319,30 @@ module rce_tb;
     full_bank = (bank_count[0] > bank_count[1]) ? 0 : 1;
     expect_outstanding(0, model.group_state[0].live.size());
     $display("INFO fulljournal: blocked group holds %0d lines in bank 0 and %0d in bank 1", bank_count[0], bank_count[1]);
-    if (bank_count[full_bank] < 250) $display("INFO fulljournal: no bank is full, so the readers are not starved");
+    if (bank_count[full_bank] != 256) fail("no bank is full, so the readers of the other bank are never starved");
 
-    // full-rate traffic into the open bank, one of its acks lost
+    // full-rate traffic into the open bank, one lost ack in a group of its own
     ack_delay_min = 16;
     ack_delay_max = 24;
-    set_traffic_groups(2, 14);
+    set_traffic_groups(2, 13);
     traffic_min_length = 1;
     traffic_max_length = 4;
     traffic_on = 1;
     wait_cycles(200);
-    lost_key = next_key(5);
+    lost_key = next_key(15);
     line_policy[lost_key] = POLICY_DROP_FIRST;
+    queue_write(15, 1);
     while (!model.by_key.exists(lost_key)) @(posedge clk);
     lost = model.by_key[lost_key];
     while (!lost.sent) @(posedge clk);
-    start = lost.send_present[0];
+    if (lost.tag % 2 == full_bank) fail($sformatf("the lost line took slot %0d of the full bank", lost.tag));
+
+    // The engine may first have to finish the blocked head line.
     in_start = lines_in;
-    bound = ((model.timeout_epochs + 2) << model.epoch_shift) + 512 * 34;
-    while (lost.send_present.size() < 2 && cycle <= start + bound) @(posedge clk);
+    start    = cycle;
+    expect_timeout_resend("lost ack with one bank full", lost_key, 2 * 64);
     $display("INFO fulljournal: intake took %0d lines in the %0d cycles until the lost line was sent again",
              lines_in - in_start, cycle - start);
-    if (lost.tag % 2 == full_bank) $display("INFO fulljournal: the lost line sat in the full bank (tag %0d)", lost.tag);
-    if (lost.send_present.size() < 2) fail($sformatf("lost ack not answered by a timeout within %0d cycles", bound));
-    else $display("INFO fulljournal: lost ack with one bank full sent again after %0d cycles (bound %0d)",
-                  lost.send_present[1] - start, bound);
     traffic_on = 0;
     wait_quiet_except(0, 3000);
 

@@ -21,8 +21,10 @@ def family(gate):
     if not gate:
         return "ungated"
     name = re.sub(r"\[\d+\]", "[*]", gate)
-    if name.startswith("u_slot_state.g_slot"):
+    if name.startswith("u_slot_state.g_slot") or name.startswith("u_slot_state.g_cluster[*].g_slot"):
         return "slot"
+    if name.startswith("u_slot_state.g_cluster"):
+        return "slot cluster"
     match = re.match(r"u_gstate\.g_group\[\*\]\.u_(\w+)_gate", name)
     if match:
         return f"gstate {match.group(1)}"

@@ -196,12 +196,6 @@ if {$timing_mode ne "shift"} {
     set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
 
-    # DRAIN, RETRY and TIMEOUT reach deep into the core as static settings,
-    # which software changes only while no line is held. Their bound is
-    # relaxed to one APB period.
-    set settings [get_cells {u_apb_regs.drain_time* u_apb_regs.retry_limit* u_apb_regs.epoch_shift* u_apb_regs.timeout_epochs*}]
-    set_max_delay 10000 -ignore_clock_latency -from $settings -to [get_clocks clk]
-
     # Once the chains are stitched, chain 1 passes from the fabric flops to
     # core flops through a lockup latch. With scan_en at 0 that path carries
     # nothing, but it is bounded like a crossing, and hold is not checked.
