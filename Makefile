@@ -56,14 +56,13 @@ export PNR_DIR           := build/pnr
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 export CLOCK_MIN_LAYER   := M4
-export CLOCK_GATE_LIMIT  := 16
 export QT_QPA_PLATFORM   := offscreen
 
 PNR            := $(PNR_DIR)
 LOGS           := $(PNR)/logs
 SETTINGS       := $(foreach name,PLATFORM_DIR DESIGN THREADS PLACE_SITE TAP_CELL CELL_LEFS \
                       MACRO_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS DONT_USE_CELLS SDC_FILE \
-                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER CLOCK_GATE_LIMIT ROUTE_THREADS ROUTE_PASSES,$(name)=$($(name)))
+                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_MIN_LAYER ROUTE_THREADS ROUTE_PASSES,$(name)=$($(name)))
 
 FLOORPLAN_IN   := $(NETLIST) flow/scripts/floorplan.tcl flow/scripts/pdn.tcl \
                   flow/scripts/bumps.tcl $(wildcard flow/scripts/scan_swap.tcl)

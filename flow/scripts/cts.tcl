@@ -47,34 +47,14 @@ set_max_transition -clock_path 75 [all_clocks]
 
 repair_clock_inverters
 
-# Gates of 16 registers or fewer get no tree of their own. The slot state's
-# 512 gates of 11 registers each had a root buffer and two leaf buffers
-# whose nets overlapped, 93 mm of clock net against 58 mm for one net a
-# gate, and those wires made almost all of the global-route overflow (R19).
-# Such a gate drives one buffer at the middle of its registers instead, and
-# is sized once the tree stands. With a limit of 32, the group state's
-# retire gates of 26 registers over up to 170 um kept up to 147 ps of slew
-# behind one buffer. Every other clock net is named as a root.
-set gate_limit  $::env(CLOCK_GATE_LIMIT)
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
-set tree_roots  {}
-set small_gates {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated eq "NULL"} continue
-    if {[$gated getITermCount] - 1 > $gate_limit} {
-        lappend tree_roots [$gated getName]
-    } else {
-        $inst swapMaster $gate_master
-        lappend small_gates $inst
-    }
-}
-foreach port {clk fab_clk apb_clk} {
-    lappend tree_roots [[[$block findBTerm $port] getNet] getName]
-}
-utl::info FLW 46 "[llength $small_gates] clock gates without a tree, [llength $tree_roots] clock nets with one"
-
+# The tree builder traces the clock through every gate and balances the
+# gated branches against the free ones by their levels. Given the clock nets
+# as separate roots, it left the gated registers 40 to 150 ps after the free
+# ones: on the clustered slot links, 95% of the registers arrived within
+# 159 ps of each other with the roots listed, and within 52 ps traced and
+# balanced (R22 runs 2 and 3). Before the slot links were clustered, each
+# slot gate's 11 registers lay about 100 um apart, and their trees made most
+# of the global route's overflow (R19).
 clock_tree_synthesis \
     -root_buf              BUFx8_ASAP7_75t_SL \
     -buf_list              {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
@@ -82,8 +62,8 @@ clock_tree_synthesis \
     -sink_clustering_buffer BUFx4_ASAP7_75t_SL \
     -sink_clustering_size  20 \
     -sink_clustering_max_diameter 40 \
-    -repair_clock_nets \
-    -clk_nets              [join $tree_roots " "]
+    -balance_levels \
+    -repair_clock_nets
 
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net that
 # drives the nearest leaf buffer of its peers. Hung on the leaf net itself,
@@ -123,19 +103,6 @@ foreach entry $rams {
     utl::info FLW 43 "[$inst getName] clocked from [$parent getName] through [$buffer getName]"
 }
 
-# An ICGx4 alone gave 130 to 200 ps of slew at SS on a slot's 100 um of
-# net. A buffer among the registers meets the limit, and one by the gate,
-# 45 um away on average, did not (4,564 clock pins over 75 ps). The
-# placement stage inserts those buffers, so every gate without a tree must
-# drive them alone.
-foreach gate $small_gates {
-    foreach buffer [gate_buffers $gate] {
-        if {![string match clkbuf_gate_* [$buffer getName]]} {
-            utl::error FLW 50 "[$gate getName] drives [$buffer getName], not a gate buffer of the placement stage"
-        }
-    }
-}
-
 detailed_placement
 
 # The port budgets count from the mean clock arrival, so the constraints are
@@ -144,123 +111,6 @@ set ::clock_tree_built 1
 read_constraints func
 set_max_transition -clock_path 75 [all_clocks]
 estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# Clock gate sizes
-# ------------------------------------------------------------------------------
-
-# The tree builder reaches a gate without a tree of its own as if a subtree
-# stood below it, so its registers came 40 to 50 ps before the ungated ones
-# (R19). Each such gate takes the size whose registers' mean arrival at SS
-# lies nearest the median of the ungated clk registers, within the clock slew
-# limit.
-
-# Clock pins behind a gate and its buffers
-proc gate_sinks {gate} {
-    set pins {}
-    foreach buffer [gate_buffers $gate] {
-        foreach sink [[[$buffer findITerm Y] getNet] getITerms] {
-            if {![$sink isInputSignal]} continue
-            lappend pins [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
-        }
-    }
-    return $pins
-}
-
-# Mean arrival and worst slew of those pins
-proc gate_timing {pins} {
-    set sum  0.0
-    set slew 0.0
-    foreach pin $pins {
-        set sum  [expr {$sum + [get_property $pin arrival_max_rise]}]
-        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
-    }
-    return [list [expr {$sum / [llength $pins]}] $slew]
-}
-
-# Registers whose clock reaches the port through buffers alone
-set ungated {}
-foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    set port ""
-    for {set depth 0} {$depth < 24} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            foreach bterm [$net getBTerms] {
-                set port [$bterm getName]
-            }
-            break
-        }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL"} break
-        set net [$input getNet]
-    }
-    if {$port eq "clk"} {
-        lappend ungated [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
-    }
-}
-set ungated [lsort -real $ungated]
-set target  [lindex $ungated [expr {[llength $ungated] / 2}]]
-
-set gate_sizes {}
-foreach size {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5} {
-    lappend gate_sizes [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
-}
-
-# Size among the gates, or leave the largest and return 0 where none
-# meets the slew limit
-proc size_gate {gate sizes target limit} {
-    set pins     [gate_sinks $gate]
-    set best     ""
-    set distance 1e9
-    foreach master $sizes {
-        $gate swapMaster $master
-        lassign [gate_timing $pins] mean slew
-        if {$slew <= $limit && abs($mean - $target) < $distance} {
-            set distance [expr {abs($mean - $target)}]
-            set best $master
-        }
-    }
-    if {$best eq ""} {
-        $gate swapMaster [lindex $sizes end]
-        return 0
-    }
-    $gate swapMaster $best
-    return 1
-}
-
-# The slot gates whose registers spread furthest (half-perimeter 120 to
-# 143 um) kept up to 106 ps of slew behind one buffer at every size (R19),
-# so their registers are split between two buffers (split_gate_buffer in
-# stage.tcl) and the gate sized again.
-set slew_limit 75.0
-set over_slew  {}
-foreach gate $small_gates {
-    if {![size_gate $gate $gate_sizes $target $slew_limit]} {
-        lappend over_slew $gate
-    }
-}
-set split [llength $over_slew]
-foreach gate $over_slew {
-    split_gate_buffer $block $gate
-}
-estimate_parasitics -placement
-set still_over {}
-foreach gate $over_slew {
-    if {![size_gate $gate $gate_sizes $target $slew_limit]} {
-        lappend still_over $gate
-    }
-}
-set sized [dict create]
-foreach gate $small_gates {
-    dict incr sized [[$gate getMaster] getName]
-}
-utl::info FLW 47 [format "clock gates sized to %.1f ps at SS: %s, %d split between two buffers" $target $sized $split]
-if {[llength $still_over] > 0} {
-    utl::warn FLW 48 "[llength $still_over] clock gates keep the largest size with their registers over $slew_limit ps of slew"
-}
-detailed_placement
 
 # The balance estimates the parasitics itself, before and after it legalizes.
 source flow/scripts/clock_balance.tcl

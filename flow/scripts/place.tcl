@@ -36,77 +36,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {$step eq "global"} {
     buffer_ports
 
-    # A clock gate of few registers gets no tree but one buffer among its
-    # registers (cts.tcl). The buffer goes in here, so that the placer
-    # spreads it with the cells around it: placed at the registers' middle
-    # after placement, 413 of the slot state's 512 such buffers piled into
-    # 600 um2 of the central band, which went from 59% to 80% full and kept
-    # most of the detailed router's violations (R20).
-    set small_gates {}
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated eq "NULL" || [$gated getITermCount] - 1 > $::env(CLOCK_GATE_LIMIT)} continue
-        insert_buffer \
-            -buffer_cell BUFx12f_ASAP7_75t_SL \
-            -net         [get_nets [$gated getName]] \
-            -buffer_name clkbuf_gate_[llength $small_gates] \
-            -net_name    clk_gate_[llength $small_gates]
-        lappend small_gates $inst
-    }
-    global_connect
-
     global_placement -routability_driven \
         -density                    0.70 \
         -pad_left                   1 \
         -pad_right                  1
-
-    # Placed by wirelength alone, a gate buffer stood at the edge of its
-    # registers' box nearest the gate, 50 um or more from the far ones, and
-    # the tree stage then split 493 of the 576 for slew and stacked the new
-    # buffers in two columns up to 93% full (R20). Each buffer goes among its
-    # registers, split in two where they span more than 60 um, and is held
-    # there while the placer runs again from the placement as it stands, so
-    # that the other cells make room around the buffers. Left free in that
-    # run, the buffers drifted back toward their gates and 207 gates kept
-    # over 75 ps of clock slew at SS (R20).
-    set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-    set split  0
-    foreach gate $small_gates {
-        set buffer [lindex [gate_buffers $gate] 0]
-        set xs {}
-        set ys {}
-        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        }
-        set xs [lsort -integer $xs]
-        set ys [lsort -integer $ys]
-        if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] > 60 * $micron} {
-            split_gate_buffer $block $gate
-            incr split
-        } else {
-            $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-        }
-    }
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf_gate_* [$inst getName]]} {
-            $inst setPlacementStatus FIRM
-        }
-    }
-    utl::info FLW 49 "[llength $small_gates] clock gate buffers, $split of them split in two"
-    global_placement -skip_initial_place -routability_driven \
-        -density                    0.70 \
-        -pad_left                   1 \
-        -pad_right                  1
-    foreach inst [$block getInsts] {
-        if {[string match clkbuf_gate_* [$inst getName]]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
 
     set ::env(SCAN_CHAINS_FILE) $::env(PNR_DIR)/scan_chains.txt
     source flow/scripts/scan_stitch.tcl

@@ -87,61 +87,6 @@ proc extract_corners {spef} {
     read_spef -corner fast $spef
 }
 
-# Buffers that a clock gate drives
-proc gate_buffers {gate} {
-    set buffers {}
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend buffers [$iterm getInst]
-        }
-    }
-    return $buffers
-}
-
-# The registers of a clock gate's last buffer halved along the longer side
-# of their box, the second half moved to a new buffer, and each buffer put
-# at the middle of its half
-proc split_gate_buffer {block gate} {
-    set gated  [[$gate findITerm GCLK] getNet]
-    set buffer [lindex [gate_buffers $gate] end]
-    set net    [[$buffer findITerm Y] getNet]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
-    }
-    set xs   [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
-    set ys   [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
-    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half  [expr {[llength $sinks] / 2}]
-
-    set suffix 1
-    while {[$block findInst "[$buffer getName]_$suffix"] ne "NULL"} {
-        incr suffix
-    }
-    set second [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_$suffix"]
-    set output [odb::dbNet_create $block "[$net getName]_$suffix"]
-    $output setSigType CLOCK
-    [$second findITerm A] connect $gated
-    [$second findITerm Y] connect $output
-    foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $buffer $second] {
-        set sum_x 0
-        set sum_y 0
-        foreach sink $part {
-            lassign $sink iterm x y
-            incr sum_x $x
-            incr sum_y $y
-            if {$inst eq $second} {
-                $iterm disconnect
-                $iterm connect $output
-            }
-        }
-        $inst setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
-        $inst setPlacementStatus PLACED
-    }
-}
-
 # Setup at the slow corner and hold at both, one line each
 proc report_slack {file mode} {
     set slow  [sta::find_scene slow]
