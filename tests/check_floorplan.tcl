@@ -69,15 +69,21 @@ set height [um [$die dy]]
 set aspect [expr {$width / $height}]
 check "aspect" [expr {abs($aspect / (4.0 / 3.0) - 1.0) <= 0.01}] \
     [format "die %.3f x %.3f um, %.4f (4:3, east-west, within 1%%)" $width $height $aspect]
+check "outline" [expr {abs($width - 236.250) < 0.001 && abs($height - 177.120) < 0.001}] \
+    [format "die %.3f x %.3f um (frozen at 236.250 x 177.120)" $width $height]
 
 set used 0.0
 foreach inst [$block getInsts] {
     set used [expr {$used + [area [$inst getMaster]]}]
 }
+# The outline was sized at 53% with the netlist of RTL freeze and is fixed.
+# The RTL changes for timing closure since then raised the placed
+# utilization to 55.8% (R22), and the bound leaves a point for synthesis's
+# run-to-run spread of about a thousand cells.
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]
-check "utilization" [expr {abs($utilization - 53.0) <= 1.0}] \
-    [format "%.2f%% of %.1f um2 (53 +- 1)" $utilization $core_area]
+check "utilization" [expr {$utilization >= 52.0 && $utilization <= 57.0}] \
+    [format "%.2f%% of %.1f um2 (53 at RTL freeze, 57 at most)" $utilization $core_area]
 
 # ------------------------------------------------------------------------------
 # Macros
