@@ -115,6 +115,35 @@ estimate_parasitics -placement
 # The balance estimates the parasitics itself, before and after it legalizes.
 source flow/scripts/clock_balance.tcl
 
+# Each SRAM's clock buffer hangs one level above a leaf, and the level
+# balancing then delays the registers further: an SRAM was clocked 160 ps
+# ahead of the registers, which its address and data inputs lost as setup
+# (R22 run 4). Buffers go ahead of each SRAM's clock buffer until the pin
+# reaches the registers' mean arrival.
+set ram_target [balance_arrival $reference_clock slow]
+foreach entry $rams {
+    set inst    [lindex $entry 0]
+    set pin     [get_pins "[$inst getName]/clk"]
+    set buffer  [$block findInst "clkbuf_ram_[string map {. _} [$inst getName]]"]
+    set output  [$buffer findITerm Y]
+    set before  [get_property $pin arrival_max_rise]
+    set arrival $before
+    set stages  0
+    while {$arrival < $ram_target - $tolerance_ps} {
+        if {$stages == $stage_limit} {
+            utl::error FLW 147 [format "%s clock is %.1f ps early with %d stages" \
+                [$inst getName] [expr {$ram_target - $arrival}] $stages]
+        }
+        balance_add_stage $output $stage_master "[$buffer getName]_delay$stages"
+        incr stages
+        set arrival [get_property $pin arrival_max_rise]
+    }
+    utl::info FLW 148 [format "%s clock %.1f -> %.1f ps at SS with %d buffers (registers %.1f)" \
+        [$inst getName] $before $arrival $stages $ram_target]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Chains reordered by clock arrival. Before legalization the tree buffers
 # stand on top of each other, and the arrivals read up to 70 ps off.
 source flow/scripts/scan_order.tcl
