@@ -48,11 +48,11 @@ set_max_transition -clock_path 75 [all_clocks]
 repair_clock_inverters
 
 # The tree builder traces the clock through every gate and balances the
-# gated branches against the free ones by their levels. Given the clock nets
+# gated branches against the free ones. Given the clock nets
 # as separate roots, it left the gated registers 40 to 150 ps after the free
 # ones: on the clustered slot links, 95% of the registers arrived within
-# 159 ps of each other with the roots listed, and within 52 ps traced and
-# balanced (R22 runs 2 and 3). Before the slot links were clustered, each
+# 159 ps of each other with the roots listed, and within 52 ps traced
+# (R22 runs 2 and 3). Before the slot links were clustered, each
 # slot gate's 11 registers lay about 100 um apart, and their trees made most
 # of the global route's overflow (R19).
 clock_tree_synthesis \
@@ -62,7 +62,6 @@ clock_tree_synthesis \
     -sink_clustering_buffer BUFx4_ASAP7_75t_SL \
     -sink_clustering_size  20 \
     -sink_clustering_max_diameter 40 \
-    -balance_levels \
     -repair_clock_nets
 
 # Each SRAM gets a buffer of its own at its clock pin, fed from the net that
@@ -115,8 +114,8 @@ estimate_parasitics -placement
 # The balance estimates the parasitics itself, before and after it legalizes.
 source flow/scripts/clock_balance.tcl
 
-# Each SRAM's clock buffer hangs one level above a leaf, and the level
-# balancing then delays the registers further: an SRAM was clocked 160 ps
+# Each SRAM's clock buffer hangs one level above a leaf, and the balanced
+# tree then delays the registers further: an SRAM was clocked 160 ps
 # ahead of the registers, which its address and data inputs lost as setup
 # (R22 run 4). Buffers go ahead of each SRAM's clock buffer until the pin
 # reaches the registers' mean arrival.
