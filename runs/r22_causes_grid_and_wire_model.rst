@@ -402,3 +402,150 @@ register clocked at 352 ps: 151 ps of the path's 203 ps miss is that skew. On th
 endpoints are the journal and dependency-table macro inputs driven from the intake's third stage, and the refill
 loop. Hold misses sit on scan inputs of slot-state registers behind their gates. The detailed route was not run,
 since the global route overflows and misses setup by 30% of the period.
+
+7. Runs 2 and 3: the clustered slot links
+=========================================
+
+The RTL was changed for the refill loop and the slot-state clock gates (the change and its checks are in
+``doc/design_review.rst``). Each slot's link now points two lines ahead, so that two lookups are in flight, and the
+lookup runs in two stages: a pick within each cluster of 16 slots, registered beside the cluster, then a pick
+across the 32 clusters. A slot's 11 link registers now feed only their own cluster's pick. Synthesis gave 98,516
+cells (96,215 before) and 19,085 flops (18,035). The floorplan now keeps the frozen outline whatever the netlist's
+area: sized from this netlist at 53%, it drew a die of 239.004 by 179.280 um.
+
+Run 2 kept the flow's clock trees: gates of 16 registers or fewer get one buffer among their registers at
+placement and no tree, and the tree builder is given the other clock nets as separate roots. Run 3 gave no gate a
+buffer and let the tree builder trace the clock through every gate, with its level balancing
+(``-balance_levels``).
+
+.. list-table:: Runs 2 and 3 (slack at SS in ps)
+   :header-rows: 1
+
+   * - Run
+     - Trees
+     - Setup placed
+     - Setup after the trees
+     - Setup on the global route
+     - Hold on the global route (SS / FF)
+     - Overflow
+   * - R22 run 1 (R21 netlist)
+     - roots listed
+     - -41.6
+     - -215.8
+     - -282.3
+     - -54.3 / -76.0
+     - 747
+   * - R22 run 2
+     - roots listed
+     - -184.2
+     - -520.8
+     - -439.1
+     - -52.0 / -19.4
+     - 5
+   * - R22 run 3
+     - traced, levels balanced
+     - -128.6
+     - -377.1 (repair stopped)
+     - \-
+     - \-
+     - \-
+
+With the slot links clustered, the global route's overflow fell from 747 edges to 5, so the slot gates' nets
+were the congestion. Timing got worse: the new lookup's issue path, from the group-state registers through the
+retire arbitration and the third-slot select to the slot index broadcast to all 32 clusters and the cluster pick,
+is about 1,070 ps of data path at SS once placed (1,220 ps after the trees), longer than the period whatever the
+clocks. It is the worst path of both runs, on every cluster register. The tree stage's setup repair of run 3 held at
+-377 ps for an hour and the run was stopped there.
+
+Register clock arrivals at SS on the placement estimate, just after the trees were built, show what the two
+tree methods do with the gated branches.
+
+.. list-table:: clk register arrivals after the trees (ps, SS, 18,336 clock pins)
+   :header-rows: 1
+
+   * - Run
+     - Minimum
+     - 5th percentile
+     - Median
+     - 95th percentile
+     - Maximum
+   * - R22 run 2, roots listed
+     - 309.9
+     - 361.9
+     - 426.7
+     - 520.7
+     - 565.6
+   * - R22 run 3, traced and balanced
+     - 365.9
+     - 490.9
+     - 515.0
+     - 542.7
+     - 582.9
+   * - run 3's placement, larger buffers (BUFx8 to BUFx16f, clusters of 30 within 50 um)
+     - 416.2
+     - 484.5
+     - 512.6
+     - 531.9
+     - 562.4
+
+The traced tree puts 95% of the registers within 52 ps of each other, against 159 ps, but its median insertion
+is 515 ps, since the level balancing pads the free branches with delay buffers to the depth of the gated ones
+(five ``delaybuf`` stages of 17 ps on a free register's path), and the clock takes 120 ps through three wire
+buffers from the west port to the tree's root. The earliest pins are SRAM clock pins, which the tree stage hangs
+on the register tree after the build. Larger buffers did not lower the insertion.
+
+8. Run 4: the lookup issue registered
+=====================================
+
+The issue path was cut in the RTL: the issued slot is registered before it is broadcast to the 32 clusters, the
+cluster register now follows the pick, and a lookup takes three cycles (issue, pick, answer). A retire therefore
+looks up its group's fourth line, each group holds five lines, and the third line's acks come from the ack unit.
+Every port trace of the bench is the same, cycle for cycle, as with the first change. Synthesis gave 101,215 cells
+and 19,656 flops, and the placed utilization is 55.4% of the frozen core (53% at RTL freeze), which the floorplan
+check now bounds at 57%.
+
+Run 4 placed this netlist with the traced trees of run 3 (``flow/scripts/cts.tcl`` of this change).
+
+.. list-table:: Placement of run 4 against runs 1 and 2 (slack at SS in ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup placed (TNS in ns)
+     - Hold placed (SS / FF)
+     - Placed congestion route overflow
+   * - R22 run 1 (R21 netlist)
+     - -41.6 (-1.3)
+     - +2.6 / -4.5
+     - 0
+   * - R22 run 2 (clustered links)
+     - -184.2 (-125.1)
+     - -3.3 / -7.4
+     - 0
+   * - R22 run 4 (issue registered)
+     - -12.3 (-0.05)
+     - -8.7 / -9.0
+     - 0
+
+Placement is within 5% of the period again. After the trees, 90% of the clk register pins arrived between 502 and
+557 ps at SS (median 528 ps), but two SRAMs were clocked at 362 and 363 ps, hung one level above a leaf while the
+traced tree delays the registers further. Their address inputs, driven from the intake's third stage through
+four buffers of fanout 10, became the worst paths (-327.7 ps before repair). The tree stage's setup repair then
+held at -195.6 ps on the group state's chain-gate enables and was stopped after 2,750 of its iterations, so run
+4 has no global route. The tree stage now delays each SRAM's clock to the registers' mean arrival: on run 4's
+trees that took 0 to 6 buffers an SRAM and brought all 11 to between 495 and 556 ps against a mean of 496 ps.
+Run 5 (run 4's placement with that change) was started at the end of this record's session and is not reported
+here.
+
+9. Not run or left open
+=======================
+
+No detailed route was run: no global route met the condition for one (no overflow, setup within 2% of the period,
+hold met at FF). The repair stage's buffered route on the R21 database was tried again with a sequence that keeps
+every untouched wire (wires detached around the repair, the incremental global route, only the changed nets'
+wires destroyed): the repair on the routed R21 database took setup from -551.3 to -387.0 ps on its estimate, hold
+at FF from -144.9 to -107.3 ps and the slew misses from 1,877 to 738, with 452 hold buffers and 611 repair
+buffers, but the detailed router's first pass held 21.9 GB at a tenth of the die and 36.5 GB at a fifth whatever
+few nets it rerouted (four and fourteen threads alike), and every trial was stopped before it passed the
+machine's memory. That stage is kept out of the flow, which still repairs setup by threshold swaps alone. The
+intake's third-stage tree, the insertion of the traced tree (about 515 ps against 350) and the hold and setup on
+routed wires are open.

@@ -388,3 +388,43 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - as R21 run 1
      - r21_release_and_layer_assignment.rst
+   * - R22 run 1
+     - 03abc21, R21 netlist on the new grid and fitted placement wire
+     - global route
+     - -282.3 (global route; -215.8 after the trees)
+     - -78.0
+     - -76.0 (FF, global route)
+     - 747 (0.25)
+     - \-
+     - \-
+     - r22_causes_grid_and_wire_model.rst
+   * - R22 run 2
+     - bfdfb7d with the clustered slot links, trees with the clock nets as roots
+     - global route
+     - -439.1 (global route; -520.8 after the trees)
+     - -224.4
+     - -52.0 (SS, global route)
+     - 5 (0.25)
+     - \-
+     - 19,851 (synthesis)
+     - r22_causes_grid_and_wire_model.rst
+   * - R22 run 3
+     - as run 2, trees traced through the gates
+     - tree stage, repair stopped
+     - -377.1 (trees)
+     - -159.0
+     - \-
+     - \-
+     - \-
+     - 19,851 (synthesis)
+     - r22_causes_grid_and_wire_model.rst
+   * - R22 run 4
+     - 7e55c46 and 923e19a (lookup issue registered, traced trees)
+     - tree stage, repair stopped
+     - -12.3 (placed); -195.6 (trees)
+     - -0.05 (placed)
+     - -9.0 (FF, placed)
+     - 0 (placed, no reduction)
+     - \-
+     - 20,263 (synthesis)
+     - r22_causes_grid_and_wire_model.rst
