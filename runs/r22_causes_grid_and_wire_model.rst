@@ -533,8 +533,59 @@ four buffers of fanout 10, became the worst paths (-327.7 ps before repair). The
 held at -195.6 ps on the group state's chain-gate enables and was stopped after 2,750 of its iterations, so run
 4 has no global route. The tree stage now delays each SRAM's clock to the registers' mean arrival: on run 4's
 trees that took 0 to 6 buffers an SRAM and brought all 11 to between 495 and 556 ps against a mean of 496 ps.
-Run 5 (run 4's placement with that change) was started at the end of this record's session and is not reported
-here.
+Run 5 took run 4's placement through the tree stage with that change and on to the global route.
+
+.. list-table:: Run 5 against runs 1 and 2 (slack at SS in ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup after the trees
+     - Hold after the trees (SS / FF)
+     - Hold buffers
+     - Setup on the global route (TNS in ns, endpoints)
+     - Hold on the global route (SS / FF)
+     - Overflow
+   * - R22 run 1
+     - -215.8
+     - +11.0 / -2.9
+     - 4,547
+     - -282.3 (-78.0, 1,275)
+     - -54.3 / -76.0
+     - 747
+   * - R22 run 2
+     - -520.8
+     - +18.6 / +3.7
+     - \-
+     - -439.1 (-224.4, 1,915)
+     - -52.0 / -19.4
+     - 5
+   * - R22 run 5
+     - -158.9
+     - +15.3 / +3.0
+     - 2,736
+     - -201.4 (-22.0, 627)
+     - +0.7 / -18.3
+     - 187 (M4 87, M6 72, M2 24)
+
+.. code-block:: text
+
+   Overflow by layer (R22 run 5)
+     layer   resource    demand   usage  overflow
+     M2        872860    493352  56.52%        24
+     M3       1174386    739757  62.99%         2
+     M4        917545    469043  51.12%        87
+     M5        912304    402126  44.08%         1
+     M6        661718    282466  42.69%        72
+     M7        686639    140360  20.44%         1
+     Total    5225452   2527104  48.36%       187
+
+On the global route, run 5's total negative slack is a tenth of run 2's and its hold misses are 18.3 ps at FF
+over 62 endpoints, scan inputs of the group state and SRAM write data among them. The worst setup endpoints are
+the slot state's ``acked`` flags, which take the decoded acks of every link, and the tree stage's report reads
+297.5 ps of setup skew from an intake first-stage register to the intake's second-stage gate, which is clocked
+early as a gate is in a traced tree. The global route overflows 187 edges, against 5 in run 2, with the
+traced trees' buffers and the repair's buffers in the middle third. Run 5 misses the condition for a detailed
+route on all three counts.
 
 9. Not run or left open
 =======================

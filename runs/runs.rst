@@ -428,3 +428,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 20,263 (synthesis)
      - r22_causes_grid_and_wire_model.rst
+   * - R22 run 5
+     - 296c2ae (SRAM clocks delayed) on run 4's placement
+     - global route
+     - -201.4 (global route; -158.9 after the trees)
+     - -22.0
+     - -18.3 (FF, global route)
+     - 187 (0.25)
+     - \-
+     - 20,263 (synthesis)
+     - r22_causes_grid_and_wire_model.rst

@@ -36,13 +36,15 @@ Since R21 the causes of its misses were measured and the first fixes made (recor
 - Placement estimates wires with values fitted to R21's extraction, which took the placed estimate's mean error
   against the routed slack from 34 ps to 0.
 
-These changes have been placed (setup -12.3 ps, hold -9.0 ps at FF, no overflow) and given clock trees, but not
-routed or signed off. Figures in this README come from R21 (sign-off), and R22 runs 1 to 4 (commits 03abc21 to
-this README's commit), as each row names.
+These changes have been placed (setup -12.3 ps, hold -9.0 ps at FF, no overflow) and globally routed (setup
+-201.4 ps with a TNS of -22.0 ns, hold -18.3 ps at FF, 187 overflow edges, R22 run 5, against -439.1 ps, -224.4 ns
+and 5 edges before the trees were traced), but not detail-routed or signed off. Figures in this README come from R21 (sign-off), and R22 runs 1 to 4 (commits 03abc21 to
+this README's commit; run 5 at 296c2ae), as each row names.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -12.3 ps (func), TNS -0.05 ns | R22 run 4 | met |
+| Core clock at SS, global route | within 2% of 943 ps before a detailed route | -201.4 ps, TNS -22.0 ns, 627 endpoints | R22 run 5 | open |
 | Core clock at SS, routed | 0 ps | -522.1 ps over 899 endpoints after twelve detailed-route passes and threshold swaps | R21 | open |
 | Hold, every mode, routed | 0 ps | -137.9 ps at FF in func (277 endpoints), -139.8 ps at FF in shift | R21 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
