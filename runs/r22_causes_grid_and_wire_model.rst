@@ -595,8 +595,10 @@ hold met at FF). The repair stage's buffered route on the R21 database was tried
 every untouched wire (wires detached around the repair, the incremental global route, only the changed nets'
 wires destroyed): the repair on the routed R21 database took setup from -551.3 to -387.0 ps on its estimate, hold
 at FF from -144.9 to -107.3 ps and the slew misses from 1,877 to 738, with 452 hold buffers and 611 repair
-buffers, but the detailed router's first pass held 21.9 GB at a tenth of the die and 36.5 GB at a fifth whatever
-few nets it rerouted (four and fourteen threads alike), and every trial was stopped before it passed the
-machine's memory. That stage is kept out of the flow, which still repairs setup by threshold swaps alone. The
+buffers, but the detailed router's first pass held 21.9 GB at a tenth of the die and 36.5 GB at a fifth on
+fourteen threads (20.0 GB at a tenth on four), however few nets it rerouted, and every trial was stopped before
+it passed the machine's memory. The earlier buffered repair had extracted the wires in the session that wrote the
+database, which re-encodes every wire in a form that the router misread, so its first pass rerouted the whole
+block (2,778,945 violations at 30%, R21). That stage is kept out of the flow, which still repairs setup by threshold swaps alone. The
 intake's third-stage tree, the insertion of the traced tree (about 515 ps against 350) and the hold and setup on
 routed wires are open.
