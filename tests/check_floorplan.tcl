@@ -78,7 +78,7 @@ foreach inst [$block getInsts] {
 }
 # The outline was sized at 53% with the netlist of RTL freeze and is fixed.
 # The RTL changes for timing closure since then raised the placed
-# utilization to 55.8% (R22), and the bound leaves a point for synthesis's
+# utilization to 55.4% (R22 run 4), and the bound leaves a point and more for synthesis's
 # run-to-run spread of about a thousand cells.
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $used / $core_area}]

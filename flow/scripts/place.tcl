@@ -25,9 +25,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Global placement
 # ------------------------------------------------------------------------------
 
-# The core is sized at 53% with the macros, so the free rows hold the cells
-# and their one-site padding at 0.67, and the target density sits just above
-# that. At 0.75 the placer filled the central band to the target, and the
+# The core was sized at 53% with the macros, where the free rows held the
+# cells and their one-site padding at 0.67, and the target density sits just
+# above that. The netlist of R22 fills the frozen core to 55.4%. At 0.75 the placer filled the central band to the target, and the
 # global route after the trees overflowed 6,084 edges there, against 2,733
 # at 0.70 (R19). Placement is not timing-driven: its virtual repair took
 # over 40 minutes a call at 83,000 cells, and timing is repaired after
