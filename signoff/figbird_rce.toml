@@ -119,6 +119,15 @@ name  = "scanner_wait_stuck"
 build = "sed -i 's/<= scan_missed ? scan_wait/<= scan_wait == scan_wait ? scan_wait/' rtl/figbird_rce.sv && grep -q 'scan_wait == scan_wait' rtl/figbird_rce.sv"
 fails = "bench:run/test=fulljournal"
 
+# The second line's written flag stuck at 1 lets a disabled group's line that
+# waits as second retire in the cycle of its table write, one cycle early. The
+# random runs must then fail on a completion presented before its earliest
+# cycle.
+[[fault]]
+name  = "second_written_stuck"
+build = "sed -i 's/succ_flags.written || written_succ;/succ_flags.written || 1;/' rtl/rce_gstate.sv && grep -q 'succ_flags.written || 1;' rtl/rce_gstate.sv"
+fails = "bench:run/test=random,seed=1"
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------

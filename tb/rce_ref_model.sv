@@ -11,6 +11,13 @@ package rce_ref_pkg;
   localparam int EXPECT_YES   = 1;
   localparam int EXPECT_MAYBE = 2;
 
+  // Earliest completion, in cycles after a line's intake handshake and after
+  // its live ack at the pins. A line retires at the earliest in the cycle
+  // after its table write (intake cycle 4), a line that waits for its ack in
+  // cycle p + 3, and the completion is presented two cycles after the retire.
+  localparam int CPL_AFTER_ACCEPT = 8;
+  localparam int CPL_AFTER_ACK    = 5;
+
   // ============================================================================
   // CRC-32C
   // ============================================================================
@@ -127,6 +134,8 @@ package rce_ref_pkg;
     int        live_acks;
     int        live_naks;
     int        ignored_acks;
+    int        cpl_margin;
+    int        cpl_tight;
 
     function new();
       groups         = MAX_GROUPS;
@@ -135,6 +144,7 @@ package rce_ref_pkg;
       timeout_epochs = 16;
       nak_bound      = 4000;
       timeout_sweep  = 512 * 34;
+      cpl_margin     = 1 << 30;
       for (int g = 0; g < MAX_GROUPS; g++) begin
         group_state[g] = new();
         group_state[g].limit_check = SLOTS;
@@ -536,6 +546,9 @@ package rce_ref_pkg;
       bit [1:0]  required;
       bit [1:0]  allowed;
       bit        need_any;
+      longint    earliest;
+      string     basis;
+      string     early;
       string     where;
 
       status = cpl[31:30];
@@ -556,6 +569,29 @@ package rce_ref_pkg;
       if (seq != w.lines[w.lines.size() - 1].seq || length != w.lines.size() - 1) begin
         return $sformatf("%s: expected seq %0d length %0d (write %0d of the group)", where,
                          w.lines[w.lines.size() - 1].seq, w.lines.size() - 1, w.number);
+      end
+
+      // No line of the write retires before its table write, nor before its
+      // ack takes effect unless its group fails
+      earliest = 0;
+      foreach (w.lines[k]) begin
+        rce_line line = w.lines[k];
+        if (line.accept_cycle + CPL_AFTER_ACCEPT > earliest) begin
+          earliest = line.accept_cycle + CPL_AFTER_ACCEPT;
+          basis    = $sformatf("seq %0d taken in cycle %0d", line.seq, line.accept_cycle);
+        end
+        if (line.sent && line.acked && !failure_overlaps(g, line.accept_cycle, cycle) &&
+            line.ack_cycle + CPL_AFTER_ACK > earliest) begin
+          earliest = line.ack_cycle + CPL_AFTER_ACK;
+          basis    = $sformatf("seq %0d acked in cycle %0d", line.seq, line.ack_cycle);
+        end
+      end
+      early = "";
+      if (cycle < earliest) begin
+        early = $sformatf("%s: presented in cycle %0d, before cycle %0d (line %s)", where, cycle, earliest, basis);
+      end else begin
+        if (cycle - earliest < cpl_margin) cpl_margin = cycle - earliest;
+        if (cycle == earliest) cpl_tight++;
       end
 
       // A sent line retires without an ack only in a failed group. A line never
@@ -594,7 +630,7 @@ package rce_ref_pkg;
       if ((status & ~allowed) != 0 || (status & required) != required || (need_any && status == 0)) begin
         return $sformatf("%s: status outside the expected set (required %2b, allowed %2b)", where, required, allowed);
       end
-      return "";
+      return early;
     endfunction
 
     function void retire_line(rce_line line, longint cycle);

@@ -1510,6 +1510,8 @@ module rce_tb;
     $display("INFO %s: %0d lines in, %0d lines out, %0d completions, %0d first sends, %0d retransmissions, %0d live acks, %0d live naks, %0d acks ignored, %0d pass-through compares",
              test_name, lines_in, lines_out, model.completions, model.first_sends, model.retransmissions,
              model.live_acks, model.live_naks, model.ignored_acks, fab_compares);
+    $display("INFO %s: completions at least %0d cycles after their earliest cycle, %0d of them in it", test_name,
+             model.cpl_margin, model.cpl_tight);
     if (model.completions == 0) fail("no completion seen");
     if (fab_compares == 0) fail("pass-through never checked");
     if (errors == 0) $display("BENCH PASS");
