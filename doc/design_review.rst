@@ -273,18 +273,22 @@ section 2.
        again after an APB reset, which also sets the DRAIN written flag that the next core reset waits for.
      - ``resets_kept_settings`` (``resets``)
    * - V-4
-     - No run of the testbench notices a line that retires in the cycle of its own table write. With the second
+     - No run of the testbench noticed a line that retires in the cycle of its own table write. With the second
        line's written flag held at 1, lines of disabled and failed groups retire a cycle early, and ``random``
-       seeds 1 and 2 show other completion cycles and tags at the pins, yet every run passes. The three mutants
+       seeds 1 and 2 show other completion cycles and tags at the pins, yet every run passed. The three mutants
        that survive on the three-cycle lookup (the table write's slot compares at the head and at the second line,
        and the third line's written flag) change nothing at the pins, since the table write follows the stamp by
        exactly two cycles in stamp order, and a line stamped third reaches the head three cycles after its stamp
        at the earliest.
      - medium
-     - Open. The testbench needs a check that no slot retires before the cycle after its table write, and a check
-       of the retire cycle of unsent and failed lines against the reference model. ``rce_gstate`` also relies on
-       a waiting fourth line being answered in its issue's answer cycle, which no assertion states, and its
-       comment says "this cycle or the next".
+     - Partly closed. The reference model now rejects a completion before its earliest cycle: eight cycles after
+       the intake handshake of any of its lines, five after the live ack of a line that waits for one; the bound
+       is tight in every run. The fault ``second_written_stuck`` (second line's written flag stuck at 1) fails
+       ``random`` seeds 1 and 2 (completion in cycle 6639, earliest 6640), where the bench passed it before;
+       the sign-off tool's bench and faults checks pass on the clean RTL. Still open: a check of the retire cycle
+       of unsent and failed lines against the reference model, and ``rce_gstate``'s reliance on a waiting fourth
+       line being answered in its issue's answer cycle, which no assertion states, while its comment says "this
+       cycle or the next".
      - mutants (29 of 30 and 18 of 20 caught, the three survivors above)
    * - V-5
      - The pipeline model of ``model/`` keeps a plain next-slot link per line and an outstanding limit of three, so
