@@ -20,6 +20,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 if {$step eq "global"} {
     # The kit's reduction of 0.25 on every layer, with ten overflow passes.
+    # More passes did not clear the overflow over the south table of R22
+    # run 5 (still overflowing after 18 passes at 0.25 and 21 at 0.20), and
+    # each took about a minute.
     # With no reduction the global route fitted the central band on paper,
     # and the first detailed-route pass left 293,293 violations, against
     # 162,298 on the guides of this setting (R19). Heavier reductions on M2
@@ -34,17 +37,49 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
     pin_access
 
-    # Repair after the tree is done in the tree stage, and on the routed
-    # wires in the repair stage, since each incremental route here is slow.
     # Resistance-aware layer assignment moves long nets to the upper layers:
     # on the trees of R20 it took the overflow from 3,124 edges to 1,697 and
     # hold on this estimate from -103.6 to -34.3 ps at SS (R21).
-    global_route \
-        -allow_congestion \
-        -resistance_aware \
-        -congestion_iterations   10 \
-        -congestion_report_file  $::env(PNR_DIR)/reports/5_1_grt_congestion.rpt \
-        -verbose
+    set ::route_iterations 10
+    proc route_all {report} {
+        global_route \
+            -allow_congestion \
+            -resistance_aware \
+            -congestion_iterations   $::route_iterations \
+            -congestion_report_file  $report \
+            -verbose
+    }
+    proc route_changed {} {
+        global_route -start_incremental
+        detailed_placement
+        global_route -end_incremental -allow_congestion -resistance_aware
+    }
+    route_all $::env(PNR_DIR)/reports/5_1_grt_first_congestion.rpt
+    estimate_parasitics -global_routing
+    report_slack $::env(PNR_DIR)/reports/5_1_grt_first.rpt func
+
+    # Repair on the global route's wires. The tree stage repairs on the
+    # placement's Steiner estimate, which misses the detours: on R22 run 5
+    # the route left 598 slew misses and -201.4 ps of setup, where the tree
+    # stage had read -158.9 ps. Each incremental route reroutes only the
+    # nets that the repair or the legalization touched, in under a minute.
+    repair_design
+    route_changed
+    estimate_parasitics -global_routing
+    repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 5 -max_iterations 300 -verbose
+    set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    unset_dont_use $hold_cells
+    if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose} message]} {
+        utl::warn FLW 46 "hold repair on the global route stopped: $message"
+    }
+    set_dont_use $hold_cells
+    route_changed
+    check_placement -verbose
+
+    # The incremental routes report no overflow, so the guides that the
+    # detailed router reads come from a full route of the repaired netlist,
+    # whose overflow by layer and region the record gives.
+    route_all $::env(PNR_DIR)/reports/5_1_grt_congestion.rpt
 
     # The kit's technology LEF has no antenna rules, so there is nothing for
     # repair_antennas to act on. The check still runs after detailed routing.
@@ -56,6 +91,7 @@ if {$step eq "global"} {
     report_clock_skew >> $::env(PNR_DIR)/reports/5_1_grt.rpt
     report_checks -scenes slow -path_delay max -group_path_count 5 -format end >> $::env(PNR_DIR)/reports/5_1_grt.rpt
     report_checks -scenes fast -path_delay min -group_path_count 5 -format end >> $::env(PNR_DIR)/reports/5_1_grt.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout >> $::env(PNR_DIR)/reports/5_1_grt.rpt
     exit
 }
 
