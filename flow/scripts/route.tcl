@@ -54,7 +54,7 @@ if {$step eq "global"} {
         detailed_placement
         global_route -end_incremental -allow_congestion -resistance_aware
     }
-    route_all $::env(PNR_DIR)/reports/5_1_grt_first_congestion.rpt
+    route_all $::env(PNR_DIR)/reports/5_1_grt_congestion.rpt
     estimate_parasitics -global_routing
     report_slack $::env(PNR_DIR)/reports/5_1_grt_first.rpt func
 
@@ -76,10 +76,11 @@ if {$step eq "global"} {
     route_changed
     check_placement -verbose
 
-    # The incremental routes report no overflow, so the guides that the
-    # detailed router reads come from a full route of the repaired netlist,
-    # whose overflow by layer and region the record gives.
-    route_all $::env(PNR_DIR)/reports/5_1_grt_congestion.rpt
+    # The guides are those of the first route with the changed nets routed
+    # again, and its overflow is the one reported. A full route of the
+    # repaired netlist took setup from -19.3 to -233.4 ps on this estimate,
+    # since other nets then detoured around the south table (R23), so the
+    # repair is kept on the route that it was made for.
 
     # The kit's technology LEF has no antenna rules, so there is nothing for
     # repair_antennas to act on. The check still runs after detailed routing.
