@@ -1207,10 +1207,16 @@ module rce_tb;
   endfunction
 
   task automatic gcfg_write(input int group, input logic [27:0] word, output bit slverr);
+    logic [31:0] wdata;
     logic [31:0] rdata;
     bit          aborted;
+    wdata = {4'($urandom), word};
+
+    // Two tasks can write one group's word. The model holds a single write in
+    // flight, so the write is opened only once this access owns the bus.
+    while (apb_busy) @(posedge apb_clk);
     model.settings_write_begin(group, word);
-    apb_access(1, REG_GCFG + 12'(4 * group), {4'($urandom), word}, rdata, slverr, aborted);
+    apb_access(1, REG_GCFG + 12'(4 * group), wdata, rdata, slverr, aborted);
     if (slverr || aborted) model.settings_write_unknown(group);
     else model.settings_write_commit(group, word);
   endtask
