@@ -298,9 +298,20 @@ section 2.
      - Open: the model needs the skip links, the lookup's three stages and groups of four or more lines.
      - \-
    * - V-6
-     - Random stimulus with seeds outside the testbench's runs fails with "line seq N of an enabled group was never
-       sent" (seeds 6 and 10, seed 10 also on the RTL before section 4's last change), and a stress run of one to
-       four groups with RETRY 1 fails with "status outside the expected set" at seed 40 on the changed RTL only.
-     - not yet known
-     - Open: each failure is to be sorted into a testbench or an RTL fault.
+     - Random stimulus with seeds outside the testbench's runs failed with "line seq N of an enabled group was
+       never sent" (seeds 6 and 10, seed 10 also on the RTL before section 4's last change). A stress run of one
+       to four groups with RETRY 1 was listed as failing with "status outside the expected set" at seed 40.
+     - low
+     - Sorted for seeds 6 and 10: a testbench fault. Two tasks of the random test can write one group's settings
+       word, and the reference model opened the second write before its APB access had the bus, so its commit
+       cleared the model's busy flag while the first (disabling) write still waited. Lines stamped unsent after
+       that write were then expected to be sent, which the specification does not require (a settings write
+       takes effect from the first line stamped after it). The model now opens a write once its access owns the
+       bus. Random seeds 1 to 60 pass on the current RTL and on the RTL before section 4's last change. Seeds 6
+       and 10 are the runs that exercise a late disable: a mutant whose group enable can never be cleared fails
+       them and passes seeds 1 and 2. They are not among the testbench's runs, which are at the sign-off tool's
+       limit of twelve. No stress test of that kind exists in the testbench or its history, and no random seed up
+       to 60 gives the status message, so that entry could not be sorted. The random test's port traces differ
+       between the RTL before section 4's last change and after it (seed 1: 2,875 lines in before, 3,559 after),
+       although that change's description says its traces are unchanged; the difference is not examined.
      - \-
