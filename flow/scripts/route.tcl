@@ -74,6 +74,15 @@ if {$step eq "global"} {
     }
     set_dont_use $hold_cells
     route_changed
+
+    # The nets of the repair's new buffers had no route of their own until
+    # the last incremental route, and some detoured there: setup fell from
+    # -19.3 to -22.1 ps, and from +5.2 to -73.3 ps with SLVT gates (R23). One
+    # more setup repair on those wires recovered both, and later rounds
+    # changed nothing.
+    estimate_parasitics -global_routing
+    repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 5 -max_iterations 300 -verbose
+    route_changed
     check_placement -verbose
 
     # The guides are those of the first route with the changed nets routed
