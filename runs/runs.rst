@@ -438,3 +438,43 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 20,263 (synthesis)
      - r22_causes_grid_and_wire_model.rst
+   * - R23 trial on R22 run 5
+     - 296c2ae trees, repair on the global route (section 1)
+     - global route with repair
+     - -16.5 (global route)
+     - -0.21
+     - +8.3 (FF, global route)
+     - 187 (0.25, before repair)
+     - \-
+     - 20,263 (synthesis)
+     - r23_global_route_repair_and_table_congestion.rst
+   * - R23 run 1
+     - 15790fb (repair on the global route, then a full route)
+     - global route
+     - -233.4 (global route; -19.3 after the repair)
+     - -13.2
+     - -5.0 (FF, global route)
+     - 307 (0.25)
+     - \-
+     - 20,263 (synthesis)
+     - r23_global_route_repair_and_table_congestion.rst
+   * - R23 run 2
+     - a797175 (repair kept on the first route)
+     - global route
+     - -22.1 (global route); +5.1 with the last setup round of 6f61369
+     - -0.12
+     - +6.4 (FF, global route)
+     - 197 (0.25)
+     - \-
+     - 20,263 (synthesis)
+     - r23_global_route_repair_and_table_congestion.rst
+   * - R23 T1 to T4
+     - a797175 with pin channels at 20% or 25%, SLVT clock gates
+     - global route
+     - -167.4 to -73.3 (stage end); +5.2 (T3 after the last setup round)
+     - \-
+     - -3.9 to +6.0 (FF)
+     - 126 to 203 (0.25)
+     - \-
+     - 20,263 (synthesis)
+     - r23_global_route_repair_and_table_congestion.rst

@@ -36,15 +36,18 @@ Since R21 the causes of its misses were measured and the first fixes made (recor
 - Placement estimates wires with values fitted to R21's extraction, which took the placed estimate's mean error
   against the routed slack from 34 ps to 0.
 
-These changes have been placed (setup -12.3 ps, hold -9.0 ps at FF, no overflow) and globally routed (setup
--201.4 ps with a TNS of -22.0 ns, hold -18.3 ps at FF, 187 overflow edges, R22 run 5, against -439.1 ps, -224.4 ns
-and 5 edges before the trees were traced), but not detail-routed or signed off. Figures in this README come from R21 (sign-off), and R22 runs 1 to 4 (commits 03abc21 to
-this README's commit; run 5 at 296c2ae), as each row names.
+These changes have been placed (setup -12.3 ps, hold -9.0 ps at FF, no overflow, R22 run 4). The global route
+stage now repairs on the route's own wires (record
+[runs/r23_global_route_repair_and_table_congestion.rst](runs/r23_global_route_repair_and_table_congestion.rst)):
+on the same trees it took setup from -160.9 ps to +5.1 ps with hold met at FF (+6.4 ps), where R22 run 5 had
+stopped at -201.4 ps. The route still overflows 197 edges, nearly all over and beside the south dependency table,
+where M6 is the only horizontal layer, so no detailed route was started. Figures in this README come from R21
+(sign-off), R22 runs 4 and 5 and R23 run 2 (commits 03abc21 to this README's commit), as each row names.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -12.3 ps (func), TNS -0.05 ns | R22 run 4 | met |
-| Core clock at SS, global route | within 2% of 943 ps before a detailed route | -201.4 ps, TNS -22.0 ns, 627 endpoints | R22 run 5 | open |
+| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup +5.1 ps, hold +6.4 ps at FF, 197 overflow edges | R23 run 2 with the stage's last setup round (section 4 of its record) | timing met, overflow open |
 | Core clock at SS, routed | 0 ps | -522.1 ps over 899 endpoints after twelve detailed-route passes and threshold swaps | R21 | open |
 | Hold, every mode, routed | 0 ps | -137.9 ps at FF in func (277 endpoints), -139.8 ps at FF in shift | R21 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
@@ -69,10 +72,11 @@ APB reset in mid-traffic; constraints for the three modes; synthesis, floorplan,
 of the period; coverage and mutants in CI; own sign-off scripts with their refused bad inputs; hand-off views
 (`make views`), IR map (`make ir-map`) and pin order (`make pin-order`), tried on R21.
 
-Open: a detailed route of the changed design and its sign-off run; hold and slew repair after routing (the
-buffered repair's detailed route needs more memory than the machine has, R22 section 9); the insertion delay of
-the traced trees; the testbench's blindness to an early retire, the pipeline model of the new lookup and
-unsorted failures of random seeds outside the bench (doc/design_review.rst, V-4 to V-6); the release.
+Open: the global route's overflow at the south table; a detailed route of the changed design and its sign-off
+run; hold and slew repair after routing (the buffered repair's detailed route needs more memory than the machine
+has, R22 section 9); the insertion delay of the traced trees; the testbench's check of the retire cycle of
+unsent and failed lines, the pipeline model of the new lookup, and the late disable that only random seeds
+outside the bench exercise (doc/design_review.rst, V-4 to V-6); the release.
 
 ## Tools
 
@@ -94,7 +98,7 @@ floorplan check with its refused bad inputs, and it ends with a line `N passed, 
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make gplace`, `make place` | netlist, floorplan with grid, placement with scan chains, placed timing and congestion picture |
-| `make cts`, `make grt`, `make route` | clock trees with repair, global route, twelve detailed-route passes (about 45 GB, alone on the machine) |
+| `make cts`, `make grt`, `make route` | clock trees with repair, global route with repair on its wires, twelve detailed-route passes (about 45 GB, alone on the machine) |
 | `make eco`, `make final`, `make gds` | threshold swaps on the routed database, final database and GDS |
 | `make signoff` | every sign-off check on the rebuilt layout, then `make own-checks` |
 | `make views`, `make ir-map IR_RUN=NAME`, `make pin-order` | hand-off views, IR pictures, pin order |
