@@ -47,6 +47,20 @@ set_max_transition -clock_path 75 [all_clocks]
 
 repair_clock_inverters
 
+# Clock gates take the SLVT flavour of their size, whose clock-to-output
+# delay and enable setup are the shortest. The traced tree balances a gate's
+# registers, so the gate's own clock pin comes early by the gate's delay and
+# its subtree's, and the enable loses that time: after the repair on the
+# global route, the eight endpoints left were gate enables (R23 run 2).
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(ICGx\d+)_ASAP7_75t_R$} $name -> size]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    incr swapped
+}
+utl::info FLW 49 "$swapped clock gates swapped to their SLVT flavour"
+
 # The tree builder traces the clock through every gate and balances the
 # gated branches against the free ones. Given the clock nets
 # as separate roots, it left the gated registers 40 to 150 ps after the free

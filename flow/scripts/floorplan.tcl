@@ -292,8 +292,11 @@ place_ram $inst $x [expr {$pin_y - $height / 2}] R0
 # Keep-outs
 # ------------------------------------------------------------------------------
 
-# Pin channels: global placement may fill half of each, and the rest is left
-# for hold buffers on the macro inputs and for the wires into the pins.
+# Pin channels: global placement may fill a quarter of each, and the rest is
+# left for hold buffers on the macro inputs and for the wires into the pins.
+# At half, the placer filled the channels beside the south table with slot
+# cluster 13, whose nets then crossed the table, where M6 is the only
+# horizontal layer, and the global route overflowed there (R23).
 set channels {}
 foreach inst [concat $journal $tables $settings] {
     set box [$inst getBBox]
@@ -307,7 +310,7 @@ foreach inst [concat $journal $tables $settings] {
     dict set channels [list $x0 [microns [$box yMin]] $x1 [microns [$box yMax]]] 1
 }
 foreach region [dict keys $channels] {
-    create_blockage -region $region -max_density 50
+    create_blockage -region $region -max_density 25
 }
 
 # Pass-through corridor: the first stage along the north edge, the second
