@@ -248,3 +248,98 @@ with placed setup unchanged. T2's stage end is an input path: ``ack_tag[28]`` to
 HB4xp67 hold buffers (170 ps each at SS), two from the tree stage and one from this stage's hold repair, because
 the capture register is clocked about 500 ps after the port's reference. T3's SLVT gates cleared the gate
 enables (setup repair reached +5.2 ps with no failing endpoint), at a first route that overflowed 203 edges.
+
+T5 kept the grid's M6 straps off the two tables (the tables' supply then climbs their M5 straps to the M6 beyond
+their edge), on T4's other changes. The first route still overflowed 119 edges (M4 52, M6 32, M2 27), most of
+them at the same corner, and the placed drop estimate (``flow/scripts/ir_estimate.tcl``, 200 mW) rose to 6.49% on
+VDD and 7.07% on VSS. T5 was stopped after its first route and dropped.
+
+.. list-table:: Placed drop estimate at TT (``flow/scripts/ir_estimate.tcl``, limit 2.4%)
+   :header-rows: 1
+
+   * - Placement
+     - Power (mW)
+     - VDD
+     - VSS
+   * - R23 run 2 (channels at 50%)
+     - 191.4
+     - 2.76%
+     - 2.09%
+   * - T2 (channels at 25%)
+     - 195.4
+     - 2.84%
+     - 1.71%
+   * - T5 (T4 with no M6 over the tables)
+     - 200.4
+     - 6.49%
+     - 7.07%
+
+The channel change and the SLVT gates were kept (commit 6bfbdc7), since they took the first route's overflow
+down by 30% with the stage's timing unchanged. The estimate's VDD figure is over the limit on every placement of
+the R22 netlist, before and after the change.
+
+7. Run 3: the committed stages
+==============================
+
+``make grt`` at 6bfbdc7 ran on T4's floorplan, placement and trees, which the committed scripts of that commit
+rebuild unchanged (the stage stamps matched), eight threads, 31 minutes. This is the flow as committed, with the
+stage's last setup round.
+
+.. image:: images/r23_place_congestion.png
+   :width: 100%
+
+The picture is the placer's congestion estimate (RUDY) of this placement. The hot column at x 160 um is the
+channel between the last journal macros and the tables, continued through the central band.
+
+.. list-table:: R23 run 3, global route stage (setup at SS, hold at SS and FF, in ps; TNS in ns)
+   :header-rows: 1
+
+   * - Step
+     - Setup
+     - TNS
+     - Setup failing
+     - Hold SS / FF
+   * - First route
+     - -166.5
+     - -21.1
+     - 659
+     - -24.6 / -27.2
+   * - ``repair_design`` (252 buffers on 120 nets), setup repair (190 resized, 38 buffers)
+     - -14.8
+     - -0.01
+     - 1
+     - not read
+   * - hold repair (337 buffers in its progress table, no summary line; RSZ-0064 at the 10 ps margin), incremental route
+     - -93.7 (T4)
+     - -0.83
+     - 32
+     - +20.3 / +3.6
+   * - last setup round (43 resized, 12 buffers), incremental route
+     - -9.3
+     - -0.04
+     - 10
+     - +20.3 / +3.6
+
+.. code-block:: text
+
+   Overflow by layer (R23 run 3, first route)
+     layer   resource    demand   usage  overflow
+     M2        872983    490470  56.18%        24
+     M3       1174386    729230  62.09%         3
+     M4        917545    470806  51.31%        77
+     M5        912304    406778  44.59%         3
+     M6        661718    275769  41.67%        29
+     M7        686639    145255  21.15%         2
+     Total    5225575   2518308  48.19%       138
+
+   Overflow by region (152 congested edges; horizontal/vertical, north row first)
+                             x 0-59        x 59-118       x 118-177       x 177-236
+     y   118-177                 0/0             0/0             5/0             6/0
+     y    59-118                 0/0             0/0            42/0             6/0
+     y     0-59                  0/0             0/0            99/6            19/3
+
+The ten failing endpoints are chain-gate enables (``u_gstate.g_group[7,14,3,23].u_chain_gate`` at -9.3 to -5.9
+ps). One pin is over the slew limit (``_111449_/B1``, 434.6 ps). Setup is within 2% of the period (18.9 ps) and
+hold is met at FF, but the route overflows 138 edges, most of them at the corner above the south journal macro and
+the table (x 155 to 180, y 40 to 55) and in the channel column at x 160 up to y 75. The detailed route was not
+started.

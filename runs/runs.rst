@@ -478,3 +478,23 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 20,263 (synthesis)
      - r23_global_route_repair_and_table_congestion.rst
+   * - R23 T5
+     - as T4, no M6 straps over the tables
+     - first global route
+     - \-
+     - \-
+     - \-
+     - 119 (0.25); drop estimate 6.49% VDD, 7.07% VSS
+     - \-
+     - 20,263 (synthesis)
+     - r23_global_route_repair_and_table_congestion.rst
+   * - R23 run 3
+     - 6bfbdc7 (pin channels at 25%, SLVT clock gates, last setup round)
+     - global route
+     - -9.3 (global route)
+     - -0.04
+     - +3.6 (FF, global route)
+     - 138 (0.25)
+     - \-
+     - 20,263 (synthesis)
+     - r23_global_route_repair_and_table_congestion.rst

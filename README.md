@@ -36,18 +36,20 @@ Since R21 the causes of its misses were measured and the first fixes made (recor
 - Placement estimates wires with values fitted to R21's extraction, which took the placed estimate's mean error
   against the routed slack from 34 ps to 0.
 
-These changes have been placed (setup -12.3 ps, hold -9.0 ps at FF, no overflow, R22 run 4). The global route
-stage now repairs on the route's own wires (record
+These changes have been placed (setup -11.2 ps, hold -8.5 ps at FF, no overflow, R23 T2, the placement that the
+committed scripts build). The global route
+stage now repairs on the route's own wires, and the pin channels hold less logic (record
 [runs/r23_global_route_repair_and_table_congestion.rst](runs/r23_global_route_repair_and_table_congestion.rst)):
-on the same trees it took setup from -160.9 ps to +5.1 ps with hold met at FF (+6.4 ps), where R22 run 5 had
-stopped at -201.4 ps. The route still overflows 197 edges, nearly all over and beside the south dependency table,
-where M6 is the only horizontal layer, so no detailed route was started. Figures in this README come from R21
-(sign-off), R22 runs 4 and 5 and R23 run 2 (commits 03abc21 to this README's commit), as each row names.
+the committed stages end the global route at -9.3 ps of setup with hold met at FF (+3.6 ps), where R22 run 5 had
+stopped at -201.4 ps (R23 run 3, commit 6bfbdc7). The route still overflows 138 edges, most of them at the corner
+above the south journal macro and the dependency table, so no detailed route was started. Figures in this README
+come from R21 (sign-off), R22 runs 4 and 5 and R23 T2 and run 3 (commits 03abc21 to this README's commit), as each row
+names.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -12.3 ps (func), TNS -0.05 ns | R22 run 4 | met |
-| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup +5.1 ps, hold +6.4 ps at FF, 197 overflow edges | R23 run 2 with the stage's last setup round (section 4 of its record) | timing met, overflow open |
+| Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -11.2 ps (func), TNS -0.01 ns | R23 T2 (committed placement) | met |
+| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup -9.3 ps (TNS -0.04 ns, 10 endpoints), hold +3.6 ps at FF, 138 overflow edges | R23 run 3 | timing met, overflow open |
 | Core clock at SS, routed | 0 ps | -522.1 ps over 899 endpoints after twelve detailed-route passes and threshold swaps | R21 | open |
 | Hold, every mode, routed | 0 ps | -137.9 ps at FF in func (277 endpoints), -139.8 ps at FF in shift | R21 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
