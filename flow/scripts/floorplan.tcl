@@ -313,6 +313,14 @@ foreach region [dict keys $channels] {
     create_blockage -region $region -max_density 25
 }
 
+# Corner above the south table and the last journal macro
+set table [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $tables] 0]
+set last  [$block findInst u_journal.u_bank1_m3]
+set x0    [expr {[microns [[$last getBBox] xMin]] + 6.0}]
+set x1    [expr {[microns [[$table getBBox] xMax]] + $channel}]
+set y0    [microns [[$table getBBox] yMax]]
+create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + 24.0}]] -max_density 35
+
 # Pass-through corridor: the first stage along the north edge, the second
 # along the south edge, and no standard cell between them. Synthesis names
 # the second stage after pt_out, so it is found as the pass-through flops
