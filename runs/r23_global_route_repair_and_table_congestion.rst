@@ -343,3 +343,77 @@ ps). One pin is over the slew limit (``_111449_/B1``, 434.6 ps). Setup is within
 hold is met at FF, but the route overflows 138 edges, most of them at the corner above the south journal macro and
 the table (x 155 to 180, y 40 to 55) and in the channel column at x 160 up to y 75. The detailed route was not
 started.
+
+8. T6: a partial blockage over the corner
+=========================================
+
+Run 3's congested edges sit at the corner above the south journal macro ``u_bank1_m3`` and the table and in the
+channel column above it. T6 adds a partial placement blockage there (35%), from 6 um inside the journal macro's
+west edge to the end of the table's pin channel (x 149.8 to 186.7 um), and from the top of the south macro row 24
+um up (y 44.2 to 68.2), on run 3's scripts (commit 21cb15e). Eight threads, the global route stage in 26 minutes.
+
+.. image:: images/r23_t6_place_congestion.png
+   :width: 100%
+
+.. list-table:: Run 3 and T6 (setup at SS, hold at FF, in ps; TNS in ns)
+   :header-rows: 1
+
+   * - Step
+     - Run 3
+     - T6
+   * - Placed setup / TNS / hold FF
+     - -11.2 / -0.01 / -8.5
+     - -16.0 / -0.27 / -8.4
+   * - After the trees, setup / hold FF
+     - -170.5 / +6.4
+     - -171.4 / -0.5
+   * - First route, setup / TNS / hold FF
+     - -166.5 / -21.1 / -27.2
+     - -10.6 / -0.06 / -16.2
+   * - First route, overflow and total wire
+     - 138 edges, 1,720,179 um
+     - none, 1,655,705 um
+   * - Repair: slew buffers, setup (resized, buffers), hold buffers
+     - 252, (190, 38), about 337
+     - 15, (69, 31), 340
+   * - Stage end, setup / TNS / hold SS / hold FF
+     - -9.3 / -0.04 / +20.3 / +3.6
+     - +5.2 / 0 / +22.1 / +6.9
+
+.. code-block:: text
+
+   Overflow by layer (T6, first route)
+     layer   resource    demand   usage  overflow
+     M2        872740    481546  55.18%         0
+     M3       1174386    711835  60.61%         0
+     M4        917545    450809  49.13%         0
+     M5        912304    373330  40.92%         0
+     M6        661718    275685  41.66%         0
+     M7        686639    135183  19.69%         0
+     Total    5225332   2428388  46.47%         0
+
+With no overflow, the route's detours went away: the first route's setup moved from -166.5 to -10.6 ps on the
+same netlist and trees of the same scripts, and the demand fell by 3.6%. The worst endpoints at the stage's end
+are the ack unit's candidate and group registers at +5.2 ps. One pin is over the slew limit
+(``_104906_/B``, 372.2 ps against 320 ps). T6 meets the condition for a detailed route (no overflow, setup within
+2% of the period, hold met at FF), and its scripts are main's from commit b0323cc, whose stages rebuild its
+databases unchanged.
+
+9. Detailed route
+=================
+
+``make route`` (twelve passes, fourteen threads) was started on T6's global route in the main build folder at
+commit b0323cc, alone on the machine but for one CI run. It had not ended when this record was written; its
+result, the repair stage and the sign-off run are for the next record.
+
+10. Not run or left open
+========================
+
+- No detailed route has ended, so nothing in this record is extracted or signed off; every figure is the global
+  route's estimate at SS and FF.
+- The overflow of the incremental routes is not reported by the router; the figures are the first route's.
+- The drop estimate of the committed placement reads 2.84% on VDD against 2.4% (T2's placement; T6's was not
+  estimated).
+- The clock insertion delay (the clk register tree is padded by eight delay buffers, about 180 ps, to balance the
+  gated branches) is unchanged.
+- Run 3 and T6 were each made once; the trials T1 to T5 are not part of the committed flow.

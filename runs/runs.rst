@@ -498,3 +498,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 20,263 (synthesis)
      - r23_global_route_repair_and_table_congestion.rst
+   * - R23 T6
+     - 21cb15e, main's scripts at b0323cc (partial blockage over the south table's corner)
+     - global route; detailed route started
+     - -16.0 (placed); +5.2 (global route)
+     - 0 (global route)
+     - +6.9 (FF, global route)
+     - 0 (0.25)
+     - \-
+     - 20,263 (synthesis)
+     - r23_global_route_repair_and_table_congestion.rst

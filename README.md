@@ -36,20 +36,19 @@ Since R21 the causes of its misses were measured and the first fixes made (recor
 - Placement estimates wires with values fitted to R21's extraction, which took the placed estimate's mean error
   against the routed slack from 34 ps to 0.
 
-These changes have been placed (setup -11.2 ps, hold -8.5 ps at FF, no overflow, R23 T2, the placement that the
-committed scripts build). The global route
-stage now repairs on the route's own wires, and the pin channels hold less logic (record
-[runs/r23_global_route_repair_and_table_congestion.rst](runs/r23_global_route_repair_and_table_congestion.rst)):
-the committed stages end the global route at -9.3 ps of setup with hold met at FF (+3.6 ps), where R22 run 5 had
-stopped at -201.4 ps (R23 run 3, commit 6bfbdc7). The route still overflows 138 edges, most of them at the corner
-above the south journal macro and the dependency table, so no detailed route was started. Figures in this README
-come from R21 (sign-off), R22 runs 4 and 5 and R23 T2 and run 3 (commits 03abc21 to this README's commit), as each row
-names.
+The global route stage now repairs on the route's own wires, the pin channels hold less logic, the clock gates
+are SLVT, and a partial blockage keeps logic off the corner above the south dependency table (record
+[runs/r23_global_route_repair_and_table_congestion.rst](runs/r23_global_route_repair_and_table_congestion.rst)).
+The committed scripts place at -16.0 ps and end the global route at +5.2 ps of setup with hold met at FF
+(+6.9 ps) and no overflow (R23 T6, scripts of commit b0323cc), where R22 run 5 had stopped at -201.4 ps with
+187 overflow edges. The detailed route of that database was started and had not ended at this README's commit.
+Figures in this README come from R21 (sign-off), R22 run 4 and R23 T6 (commits 03abc21 to this README's commit),
+as each row names.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -11.2 ps (func), TNS -0.01 ns | R23 T2 (committed placement) | met |
-| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup -9.3 ps (TNS -0.04 ns, 10 endpoints), hold +3.6 ps at FF, 138 overflow edges | R23 run 3 | timing met, overflow open |
+| Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -16.0 ps (func), TNS -0.27 ns | R23 T6 | met |
+| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup +5.2 ps, hold +6.9 ps at FF, no overflow | R23 T6 | met |
 | Core clock at SS, routed | 0 ps | -522.1 ps over 899 endpoints after twelve detailed-route passes and threshold swaps | R21 | open |
 | Hold, every mode, routed | 0 ps | -137.9 ps at FF in func (277 endpoints), -139.8 ps at FF in shift | R21 | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
@@ -74,11 +73,11 @@ APB reset in mid-traffic; constraints for the three modes; synthesis, floorplan,
 of the period; coverage and mutants in CI; own sign-off scripts with their refused bad inputs; hand-off views
 (`make views`), IR map (`make ir-map`) and pin order (`make pin-order`), tried on R21.
 
-Open: the global route's overflow at the south table; a detailed route of the changed design and its sign-off
-run; hold and slew repair after routing (the buffered repair's detailed route needs more memory than the machine
-has, R22 section 9); the insertion delay of the traced trees; the testbench's check of the retire cycle of
-unsent and failed lines, the pipeline model of the new lookup, and the late disable that only random seeds
-outside the bench exercise (doc/design_review.rst, V-4 to V-6); the release.
+Open: the detailed route of the changed design (started) and its sign-off run; hold and slew repair after
+routing (the buffered repair's detailed route needs more memory than the machine has, R22 section 9); the
+insertion delay of the traced trees; the testbench's check of the retire cycle of unsent and failed lines, the
+pipeline model of the new lookup, and the late disable that only random seeds outside the bench exercise
+(doc/design_review.rst, V-4 to V-6); the release.
 
 ## Tools
 
