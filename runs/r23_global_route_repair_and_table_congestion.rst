@@ -403,8 +403,27 @@ databases unchanged.
 =================
 
 ``make route`` (twelve passes, fourteen threads) was started on T6's global route in the main build folder at
-commit b0323cc, alone on the machine but for one CI run. It had not ended when this record was written; its
-result, the repair stage and the sign-off run are for the next record.
+commit b0323cc, alone on the machine but for one CI run. Its first passes, against R20's layout (the flow of
+R20, whose global route overflowed):
+
+.. list-table:: Detailed-route violations after each pass
+   :header-rows: 1
+
+   * - Pass
+     - R20 layout
+     - T6
+     - T6 time, peak memory
+   * - 0
+     - 104,065
+     - 81,157
+     - 15 min 20 s, 46.6 GB
+   * - 1
+     - 43,727
+     - 27,750
+     - 15 min 56 s, 47.8 GB
+
+The peak memory is the router's own, with about 2 GB of the machine's swap in use. The route had not ended when
+this record was written; its result, the repair stage and the sign-off run are for the next record.
 
 10. Not run or left open
 ========================
