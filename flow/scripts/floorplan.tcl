@@ -313,8 +313,11 @@ foreach region [dict keys $channels] {
     create_blockage -region $region -max_density 25
 }
 
-# Corner above the south table and the last journal macro
-set table [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $tables] 0]
+# Corner above the south table and the last south journal macro. Slot logic
+# packed there joined across the table, over which M6 is the only horizontal
+# layer, and the global route overflowed 138 edges between x 155 and 180 um
+# up to 24 um above the macro row. Held to 35% there, it routed with none (R23).
+set table [$block findInst u_deptab.u_table1]
 set last  [$block findInst u_journal.u_bank1_m3]
 set x0    [expr {[microns [[$last getBBox] xMin]] + 6.0}]
 set x1    [expr {[microns [[$table getBBox] xMax]] + $channel}]

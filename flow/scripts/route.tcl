@@ -37,24 +37,21 @@ if {$step eq "global"} {
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
     pin_access
 
-    # Resistance-aware layer assignment moves long nets to the upper layers:
-    # on the trees of R20 it took the overflow from 3,124 edges to 1,697 and
-    # hold on this estimate from -103.6 to -34.3 ps at SS (R21).
-    set ::route_iterations 10
-    proc route_all {report} {
-        global_route \
-            -allow_congestion \
-            -resistance_aware \
-            -congestion_iterations   $::route_iterations \
-            -congestion_report_file  $report \
-            -verbose
-    }
     proc route_changed {} {
         global_route -start_incremental
         detailed_placement
         global_route -end_incremental -allow_congestion -resistance_aware
     }
-    route_all $::env(PNR_DIR)/reports/5_1_grt_congestion.rpt
+
+    # Resistance-aware layer assignment moves long nets to the upper layers:
+    # on the trees of R20 it took the overflow from 3,124 edges to 1,697 and
+    # hold on this estimate from -103.6 to -34.3 ps at SS (R21).
+    global_route \
+        -allow_congestion \
+        -resistance_aware \
+        -congestion_iterations   10 \
+        -congestion_report_file  $::env(PNR_DIR)/reports/5_1_grt_congestion.rpt \
+        -verbose
     estimate_parasitics -global_routing
     report_slack $::env(PNR_DIR)/reports/5_1_grt_first.rpt func
 
