@@ -421,15 +421,25 @@ R20, whose global route overflowed):
      - 43,727
      - 27,750
      - 15 min 56 s, 47.8 GB
+   * - 2
+     - 39,939
+     - 25,558
+     - 15 min 11 s, 47.8 GB
+   * - 3
+     - 8,045
+     - 2,264
+     - 7 min 57 s, 47.8 GB
 
-The peak memory is the router's own, with about 2 GB of the machine's swap in use. The route had not ended when
-this record was written; its result, the repair stage and the sign-off run are for the next record.
+The peak memory is the router's own, with up to 5 GB of the machine's swap in use while a CI run shared the
+machine. The route was stopped after its fourth pass, since the scripts were then tidied (commit 7f0f353, same
+blockage and route) and its database could not have been taken up by a later stage. Its result, the repair stage
+and the sign-off run are for the next record.
 
 10. Not run or left open
 ========================
 
-- No detailed route has ended, so nothing in this record is extracted or signed off; every figure is the global
-  route's estimate at SS and FF.
+- No detailed route ran to its end (T6's was stopped after four of twelve passes), so nothing in this record is
+  extracted or signed off; every figure is the global route's estimate at SS and FF.
 - The overflow of the incremental routes is not reported by the router; the figures are the first route's.
 - The drop estimate of the committed placement reads 2.84% on VDD against 2.4% (T2's placement; T6's was not
   estimated).

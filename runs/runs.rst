@@ -500,7 +500,7 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - r23_global_route_repair_and_table_congestion.rst
    * - R23 T6
      - 21cb15e, main's scripts at b0323cc (partial blockage over the south table's corner)
-     - global route; detailed route started
+     - global route; detailed route stopped after four passes (2,264 violations)
      - -16.0 (placed); +5.2 (global route)
      - 0 (global route)
      - +6.9 (FF, global route)

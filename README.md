@@ -40,8 +40,9 @@ The global route stage now repairs on the route's own wires, the pin channels ho
 are SLVT, and a partial blockage keeps logic off the corner above the south dependency table (record
 [runs/r23_global_route_repair_and_table_congestion.rst](runs/r23_global_route_repair_and_table_congestion.rst)).
 The committed scripts place at -16.0 ps and end the global route at +5.2 ps of setup with hold met at FF
-(+6.9 ps) and no overflow (R23 T6, scripts of commit b0323cc), where R22 run 5 had stopped at -201.4 ps with
-187 overflow edges. The detailed route of that database was started and had not ended at this README's commit.
+(+6.9 ps) and no overflow (R23 T6, scripts of commit b0323cc, tidied in 7f0f353 with the same blockage and
+route), where R22 run 5 had stopped at -201.4 ps with 187 overflow edges. Its detailed route was stopped after
+four of twelve passes at 2,264 violations (R20's layout: 8,045).
 Figures in this README come from R21 (sign-off), R22 run 4 and R23 T6 (commits 03abc21 to this README's commit),
 as each row names.
 
@@ -73,7 +74,7 @@ APB reset in mid-traffic; constraints for the three modes; synthesis, floorplan,
 of the period; coverage and mutants in CI; own sign-off scripts with their refused bad inputs; hand-off views
 (`make views`), IR map (`make ir-map`) and pin order (`make pin-order`), tried on R21.
 
-Open: the detailed route of the changed design (started) and its sign-off run; hold and slew repair after
+Open: a complete detailed route of the changed design and its sign-off run; hold and slew repair after
 routing (the buffered repair's detailed route needs more memory than the machine has, R22 section 9); the
 insertion delay of the traced trees; the testbench's check of the retire cycle of unsent and failed lines, the
 pipeline model of the new lookup, and the late disable that only random seeds outside the bench exercise
