@@ -8,7 +8,7 @@ only then does the host get a completion. A nak or a timeout sends the line agai
 is one flat level, `figbird_rce`, in ASAP7 at 943 ps (1.06 GHz) at the slow corner, with 11 SRAM macros and
 its power grid fed from its own bumps.
 
-<img src="runs/images/r21_final.png" width="520" alt="Final layout of the R21 sign-off run">
+<img src="runs/images/r23_t6_place.png" width="520" alt="Placement of R23 T6, the committed scripts' latest layout">
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst), and
@@ -56,7 +56,7 @@ as each row names.
 | First beat, uncontended | at most 10 cycles | 6 cycles | bench `test=latency` | met |
 | Synthesized cells | plan 50,000 instances; sign-off's size bar 1.5 times the limits' 100,000 | 101,215 cells | R22 run 4 | over the plan, within the bar |
 | Outline | frozen at RTL freeze | 236.250 x 177.120 um, 55.4% placed utilization (53% at freeze) | R22 run 4 | met |
-| SLVT share | at most 25% of cells | 18.91% | `make check-cells`, R21 | met |
+| SLVT share | at most 25% of cells | 18.08% (21,081 of 116,623), SLVT clock gates included | counted as `make check-cells` counts, on the global route of R23 T6 | met |
 | clk skew and insertion at SS | 60 ps, 350 ps | 347.4 ps and 325 to 672 ps routed (R21); after the trees of R22 run 4, 90% of the registers within 55 ps, median insertion 528 ps | R21, R22 run 4 | open |
 | Port-register skew, clock-pin slew at TT | 47.2 ps, 60 ps | 262.4 ps, 464.3 ps at 605 pins | R21 | open |
 | Electrical rules | no slew or capacitance miss | 1,719 slew pins (worst 931 ps), 6 capacitance | R21 | open |
