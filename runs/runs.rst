@@ -508,3 +508,23 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - 20,263 (synthesis)
      - r23_global_route_repair_and_table_congestion.rst
+   * - R24 run 1
+     - 4f5d0f5 (scripts of 7f0f353)
+     - sign-off: routing, LVS, DRC and IR drop clean; slack, clocks and electrical open
+     - -104.8 (sign-off, after threshold swaps); -118.1 extracted before them
+     - -6.2
+     - -6.1 (FF, func); -31.9 (FF, shift)
+     - 0 (global route); 0 route violations
+     - 0 (87 windows)
+     - 18,030 (sign-off)
+     - r24_routed_signoff_and_repair_after_routing.rst
+   * - R24 run 2
+     - run 1 with the slew margin of 35% on the global route
+     - global route
+     - +5.2 (global route)
+     - 0
+     - -2.9 (FF, global route)
+     - 0
+     - \-
+     - \-
+     - r24_routed_signoff_and_repair_after_routing.rst

@@ -1,0 +1,232 @@
+==================================================
+R24 Routed Sign-off and the Repair after Routing
+==================================================
+
+1. Run 1: the committed scripts to sign-off
+===========================================
+
+``make route``, then ``make eco final gds`` and ``make signoff``, ran in the main build folder at commit 4f5d0f5
+(scripts of 7f0f353), alone on the machine but for one testbench job. Floorplan, placement and the tree stage were
+kept from R23 T6, since their inputs were unchanged. The global route stage ran again (its script was tidied in
+7f0f353) and gave T6's figures to the last digit: setup +5.2 ps at SS, hold +22.1 ps at SS and +6.9 ps at FF, no
+overflow on any layer.
+
+The placed drop estimate of this placement (``flow/scripts/ir_estimate.tcl``, 191.4 mW) read 2.34% on VDD and
+2.04% on VSS, within the 2.4% limit, where T2's placement had read 2.84% on VDD.
+
+The detailed route took 1 h 06 min on fourteen threads (peak 47.3 GB) and ended after its tenth pass with no
+violation, where R21 had stopped at 236 after twelve:
+
+.. list-table:: Detailed-route violations after each pass, run 1
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - Violations
+     - 81,157
+     - 27,750
+     - 25,558
+     - 2,264
+     - 439
+     - 205
+     - 148
+     - 69
+     - 69
+     - 0
+   * - Time (min)
+     - 16.6
+     - 17.4
+     - 13.8
+     - 7.9
+     - 2.1
+     - 1.0
+     - 1.0
+     - 0.8
+     - 0.9
+     - 0.8
+
+The repair stage (threshold swaps for setup, 1,063 cells) and the final stage followed. The sign-off command
+passed 22 checks and read routing, LVS, DRC and IR drop clean; those four failed only on their pending rows, which
+are now removed. The layout is ``runs/images/r24_run1_final.png``.
+
+.. list-table:: Sign-off of run 1 against R21
+   :header-rows: 1
+
+   * - Check
+     - R21
+     - R24 run 1
+   * - Setup, func at SS
+     - -522.1 ps, 899 endpoints
+     - -104.8 ps, 271 endpoints (TNS -6.2 ns)
+   * - Hold, func at FF
+     - -137.9 ps, 277 endpoints
+     - -6.1 ps, 11 endpoints
+   * - Hold, shift at FF
+     - -139.8 ps
+     - -31.9 ps, 48 endpoints
+   * - clk port-register skew at SS
+     - 262.4 ps
+     - 85.8 ps (16 of 1,645 registers), 50.8 ps at FF
+   * - Clock-pin slew at TT
+     - 464.3 ps, 605 pins
+     - 95.4 ps, 69 of 19,658 pins
+   * - Slew pins over 320 ps at SS
+     - 1,719 (worst 931.4 ps), 6 capacitance
+     - 457 (worst 486.3 ps), no capacitance
+   * - Route violations, shorts
+     - 236, 41
+     - 0, 0
+   * - LVS
+     - 24 shorts
+     - clean
+   * - DRC (87 windows)
+     - 4 markers
+     - 0
+   * - Worst static drop at TT
+     - 3.48% VSS
+     - 1.54% VDD, 1.45% VSS
+   * - Power at TT
+     - 110.1 mW
+     - 116.7 mW
+
+The own checks of ``make signoff`` are in section 6.
+
+2. The routed wires against the global route's estimate
+=======================================================
+
+Setup moved from +5.2 ps on the global route's estimate to -118.1 ps on the extracted wires (1,105 endpoints),
+where the sign-off notes of the kit describe routed setup as 20 to 45 ps better than the global route. The worst
+path is the stamp slot's broadcast to the 512 slots: ``u_slot_state.stamp_slot_q[3]`` drives an inverter and a
+chain of six BUFx16f repeaters, each driving 53 to 80 loads, to ``g_cluster[27].g_slot[3].skip_q[5]``. Read on both
+parasitics (rising data at the repeaters, slew and delay at each repeater input in ps):
+
+.. list-table:: Repeater inputs on the worst path, global route estimate and extracted
+   :header-rows: 1
+
+   * - Pin
+     - Slew, estimate
+     - Slew, extracted
+     - Wire delay, estimate
+     - Wire delay, extracted
+   * - wire3284/A
+     - 133.1
+     - 215.2
+     - 39.4
+     - 70.3
+   * - load_slew3283/A
+     - 141.3
+     - 270.2
+     - 43.0
+     - 89.0
+   * - wire3282/A
+     - 111.9
+     - 177.7
+     - 27.9
+     - 51.7
+   * - skip_q[5]/D
+     - 104.1
+     - 201.8
+     - 24.5
+     - 64.1
+
+Data arrival rose from 1,241.5 to 1,475.3 ps, while the capture clock stayed within 5 ps. The totals of these nets
+agree (wire3284's net: 18.8 against 23.1 fF and 6.68 against 6.82 kohm), so the difference is the topology: the
+routed tree reaches the next repeater, one of 60 loads, over a longer resistive path than the estimate's tree. Over
+all nets, the extracted capacitance was 0.79 times the estimate below 2 fF and 1.24 to 1.28 times above 10 fF.
+
+The same cause shows in the slew. Of the 494 pins over the limit on the extracted wires, the global route had shown
+one; at those pins the extracted slew was 1.32 times the estimate at the median (1.20 at the 10th percentile, 1.44
+at the 90th), and the estimate had read 215 to 372 ps there.
+
+A second part of the worst path is clock skew: the launching register hangs on the clk register tree behind the
+eight delay buffers (clock at 546 ps), the capturing register on a slot gate's branch (462 ps), so the path gives
+up 84 ps that the balance of the gated against the free branches was meant to return.
+
+3. Hold and slew by threshold flavour after routing
+===================================================
+
+The repair stage swapped cells between threshold flavours for setup only, since a flavour swap keeps the layout and
+every wire, while the buffered repair's reroute needs more memory than the machine has (R22). It now also mends
+hold and slew the same way. For each hold miss at FF within 5 ps, a cell of the data path moves to the next slower
+flavour while its setup slack at SS stays above 30 ps; the driver of each pin over the slew limit moves to the next
+faster flavour while its hold slack at FF stays above 10 ps. The clock network is left alone. The swap list's names
+are now read with their escaped brackets, which a list split had taken off (FLW-0080 stopped the first trial on
+``u_ack.seq_q\[4\]$_DFF_P_``).
+
+On run 1's routed database, in a folder of its own:
+
+.. list-table:: Repair after routing on run 1's database (extracted wires, func)
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - Setup swaps only (run 1)
+     - With hold and slew swaps
+   * - Setup at SS (ps), failing endpoints
+     - -118.1, 1,105
+     - -104.8, 258
+     - -104.8, 257
+   * - Hold at FF (ps), failing endpoints
+     - -6.1, 14
+     - -6.1, 14
+     - -0.4, 1
+   * - Cells swapped
+     - \-
+     - 1,063
+     - 1,172 (65 for hold, 67 for slew)
+
+In the choosing session the worst setup slack read -1,284 ps after the hold swaps, although no path was found
+below -500 ps; the figures above are from the applying session, which reads the database and the extracted wires
+afresh. A flavour swap cannot close the shift-mode hold misses: their paths (``u_apb_regs.u_handshake.target_request``
+to ``gcfg_wr_data``, a NAND2 and an OA21 already in RVT) lose 32 ps because the shift clock reaches the APB tree
+about 70 ps before the clk register tree at FF, while the two trees are balanced at SS.
+
+4. Run 2: slew margin on the global route
+=========================================
+
+The global route stage repairs slew with no margin, so the nets that the route lengthens break the limit after
+routing. It now repairs them to 65% of the limit (``repair_design -slew_margin 35``), which the measured 1.44 at
+the 90th percentile asks for. Run 2 is the trial of that change, from run 1's tree database in a build folder of
+its own:
+
+.. list-table:: Global route stage, run 1 and run 2
+   :header-rows: 1
+
+   * - Figure
+     - Run 1
+     - Run 2
+   * - ``repair_design``: slew misses found, buffers
+     - \-
+     - 605, 1,148 in 561 nets (+0.7% area)
+   * - Setup at SS, stage end (ps)
+     - +5.2
+     - +5.2
+   * - Hold at SS and FF, stage end (ps)
+     - +22.1, +6.9
+     - +27.4, -2.9 (one endpoint)
+   * - Overflow of the first route
+     - 0
+     - 0
+
+5. Not run or left open
+=======================
+
+- The stamp slot's broadcast is a serial repeater chain over the whole slot array. Copies of the stamp register per
+  slot cluster (RTL), or a tree in place of the chain, would shorten it; neither was tried.
+- The global route's estimate of long nets is optimistic by up to 2 times in wire delay; no correction of the
+  estimate was tried.
+- Shift-mode hold is repaired nowhere in the flow. The APB and clk trees need balancing at FF as well as at SS, or
+  the shift paths need hold buffers from a shift-mode session.
+- The clk port-register skew (the intake's s2_group registers early) and the clock-pin slew at 69 pins are
+  unchanged causes from R23.
+- The hold and slew swaps were measured on run 1's database only; the committed flow's sign-off run with them is
+  run 2's.
