@@ -24,13 +24,63 @@ proc footprint {master} {
     return $cell
 }
 
-# Slack lines as report_slack writes them
+proc flavour {master} {
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> name]} {
+        return ""
+    }
+    return $name
+}
+
+# Next slower and next faster flavour of a cell, RVT, LVT, SLVT
+proc slower {master} {
+    set next [dict get {SL L L R R R} [flavour $master]]
+    return "[footprint $master]_ASAP7_75t_$next"
+}
+proc faster {master} {
+    set next [dict get {R L L SL SL SL} [flavour $master]]
+    return "[footprint $master]_ASAP7_75t_$next"
+}
+
+# Pins over the slew limit, as report_check_types lists them
+proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set lines [split [utl::teeStringEnd] \n]
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins [get_pins $pin]
+        }
+    }
+    if {[llength $pins] != [sta::max_slew_violation_count]} {
+        utl::error FLW 84 "[llength $pins] slew violators read, [sta::max_slew_violation_count] counted"
+    }
+    return $pins
+}
+
+# Driving cell pin of a pin's net, none for a port
+proc driver_of {pin} {
+    if {[$pin is_top_level_port]} {
+        return ""
+    }
+    if {[$pin is_driver]} {
+        return $pin
+    }
+    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[$other is_driver]} {
+            return $other
+        }
+    }
+    return ""
+}
+
+# Slack lines as report_slack writes them, then the pins over the slew limit
 proc slack_lines {file} {
     report_slack $file func
     set channel [open $file r]
     set lines [read -nonewline $channel]
     close $channel
-    return $lines
+    return [format "%s\n%-6s %-9s %12d" $lines func "slew pins" [sta::max_slew_violation_count]]
 }
 
 # ------------------------------------------------------------------------------
@@ -76,18 +126,96 @@ if {$step eq "choose"} {
         -max_iterations 200 -verbose
 
     # The swap may also pick a cell of another layout where the same flavour
-    # is barred (the hold buffers' HB*xp67 cells). Those swaps are dropped.
-    set chosen  {}
+    # is barred (the hold buffers' HB*xp67 cells). Those swaps are undone.
     set dropped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters_before $name]} continue
         set before [dict get $masters_before $name]
-        if {[$inst getMaster] eq $before} continue
         if {[footprint [$inst getMaster]] ne [footprint $before]} {
+            replace_cell $name [$before getName]
             incr dropped
-            continue
         }
+    }
+
+    # Hold by slower flavours
+    # A hold miss left by the route is mended by moving a cell of its data
+    # path to the next slower flavour, RVT being the slowest. A cell moves
+    # only while its setup slack at SS keeps the guard, so that no setup
+    # path is lost for a hold path.
+    set hold_target  5
+    set setup_guard  30
+    set hold_moves   0
+    for {set round 1} {$round <= 30} {incr round} {
+        # Path objects go stale once a cell changes, so the drivers along
+        # each path are taken by name first. The path's pins run from the
+        # endpoint back into the launching clock tree, which is left alone.
+        set paths {}
+        foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $hold_target \
+                         -group_path_count 20000 -endpoint_path_count 1] {
+            set drivers {}
+            foreach pin [[$end path] pins] {
+                if {[sta::is_clock $pin]} break
+                if {![$pin is_top_level_port] && [$pin is_driver]} {
+                    lappend drivers [get_full_name $pin]
+                }
+            }
+            lappend paths $drivers
+        }
+        set moved 0
+        set touched [dict create]
+        foreach drivers $paths {
+            set best ""
+            set best_slack $setup_guard
+            foreach name $drivers {
+                set pin  [get_pins -quiet $name]
+                if {[llength $pin] != 1} {
+                    utl::error FLW 85 "driver pin $name found [llength $pin] times"
+                }
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                if {[dict exists $touched [$inst getName]]} {
+                    set best ""
+                    break
+                }
+                if {[flavour [$inst getMaster]] in {R ""}} continue
+                if {[get_lib_cells -quiet */[slower [$inst getMaster]]] eq ""} continue
+                set slack [get_property $pin slack_max]
+                if {$slack ne "INF" && $slack > $best_slack} {
+                    set best       $inst
+                    set best_slack $slack
+                }
+            }
+            if {$best eq ""} continue
+            dict set touched [$best getName] 1
+            replace_cell [$best getName] [slower [$best getMaster]]
+            incr moved
+        }
+        incr hold_moves $moved
+        if {$moved == 0} break
+    }
+
+    # Slew by faster drivers
+    # A driver whose net breaks the slew limit moves to the next faster
+    # flavour while its hold slack at FF keeps the guard.
+    set hold_guard   10
+    set slew_moves   0
+    foreach pin [slew_violators] {
+        set driver [driver_of $pin]
+        if {$driver eq "" || [sta::is_clock $driver]} continue
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {[flavour [$inst getMaster]] in {SL ""}} continue
+        if {[get_lib_cells -quiet */[faster [$inst getMaster]]] eq ""} continue
+        set slack [get_property $driver slack_min]
+        if {$slack ne "INF" && $slack < $hold_guard} continue
+        replace_cell [$inst getName] [faster [$inst getMaster]]
+        incr slew_moves
+    }
+
+    set chosen {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name]} continue
+        if {[$inst getMaster] eq [dict get $masters_before $name]} continue
         lappend chosen "$name [[$inst getMaster] getName]"
     }
     set channel [open $swaps w]
@@ -98,7 +226,9 @@ if {$step eq "choose"} {
     puts $channel [join [list \
         "Before repair, extracted wires of 5_route.odb" $slack_before "" \
         [format "%-30s %8d" "threshold swaps chosen" [llength $chosen]] \
-        [format "%-30s %8d" "swaps to another layout dropped" $dropped] ""] \n]
+        [format "%-30s %8d" "swaps to another layout undone" $dropped] \
+        [format "%-30s %8d" "cells slowed for hold" $hold_moves] \
+        [format "%-30s %8d" "drivers sped up for slew" $slew_moves] ""] \n]
     close $channel
     exit
 }
@@ -111,7 +241,10 @@ set db      [ord::get_db]
 set channel [open $swaps r]
 set applied 0
 foreach line [split [read -nonewline $channel] \n] {
-    lassign $line name cell
+    # Register names hold escaped brackets, which a list split would take off.
+    if {![regexp {^(\S+) (\S+)$} $line -> name cell]} {
+        utl::error FLW 81 "swap line '$line' is not an instance and a cell"
+    }
     set inst   [$block findInst $name]
     set master [$db findMaster $cell]
     if {$inst eq "NULL" || $master eq "NULL" || [footprint $master] ne [footprint [$inst getMaster]]} {
