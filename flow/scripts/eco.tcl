@@ -58,6 +58,14 @@ proc slew_violators {} {
     return $pins
 }
 
+proc pin_by_name {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        utl::error FLW 85 "pin $name found [llength $pin] times"
+    }
+    return $pin
+}
+
 # Driving cell pin of a pin's net, none for a port
 proc driver_of {pin} {
     if {[$pin is_top_level_port]} {
@@ -168,10 +176,7 @@ if {$step eq "choose"} {
             set best ""
             set best_slack $setup_guard
             foreach name $drivers {
-                set pin  [get_pins -quiet $name]
-                if {[llength $pin] != 1} {
-                    utl::error FLW 85 "driver pin $name found [llength $pin] times"
-                }
+                set pin  [pin_by_name $name]
                 set inst [sta::sta_to_db_inst [$pin instance]]
                 if {[dict exists $touched [$inst getName]]} {
                     set best ""
