@@ -128,6 +128,14 @@ name  = "second_written_stuck"
 build = "sed -i 's/succ_flags.written || written_succ;/succ_flags.written || 1;/' rtl/rce_gstate.sv && grep -q 'succ_flags.written || 1;' rtl/rce_gstate.sv"
 fails = "bench:run/test=random,seed=1"
 
+# A disabled group's head whose table write arrives while it heads the group
+# becomes eligible one cycle late. The config run must then fail on a
+# completion presented after its latest cycle.
+[[fault]]
+name  = "unsent_retire_late"
+build = "sed -i -e 's/(next_flags.acked || next_flags.unsent || next_failed)/(next_flags.acked || (next_flags.unsent \\&\\& !written_head) || next_failed)/' -e 's/^\\( *\\)|| ready_q$/\\1|| ready_q || head_flags_q.unsent/' rtl/rce_gstate.sv && grep -q 'unsent && !written_head' rtl/rce_gstate.sv && grep -q 'ready_q || head_flags_q.unsent' rtl/rce_gstate.sv"
+fails = "bench:run/test=config"
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------

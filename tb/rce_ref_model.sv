@@ -18,6 +18,19 @@ package rce_ref_pkg;
   localparam int CPL_AFTER_ACCEPT = 8;
   localparam int CPL_AFTER_ACK    = 5;
 
+  // Latest completion. A line is stamped three cycles before its first beat
+  // is presented, and can retire three cycles after its stamp. The retransmit
+  // engine writes an entry back at most 20 cycles after beat 0 of its send,
+  // and HOLD_AFTER_BEAT leaves four cycles more.
+  localparam int STAMP_TO_BEAT    = 3;
+  localparam int STAMP_TO_RETIRE  = 3;
+  localparam int ACK_TO_RETIRE    = 3;
+  localparam int RETIRE_TO_CPL    = 2;
+  localparam int HOLD_AFTER_BEAT  = 24;
+  localparam int STALL_SPAN       = 16384;
+  localparam int RECENT_LINES     = 4096;
+  localparam int LATE_DEFER       = 16;
+
   // ============================================================================
   // CRC-32C
   // ============================================================================
@@ -78,6 +91,15 @@ package rce_ref_pkg;
     bit           counted;
   endclass
 
+  // A completion waiting for the first beats that bound its lines' stamps
+  typedef struct {
+    rce_write w;
+    longint   presented;
+    longint   taken;
+    longint   retired;
+    string    where;
+  } late_check_t;
+
   // ============================================================================
   // Per-group state
   // ============================================================================
@@ -107,6 +129,7 @@ package rce_ref_pkg;
     longint    fail_to[$];
 
     int        sent_unacked;
+    longint    last_cpl;
   endclass
 
   // ============================================================================
@@ -136,6 +159,18 @@ package rce_ref_pkg;
     int        ignored_acks;
     int        cpl_margin;
     int        cpl_tight;
+    int        late_checked;
+    int        late_unsent;
+    int        late_unsent_tight;
+    int        late_failed;
+    int        late_margin;
+    int        late_tight;
+
+    // intake order, completion handshakes and backpressure for the latest bound
+    rce_line     recent[$];
+    late_check_t late_queue[$];
+    longint      last_taken;
+    bit          cpl_stall[STALL_SPAN];
 
     function new();
       groups         = MAX_GROUPS;
@@ -145,6 +180,7 @@ package rce_ref_pkg;
       nak_bound      = 4000;
       timeout_sweep  = 512 * 34;
       cpl_margin     = 1 << 30;
+      late_margin    = 1 << 30;
       for (int g = 0; g < MAX_GROUPS; g++) begin
         group_state[g] = new();
         group_state[g].limit_check = SLOTS;
@@ -231,6 +267,9 @@ package rce_ref_pkg;
     function void flush(int new_era);
       era = new_era;
       by_key.delete();
+      recent.delete();
+      late_queue.delete();
+      last_taken = 0;
       foreach (tag_owner[t]) tag_owner[t] = null;
       foreach (group_state[g]) begin
         rce_group state = group_state[g];
@@ -248,6 +287,7 @@ package rce_ref_pkg;
         state.fail_from.delete();
         state.fail_to.delete();
         state.sent_unacked = 0;
+        state.last_cpl     = 0;
       end
     endfunction
 
@@ -391,6 +431,8 @@ package rce_ref_pkg;
 
       state.live.push_back(line);
       by_key[key(g, line.seq)] = line;
+      recent.push_back(line);
+      if (recent.size() > RECENT_LINES) void'(recent.pop_front());
       return line;
     endfunction
 
@@ -594,6 +636,19 @@ package rce_ref_pkg;
         if (cycle == earliest) cpl_tight++;
       end
 
+      // Nor later than its lines can retire one a cycle. This is judged once
+      // the lines taken after it have had time to show their first beats.
+      if (early == "") begin
+        late_check_t item;
+        item.w         = w;
+        item.presented = cycle;
+        item.taken     = last_taken;
+        item.retired   = (state.last_cpl > 0) ? state.last_cpl - RETIRE_TO_CPL : 0;
+        item.where     = where;
+        late_queue.push_back(item);
+      end
+      state.last_cpl = cycle;
+
       // A sent line retires without an ack only in a failed group. A line never
       // seen on a link was either stamped unsent or retired by the failure.
       required = 2'b00;
@@ -631,6 +686,150 @@ package rce_ref_pkg;
         return $sformatf("%s: status outside the expected set (required %2b, allowed %2b)", where, required, allowed);
       end
       return early;
+    endfunction
+
+    // ==========================================================================
+    // Latest completion
+    // ==========================================================================
+
+    // The completion port as the bench samples it at each edge
+    function void note_cpl(longint cycle, bit valid, bit ready);
+      cpl_stall[cycle % STALL_SPAN] = valid && !ready;
+      if (valid && ready) last_taken = cycle;
+    endfunction
+
+    // Deferred latest-cycle checks that are due
+    function string late_due(longint cycle);
+      while (late_queue.size() != 0 && late_queue[0].presented + LATE_DEFER <= cycle) begin
+        late_check_t item = late_queue.pop_front();
+        longint      latest;
+        bit          unsent;
+        bit          failed;
+        latest = latest_completion(item.w, item.presented, item.taken, item.retired);
+        if (latest < 0) continue;
+        unsent = 0;
+        failed = 0;
+        foreach (item.w.lines[k]) begin
+          if (!item.w.lines[k].sent) unsent = 1;
+          if (failure_overlaps(item.w.group, item.w.lines[k].accept_cycle, item.presented)) failed = 1;
+        end
+        late_checked++;
+        late_unsent += unsent;
+        late_failed += failed;
+        if (item.presented > latest) begin
+          return $sformatf("%s: presented in cycle %0d, after its latest cycle %0d", item.where, item.presented,
+                           latest);
+        end
+        if (latest - item.presented < late_margin) late_margin = latest - item.presented;
+        if (item.presented == latest) begin
+          late_tight++;
+          late_unsent_tight += unsent;
+        end
+      end
+      return "";
+    endfunction
+
+    // Stamps follow intake order, so a later line's first beat bounds the stamp
+    function longint stamp_bound(rce_line line);
+      longint bound;
+      int     first;
+      bound = -1;
+      if (line.sent) bound = line.send_present[0] - STAMP_TO_BEAT;
+      if (recent.size() == 0) return bound;
+      first = line.id - recent[0].id;
+      if (first < 0 || first >= recent.size() || recent[first] != line) return bound;
+      for (int k = first + 1; k < recent.size() && k <= first + 64; k++) begin
+        rce_line later = recent[k];
+        longint  limit;
+        if (!later.sent) continue;
+        limit = later.send_present[0] - STAMP_TO_BEAT - (later.id - line.id);
+        if (bound < 0 || limit < bound) bound = limit;
+      end
+      return bound;
+    endfunction
+
+    // First cycle from which a line can retire once it heads its group, or -1
+    // where the pins do not bound it (a retransmission may hold it, or its
+    // group failed unseen)
+    function longint eligible_from(rce_line line, longint now);
+      rce_group state = group_state[line.group];
+      longint   stamp;
+      longint   from;
+      stamp = stamp_bound(line);
+      if (stamp < 0) return -1;
+      from = stamp + STAMP_TO_RETIRE;
+
+      if (line.sent && line.acked && line.ack_cycle + ACK_TO_RETIRE < now && line.retx_count == 0 &&
+          pending_events(line, now) == 0) begin
+        return (line.ack_cycle + ACK_TO_RETIRE > from) ? line.ack_cycle + ACK_TO_RETIRE : from;
+      end
+      if (!failure_overlaps(line.group, line.accept_cycle, now)) return line.sent ? -1 : from;
+
+      if (!state.fail_open || !state.fail_seen || state.fail_seen_cycle >= now) return -1;
+      if (state.fail_seen_cycle > from) from = state.fail_seen_cycle;
+      if (line.sent) begin
+        longint freed;
+        if (pending_events(line, now) > line.retx_count) return -1;
+        freed = line.send_present[line.send_present.size() - 1] + HOLD_AFTER_BEAT;
+        if (line.retx_count != 0 && freed > from) from = freed;
+      end
+      return from;
+    endfunction
+
+    // Earliest cycle from which another group can take a retire grant, or -1
+    // if it can't before now. A group whose line completed since from is taken
+    // to be able to at once.
+    function longint rival_from(int h, longint from, longint now);
+      rce_group state = group_state[h];
+      rce_line  head;
+      if (state.last_cpl - RETIRE_TO_CPL >= from) return from;
+      if (state.live.size() == 0) return -1;
+      head = state.live[0];
+      if (failure_overlaps(h, head.accept_cycle, now)) return from;
+      if (!head.sent) return head.accept_cycle + CPL_AFTER_ACCEPT - RETIRE_TO_CPL;
+      if (head.acked) return head.ack_cycle + ACK_TO_RETIRE;
+      return -1;
+    endfunction
+
+    // Latest cycle in which a line eligible from cycle from retires, or -1.
+    // Round robin gives every other group at most one grant while a group
+    // waits, and a full completion queue stops retirement.
+    function longint latest_retire(int g, longint from, longint now);
+      longint cycle;
+      longint rival[$];
+      if (now - from >= STALL_SPAN - 2) return -1;
+      for (int h = 0; h < groups; h++) begin
+        longint start;
+        if (h == g) continue;
+        start = rival_from(h, from, now);
+        if (start >= 0) rival.push_back(start);
+      end
+      rival.sort();
+      cycle = from;
+      while (cycle < now) begin
+        if (cpl_stall[(cycle - 1) % STALL_SPAN] || cpl_stall[cycle % STALL_SPAN]) cycle++;
+        else if (rival.size() != 0 && rival[0] <= cycle) begin
+          void'(rival.pop_front());
+          cycle++;
+        end else break;
+      end
+      return cycle;
+    endfunction
+
+    // Latest cycle in which a write's completion can be presented, or -1. Its
+    // lines retire in order, each once it heads its group and can retire, and
+    // the completion follows its last line's retire or the previous
+    // completion's handshake (taken), whichever is later.
+    function longint latest_completion(rce_write w, longint now, longint taken, longint retired);
+      foreach (w.lines[k]) begin
+        longint from;
+        from = eligible_from(w.lines[k], now);
+        if (from < 0) return -1;
+        if (retired + 1 > from) from = retired + 1;
+        retired = latest_retire(w.group, from, now);
+        if (retired < 0) return -1;
+      end
+      return (taken + 1 > retired + RETIRE_TO_CPL) ? taken + 1 : retired + RETIRE_TO_CPL;
     endfunction
 
     function void retire_line(rce_line line, longint cycle);

@@ -709,6 +709,9 @@ module rce_tb;
         text = model.complete(cpl_data, cycle);
         if (text != "") fail(text);
       end
+      model.note_cpl(cycle, cpl_valid, cpl_ready);
+      text = model.late_due(cycle);
+      if (text != "") fail(text);
 
       // links
       for (int i = 0; i < 4; i++) begin
@@ -1513,11 +1516,16 @@ module rce_tb;
   endtask
 
   task automatic finish_run();
+    string text;
+    text = model.late_due(cycle + LATE_DEFER);
+    if (text != "") fail(text);
     $display("INFO %s: %0d lines in, %0d lines out, %0d completions, %0d first sends, %0d retransmissions, %0d live acks, %0d live naks, %0d acks ignored, %0d pass-through compares",
              test_name, lines_in, lines_out, model.completions, model.first_sends, model.retransmissions,
              model.live_acks, model.live_naks, model.ignored_acks, fab_compares);
     $display("INFO %s: completions at least %0d cycles after their earliest cycle, %0d of them in it", test_name,
              model.cpl_margin, model.cpl_tight);
+    $display("INFO %s: %0d completions bounded by their latest cycle (%0d with unsent lines, %0d in failed groups), at least %0d cycles before it, %0d of them in it",
+             test_name, model.late_checked, model.late_unsent, model.late_failed, model.late_margin, model.late_tight);
     if (model.completions == 0) fail("no completion seen");
     if (fab_compares == 0) fail("pass-through never checked");
     if (errors == 0) $display("BENCH PASS");
@@ -3112,6 +3120,28 @@ module rce_tb;
     wait_quiet(2000);
   endtask
 
+  // Writes of a disabled group, each followed on the intake by a line of an
+  // enabled group. That line's first beat bounds their stamps, so the
+  // reference model's latest completion is exact, and each write must
+  // complete in exactly that cycle.
+  task automatic config_unsent_retire(input int group, input int other);
+    int bounded;
+    int tight;
+    set_group(group, 0, 512, 4'd0);
+    bounded = model.late_unsent;
+    tight   = model.late_unsent_tight;
+    for (int length = 1; length <= 8; length++) begin
+      queue_write(group, length);
+      queue_write(other, 1);
+      wait_quiet(1000);
+    end
+    set_group(group, 1, 512, 4'd0);
+    if (model.late_unsent - bounded != 8 || model.late_unsent_tight - tight != 8) begin
+      fail($sformatf("config_unsent_retire: %0d of 8 unsent writes bounded by their latest cycle, %0d in it",
+                     model.late_unsent - bounded, model.late_unsent_tight - tight));
+    end
+  endtask
+
   // Every group gets its own limit, and a settings write to one group leaves
   // the limits of the others alone
   task automatic config_limits_apart();
@@ -3161,6 +3191,7 @@ module rce_tb;
     wait_cycles(300);
     wait_quiet(2000);
     if (cpl_status_count[3][2] == 0) fail("no unsent completion from the disabled group");
+    config_unsent_retire(5, 6);
 
     // a settings write at full rate moves the group to another link
     set_group(2, 1, 512, 4'b0001);
