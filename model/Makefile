@@ -19,7 +19,8 @@ CFLAGS  ?= -O2 -mcx16
 # ------------------------------------------------------------------------------
 
 ENGINE_RUNS := messages_traffic messages_reset messages_writes \
-               pipeline_lines pipeline_channels pipeline_writes pipeline_epochs
+               pipeline_lines pipeline_channels pipeline_writes pipeline_epochs \
+               lookup_acks lookup_unsent
 
 messages_traffic:  MODEL := rce_messages.m
 messages_traffic:  SET   := LONG_WRITES=false CORE_RESET=false
@@ -40,6 +41,10 @@ pipeline_writes:   LIVE  := no
 pipeline_epochs:   MODEL := rce_pipeline.m
 pipeline_epochs:   SET   := EPOCHS=true LINE_CAP=1 NET_SIZE=1
 pipeline_epochs:   LIVE  := no
+lookup_acks:       MODEL := rce_lookup.m
+lookup_acks:       SET   := UNSENT=false FAILURES=false
+lookup_unsent:     MODEL := rce_lookup.m
+lookup_unsent:     SET   := SLOTS=7 HOLDS=false
 
 # ------------------------------------------------------------------------------
 # Runs with the plan's original rules, which must fail with the named error
@@ -102,18 +107,38 @@ plan_pipeline_retired_take: EXPECT := engine reads an unwritten slot
 $(PLAN_RUNS): THREADS := 1
 
 # ------------------------------------------------------------------------------
+# Runs with a wrong successor lookup, which must fail with the named error
+# ------------------------------------------------------------------------------
+
+LOOKUP_RUNS := lookup_late_answer lookup_stale_pick lookup_moved_wait
+
+lookup_late_answer: MODEL  := rce_lookup.m
+lookup_late_answer: SET    := UNSENT=false FAILURES=false HOLDS=false ANSWER_IN_TWO=false
+lookup_late_answer: EXPECT := waiting second line is not answered
+lookup_stale_pick:  MODEL  := rce_lookup.m
+lookup_stale_pick:  SET    := UNSENT=false FAILURES=false HOLDS=false PICK_CYCLE_FLAGS=false
+lookup_stale_pick:  EXPECT := retire view agrees
+lookup_moved_wait:  MODEL  := rce_lookup.m
+lookup_moved_wait:  SET    := UNSENT=false FAILURES=false HOLDS=false ANSWERED_MOVES=false
+lookup_moved_wait:  EXPECT := waiting fourth line is not answered
+
+$(LOOKUP_RUNS): THREADS := 1
+
+# ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: all engine plan clean $(ENGINE_RUNS) $(PLAN_RUNS)
+.PHONY: all engine plan lookup clean $(ENGINE_RUNS) $(PLAN_RUNS) $(LOOKUP_RUNS)
 
-all: engine plan
+all: engine plan lookup
 	@printf '\n%-28s %10s %8s  %s\n' run states seconds verdict
-	@cat $(addprefix $(BUILD)/,$(addsuffix .result,$(ENGINE_RUNS) $(PLAN_RUNS)))
+	@cat $(addprefix $(BUILD)/,$(addsuffix .result,$(ENGINE_RUNS) $(PLAN_RUNS) $(LOOKUP_RUNS)))
 
 engine: $(ENGINE_RUNS)
 
 plan: $(PLAN_RUNS)
+
+lookup: $(LOOKUP_RUNS)
 
 clean:
 	rm -rf $(BUILD)
@@ -122,7 +147,7 @@ clean:
 # checked, generate and compile the verifier, run it under the time limit and
 # compare the outcome with the one expected. A run that ends any other way
 # fails the make.
-$(ENGINE_RUNS) $(PLAN_RUNS):
+$(ENGINE_RUNS) $(PLAN_RUNS) $(LOOKUP_RUNS):
 	@mkdir -p $(BUILD)
 	@sed $(foreach s,$(SET),-e 's/^\(  $(word 1,$(subst =, ,$(s))) *:\).*;/\1 $(word 2,$(subst =, ,$(s)));/') \
 	    $(if $(filter no,$(LIVE)),-e '/^liveness/$(comma)$$d') $(MODEL) > $(BUILD)/$@.m
