@@ -281,22 +281,58 @@ section 2.
        exactly two cycles in stamp order, and a line stamped third reaches the head three cycles after its stamp
        at the earliest.
      - medium
-     - Partly closed. The reference model now rejects a completion before its earliest cycle: eight cycles after
-       the intake handshake of any of its lines, five after the live ack of a line that waits for one; the bound
-       is tight in every run. The fault ``second_written_stuck`` (second line's written flag stuck at 1) fails
-       ``random`` seeds 1 and 2 (completion in cycle 6639, earliest 6640), where the bench passed it before;
-       the sign-off tool's bench and faults checks pass on the clean RTL. Still open: a check of the retire cycle
-       of unsent and failed lines against the reference model, and ``rce_gstate``'s reliance on a waiting fourth
-       line being answered in its issue's answer cycle, which no assertion states, while its comment says "this
-       cycle or the next".
-     - mutants (29 of 30 and 18 of 20 caught, the three survivors above)
+     - Partly closed. The reference model rejects a completion before its earliest cycle: eight cycles after
+       the intake handshake of any of its lines, five after the live ack of a line that waits for one. The fault
+       ``second_written_stuck`` fails ``random`` seeds 1 and 2 on that bound (completion in cycle 6639, earliest
+       6640).
+
+       The model now also rejects a completion after its latest cycle. Each line retires at the latest three
+       cycles after its stamp (unsent lines), three cycles after its live ack, or from the GSTAT read that showed
+       its group failed, once the line before it has retired. Only one grant to each other group that can retire
+       by then, and the cycles after the completion port was held, delay it. Stamps follow intake order, so the
+       first beat of any later line bounds a line's stamp, and the check is made 16 cycles after the completion
+       is presented. Lines that a retransmission may still hold are not bounded. The bound is met exactly by 2 to
+       1,744 completions in each run. The case ``config_unsent_retire`` (``config``) sends writes of one to eight
+       lines to a disabled group, each followed by a line of an enabled group, and each must complete in its
+       latest cycle. The fault ``unsent_retire_late`` (an unsent head whose table write arrives while it heads
+       the group becomes eligible one cycle late) fails ``config`` (completion in cycle 13682, latest 13681) and
+       ``random`` seeds 1 and 2, where the bench passed it before.
+
+       ``rce_gstate`` issues the lookup of a retiring group's waiting fourth line from the answer of that cycle
+       and does not check that the answer is there. The Figbird-RCE Specification (section 4.3) answers a
+       lookup two cycles after its issue and issues the next lookup from the fourth slot that the same answer
+       delivers, which agrees with the RTL. The comment's "this cycle or the next" holds for the third and fifth
+       lines only, because a fourth line waits only in the answer cycle of its lookup. The sign-off tool forbids
+       the testbench to reach inside the design, so the assertion belongs in ``rce_gstate`` (in each group
+       slice, ``fourth_wait_q`` implies ``arrive_q && arrive_deep_q``). Added there locally, it passed
+       ``random`` seeds 1 and 2, ``longwrite`` and ``fulljournal``, and failed ``random`` seed 1 at 711 ns,
+       ``random`` seed 2 and ``fulljournal`` once a retire kept the wait bit of a fifth line answered in that
+       cycle. It is not yet in the RTL. The lookup model of V-5 checks the same property. Still open: that
+       assertion in the RTL, and a bound for lines of failed groups, of which only one completion in ``retx``
+       is bounded.
+     - mutants (29 of 30 and 18 of 20 caught, the three survivors above), faults ``second_written_stuck`` and ``unsent_retire_late``
    * - V-5
      - The pipeline model of ``model/`` keeps a plain next-slot link per line and an outstanding limit of three, so
        it does not cover the skip links and the three-cycle lookup of section 4, which read protocol state and
        write it later.
      - medium
-     - Open: the model needs the skip links, the lookup's three stages and groups of four or more lines.
-     - \-
+     - Closed for one group. ``model/rce_lookup.m`` holds a group slice of ``rce_gstate`` (head to fifth line,
+       flags, wait bits, lookups in flight, eligibility and hold prepared a cycle ahead) and the skip links,
+       written and acked flags of ``rce_slot_state``, with the lookup's issue, pick and answer. A line's skip
+       link is written a cycle after the stamp of the line that it points to, its table write comes two cycles
+       after its stamp, its acked bit is cleared a cycle after the stamp, and a slot is freed a cycle after its
+       retire and stamped again two cycles later at the earliest. Acks, unsent lines, failures with their clear
+       and engine holds are free inputs of every cycle. In every state the retire view must agree with the chain
+       (slots, flags, eligibility and hold), a retired line must be the oldest, written, acked, unsent or failed
+       and not held, and a waiting second or fourth line must be answered in that cycle. ``lookup_acks`` (up to
+       six lines in eight slots, 18,652 states) and ``lookup_unsent`` (seven slots, unsent lines and failures,
+       475,701 states in about 190 s) pass. An answer three cycles after its issue, a third line that drops the
+       updates of the pick cycle, and a retire that keeps an answered fifth line waiting each fail
+       (``lookup_late_answer``, ``lookup_stale_pick``, ``lookup_moved_wait``). The model holds one group, since
+       two groups ran past five minutes at four lines. The round robin, the ack pipeline (an ack takes effect on
+       the line's place in its update cycle), the last bit (carried like the unsent bit) and the limit stall are
+       left out, and the Figbird-RCE Protocol Models document does not yet describe the model.
+     - ``make model`` (``lookup_*`` runs)
    * - V-6
      - Random stimulus with seeds outside the testbench's runs failed with "line seq N of an enabled group was
        never sent" (seeds 6 and 10, seed 10 also on the RTL before section 4's last change). A stress run of one
