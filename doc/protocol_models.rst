@@ -132,6 +132,26 @@ pipeline_writes        Writes of any length, one line held at once, one ack in f
 pipeline_epochs        Real epochs, one line held at once, one ack in flight, no drain check
 =====================  ================================================================
 
+1.3 Lookup model
+~~~~~~~~~~~~~~~~
+
+``model/rce_lookup.m`` holds one group slice of the group state, from the head
+to the fifth line with their flags and wait bits, and the skip links, written
+and acked bits of the slot state, with the successor lookup's issue, pick and
+answer two cycles after the issue. A line's skip link is written a cycle after
+the stamp of the line that it points to and its table write two cycles after
+its stamp. A slot is freed a cycle after its retire and stamped again two
+cycles later at the earliest. Acks, unsent lines, failures and engine holds are
+free inputs of every cycle. In every state the retire view must agree with the
+chain, a retired line must be the oldest and ready to retire, and a waiting
+second or fourth line must be answered in that cycle. The model holds one group
+of up to six lines in eight slots (``lookup_acks``, 18,652 states) or seven
+slots with unsent lines and failures (``lookup_unsent``, 475,701 states in
+about 190 s). It leaves out the round robin over groups, the ack pipeline, the
+last bit and the outstanding-limit stall. A late answer, a stale pick and an
+answered fifth line kept waiting each fail (``lookup_late_answer``,
+``lookup_stale_pick``, ``lookup_moved_wait``).
+
 4. Results
 ----------
 
