@@ -57,17 +57,19 @@ global route, pin channels, blockage over the south table's corner). Figures in 
 | Scan | 16 balanced chains | 16 chains of 1,228 to 1,229 flops, shift simulated on the final netlist | `make check-scan`, R24 run 1 | met |
 
 Closed: specification, interface and review table; protocol models and their bench cases; RTL with the outline
-frozen; the self-checking bench and its reference model, with the reset cases at their minimum lengths and the
-APB reset in mid-traffic; constraints for the three modes; synthesis, floorplan, grid, scan, placement within 5%
-of the period; a global route without overflow; a detailed route without violation; LVS, DRC and IR drop; coverage
-and mutants in CI; own sign-off scripts with their refused bad inputs; hand-off views (`make views`), IR map
-(`make ir-map`) and pin order (`make pin-order`), tried on R21.
+frozen; the self-checking bench and its reference model, with the reset cases at their minimum lengths and the APB
+reset in mid-traffic and the earliest and latest completion cycles; the lookup model of one group; constraints for
+the three modes; synthesis, floorplan, grid, scan, placement within 5% of the period; a global route without
+overflow; a detailed route without violation; LVS, DRC and IR drop; coverage and mutants in CI; own sign-off
+scripts with their refused bad inputs; hand-off views (`make views`), IR map (`make ir-map`) and pin order (`make
+pin-order`), tried on R21.
 
 Open: routed setup (the stamp slot's repeater chain and the global route's optimistic estimate of such nets);
 shift-mode hold, which no stage repairs (the APB and clk trees meet 70 ps apart at FF); clk port-register skew and
 clock-pin slew; slew after routing; the insertion delay of the traced trees; the sign-off run of the committed
-repair stage (hold and slew swaps) and of the slew margin on the global route; the testbench's check of the
-retire cycle of unsent and failed lines, the pipeline model of the new lookup, and the late disable that only
+repair stage (hold and slew swaps) and of the slew margin on the global route; the assertion that `rce_gstate`
+needs for a waiting fourth line (checked in the lookup model and in a local copy of the RTL, not yet in the RTL), a
+latest-completion bound for lines of failed groups, the lookup model's second group, and the late disable that only
 random seeds outside the bench exercise (doc/design_review.rst, V-4 to V-6); the release.
 
 ## Tools
