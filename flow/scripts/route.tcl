@@ -60,13 +60,7 @@ if {$step eq "global"} {
     # the route left 598 slew misses and -201.4 ps of setup, where the tree
     # stage had read -158.9 ps. Each incremental route reroutes only the
     # nets that the repair or the legalization touched, in under a minute.
-    # The detailed route raised the slews of long nets by a median of 1.32
-    # times their global route estimate (1.44 at the 90th percentile): the
-    # route's topology puts a repeater further along the net than the
-    # estimate's tree. With no margin, 494 pins broke the 320 ps limit after
-    # routing where the global route had shown one (R24). Nets are therefore
-    # repaired to 65% of the limit.
-    repair_design -slew_margin 35
+    repair_design
     route_changed
     estimate_parasitics -global_routing
     repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 5 -max_iterations 300 -verbose
