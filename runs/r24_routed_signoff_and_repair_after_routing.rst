@@ -194,9 +194,9 @@ about 70 ps before the clk register tree at FF, while the two trees are balanced
 =========================================
 
 The global route stage repairs slew with no margin, so the nets that the route lengthens break the limit after
-routing. It now repairs them to 65% of the limit (``repair_design -slew_margin 35``), which the measured 1.44 at
-the 90th percentile asks for. Run 2 is the trial of that change, from run 1's tree database in a build folder of
-its own:
+routing. Run 2 repaired them to 65% of the limit (``repair_design -slew_margin 35``), which the measured 1.44 at
+the 90th percentile asks for, from run 1's tree database in a build folder of its own (commit 8ec30cf, reverted
+in 2822509):
 
 .. list-table:: Global route stage, run 1 and run 2
    :header-rows: 1
@@ -217,6 +217,85 @@ its own:
      - 0
      - 0
 
+The detailed route of run 2 took 1 h 06 min (peak 47.4 GB) and did not end clean: its twelve passes left 87,042,
+30,553, 28,170, 2,827, 808, 403, 236, 192, 131, 90, 54 and 26 violations. Of the 26, 18 lie in one spot near
+(178.4, 83.5 um), east of the slot array, with four more at (52.1, 73.4 um): eight metal spacing, nine end-of-line
+keep-out, three end-of-line spacing, four cut spacing and two shorts, on M2 to M4. The repair stage and the final
+stage followed with the committed scripts of 83732d3.
+
+.. list-table:: Repair stage, run 1 and run 2 (extracted wires, func)
+   :header-rows: 1
+
+   * - Figure
+     - Run 1
+     - Run 2
+   * - Setup at SS as routed (ps), failing endpoints
+     - -118.1, 1,105
+     - -117.9, 893
+   * - Hold at FF as routed (ps), failing endpoints
+     - -6.1, 14
+     - -9.4, 14
+   * - Slew pins as routed
+     - 494
+     - 50
+   * - Setup after the swaps (ps), failing, TNS (ns)
+     - -104.8, 258, -6.2 (setup swaps only)
+     - -109.6, 197, -4.7
+   * - Hold at FF after the swaps (ps), failing
+     - -6.1, 14 (setup swaps only); -0.4, 1 (with hold swaps, section 3)
+     - -8.3, 1
+   * - Slew pins after the swaps
+     - \-
+     - 12
+   * - Cells swapped (setup, hold, slew)
+     - 1,063, 0, 0
+     - 1,048 in all, 86 for hold, 6 for slew
+
+The margin took the routed slew misses from 494 to 50, and the swaps took them to 12. Setup at the worst endpoint is
+unchanged, since the stamp slot's chain is the same. The one hold miss left is a path whose cells have no setup
+slack to give or are RVT already.
+
+The sign-off command ran on run 2's final layout with ``--only slack,clocks,electrical`` and, apart, with ``--only
+routing,lvs,drc``; the other checks were not run on it.
+
+.. list-table:: Sign-off checks of run 2 against run 1
+   :header-rows: 1
+
+   * - Check
+     - Run 1
+     - Run 2
+   * - Setup, func at SS
+     - -104.8 ps, 271 endpoints, -6.2 ns
+     - -109.6 ps, 201 endpoints, -4.7 ns
+   * - Hold, func at FF
+     - -6.1 ps, 11 endpoints
+     - -4.8 ps, 1 endpoint (``scan_in[4]`` into a scan input)
+   * - Hold, shift at FF
+     - -31.9 ps, 48 endpoints
+     - -33.8 ps, 39 endpoints
+   * - Slew pins at SS, TT, FF
+     - 457, 22, 13
+     - 12, 7, 0
+   * - clk port-register skew at SS
+     - 85.8 ps, 16 registers
+     - 82.6 ps, 11 registers
+   * - Clock-pin slew at TT
+     - 95.4 ps, 69 pins
+     - 95.0 ps, 55 pins
+   * - Routing
+     - clean
+     - 26 violations, 2 shorts
+   * - LVS
+     - clean
+     - 2 shorts (``_007119_`` to ``table_rdata[60]`` on M3, ``_058538_`` to ``_058573_`` on M4)
+   * - DRC (87 windows)
+     - 0
+     - 4 M4.S.2 markers at (178.2 to 178.7, 83.3 to 84.5 um)
+
+The spot at (178.4, 83.5 um) lies among the dependency table's read-data wires. Since run 2 broke routing, LVS and
+DRC, which run 1 passes, the margin was taken out of the flow again (2822509) until its route closes; the repair
+stage's hold and slew swaps stay.
+
 5. Not run or left open
 =======================
 
@@ -228,5 +307,8 @@ its own:
   the shift paths need hold buffers from a shift-mode session.
 - The clk port-register skew (the intake's s2_group registers early) and the clock-pin slew at 69 pins are
   unchanged causes from R23.
-- The hold and slew swaps were measured on run 1's database only; the committed flow's sign-off run with them is
-  run 2's.
+- Run 2's detailed route left 26 violations after its twelve passes; more passes or a local reroute of the spot at
+  (178.4, 83.5 um) were not tried, and no full sign-off run was made on run 2 (section 4 names the checks that ran).
+- The swap checks FLW-0081, FLW-0084 and FLW-0085 were each seen to stop a session on a bad input: a swap line of
+  three words, a slew report whose lines were withheld while 425,855 pins were counted over a 5 ps limit, and an
+  unknown pin name.

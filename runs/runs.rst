@@ -519,12 +519,12 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 18,030 (sign-off)
      - r24_routed_signoff_and_repair_after_routing.rst
    * - R24 run 2
-     - run 1 with the slew margin of 35% on the global route
-     - global route
-     - +5.2 (global route)
-     - 0
-     - -2.9 (FF, global route)
-     - 0
-     - \-
+     - 8ec30cf and 83732d3 (slew margin of 35% on the global route, reverted in 2822509)
+     - sign-off of slack, clocks, electrical, routing, LVS and DRC; 26 route violations, 2 shorts
+     - -109.6 (sign-off, after the swaps); +5.2 (global route)
+     - -4.7
+     - -4.8 (FF, func); -33.8 (FF, shift)
+     - 0 (global route)
+     - 4 (87 windows)
      - \-
      - r24_routed_signoff_and_repair_after_routing.rst

@@ -28,7 +28,8 @@ The routed setup miss has two causes measured in that record: the global route's
 multi-load nets (the stamp slot's broadcast through six repeaters arrives 234 ps later on the extracted wires), and
 the clk register tree's delay buffers put some launching registers 84 ps after the gated slot branches. Slews rose
 by a median of 1.32 times from the global route to the extracted wires. The repair after routing now also mends
-hold and slew by threshold flavour, and the global route stage repairs slew to 65% of the limit.
+hold and slew by threshold flavour. A trial that repaired slew to 65% of the limit on the global route (R24 run
+2) took the routed slew misses from 494 to 50, but its route ended with 26 violations, so it is not in the flow.
 
 Earlier steps are in the records of R22 (refill loop, traced trees, grid, wire model) and R23 (repair on the
 global route, pin channels, blockage over the south table's corner). Figures in this README come from R24 run 1
@@ -66,11 +67,11 @@ pin-order`), tried on R21.
 
 Open: routed setup (the stamp slot's repeater chain and the global route's optimistic estimate of such nets);
 shift-mode hold, which no stage repairs (the APB and clk trees meet 70 ps apart at FF); clk port-register skew and
-clock-pin slew; slew after routing; the insertion delay of the traced trees; the sign-off run of the committed
-repair stage (hold and slew swaps) and of the slew margin on the global route; the assertion that `rce_gstate`
-needs for a waiting fourth line (checked in the lookup model and in a local copy of the RTL, not yet in the RTL), a
-latest-completion bound for lines of failed groups, the lookup model's second group, and the late disable that only
-random seeds outside the bench exercise (doc/design_review.rst, V-4 to V-6); the release.
+clock-pin slew; slew after routing; the insertion delay of the traced trees; a slew margin on the global route
+whose detailed route closes; the assertion that `rce_gstate` needs for a waiting fourth line (checked in the lookup
+model and in a local copy of the RTL, not yet in the RTL), a latest-completion bound for lines of failed groups,
+the lookup model's second group, and the late disable that only random seeds outside the bench exercise
+(doc/design_review.rst, V-4 to V-6); the release.
 
 ## Tools
 
