@@ -184,6 +184,31 @@ On run 1's routed database, in a folder of its own:
      - 1,063
      - 1,172 (65 for hold, 67 for slew)
 
+Run 3 is the committed stage (83732d3) on run 1's routed database in the main build. It chose the same 1,172
+swaps and read the same slack, with 284 slew pins left of 494. The sign-off command ran on its final layout with
+``--only slack,electrical`` (the other checks not run; the swaps touch no clock cell and no wire):
+
+.. list-table:: Sign-off of slack and electrical rules, run 1 and run 3
+   :header-rows: 1
+
+   * - Check
+     - Run 1
+     - Run 3
+   * - Setup, func at SS
+     - -104.8 ps, 271 endpoints
+     - -104.8 ps, 270 endpoints
+   * - Hold, func at FF
+     - -6.1 ps, 11 endpoints
+     - met
+   * - Hold, shift at FF
+     - -31.9 ps, 48 endpoints
+     - -31.9 ps, 36 endpoints
+   * - Slew pins at SS, TT, FF
+     - 457, 22, 13
+     - 284, 22, 13 (worst unchanged at 486.3 ps)
+
+The worst slew pins are unchanged because their drivers have no hold slack to give or are SLVT already.
+
 In the choosing session the worst setup slack read -1,284 ps after the hold swaps, although no path was found
 below -500 ps; the figures above are from the applying session, which reads the database and the extracted wires
 afresh. A flavour swap cannot close the shift-mode hold misses: their paths (``u_apb_regs.u_handshake.target_request``

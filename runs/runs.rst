@@ -528,3 +528,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 4 (87 windows)
      - \-
      - r24_routed_signoff_and_repair_after_routing.rst
+   * - R24 run 3
+     - 83732d3 (repair stage with hold and slew swaps) on run 1's route
+     - sign-off of slack and electrical rules
+     - -104.8 (sign-off)
+     - -6.2
+     - met (FF, func); -31.9 (FF, shift)
+     - 0 (global route); 0 route violations
+     - 0 (87 windows, run 1)
+     - \-
+     - r24_routed_signoff_and_repair_after_routing.rst

@@ -33,14 +33,15 @@ hold and slew by threshold flavour. A trial that repaired slew to 65% of the lim
 
 Earlier steps are in the records of R22 (refill loop, traced trees, grid, wire model) and R23 (repair on the
 global route, pin channels, blockage over the south table's corner). Figures in this README come from R24 run 1
-(sign-off, commit 4f5d0f5) and R22 run 4 (cell count), as each row names.
+(sign-off, commit 4f5d0f5) and R24 run 3 (the committed repair stage of 83732d3 on run 1's route, sign-off of slack
+and electrical rules only), as each row names.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -16.0 ps (func), TNS -0.27 ns | R23 T6 (same placement as R24 run 1) | met |
 | Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup +5.2 ps, hold +6.9 ps at FF, no overflow | R24 run 1 | met |
-| Core clock at SS, routed | 0 ps | -104.8 ps over 271 endpoints after threshold swaps | R24 run 1 | open |
-| Hold, every mode, routed | 0 ps | -6.1 ps at FF in func (11 endpoints), -31.9 ps at FF in shift (48) | R24 run 1 | open |
+| Core clock at SS, routed | 0 ps | -104.8 ps over 270 endpoints after threshold swaps | R24 run 3 | open |
+| Hold, every mode, routed | 0 ps | met in func after the hold swaps; -31.9 ps at FF in shift (36 endpoints) | R24 run 3 (run 1's route, repair stage of 83732d3) | open |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
 | First beat, uncontended | at most 10 cycles | 6 cycles | bench `test=latency` | met |
 | Synthesized cells | plan 50,000 instances; sign-off's size bar 1.5 times the limits' 100,000 | 101,204 cells | R24 run 1 | over the plan, within the bar |
@@ -48,7 +49,7 @@ global route, pin channels, blockage over the south table's corner). Figures in 
 | SLVT share | at most 25% of cells | 18.99% (22,144 of 116,623) | `make check-cells`, R24 run 1 | met |
 | clk skew and insertion at SS | 60 ps, 350 ps | 161.7 ps, 430.0 to 591.8 ps | `make check-clocks`, R24 run 1 | open |
 | Port-register skew, clock-pin slew at TT | 47.2 ps, 60 ps | 85.8 ps at SS, 95.4 ps at 69 pins | R24 run 1 | open |
-| Electrical rules | no slew or capacitance miss | 457 slew pins at SS (worst 486 ps), no capacitance miss | R24 run 1 | open |
+| Electrical rules | no slew or capacitance miss | 284 slew pins at SS (worst 486 ps), no capacitance miss | R24 run 3 | open |
 | Static IR drop at peak power | at most 2.4% | 1.54% on VDD, 1.45% on VSS | R24 run 1 | met |
 | Detailed route | no violation | 0 after ten passes (1 h 06 min, 47.3 GB) | R24 run 1 | met |
 | DRC, LVS | clean | clean (DRC in the deck's 87 windows) | R24 run 1 | met |
