@@ -98,7 +98,10 @@ are now removed. The layout is ``runs/images/r24_run1_final.png``.
      - 110.1 mW
      - 116.7 mW
 
-The own checks of ``make signoff`` are in section 6.
+The own checks of ``make signoff`` passed for scan (16 chains traced and shifted on the final netlist), four-state
+outputs, cells (SLVT 18.99%) and the routed database, and failed for clocks: clk skew 161.7 ps at SS and 95.8 ps at
+FF against 60 ps (R21: 347.4 and 263.4 ps), clk insertion 430.0 to 591.8 ps at SS against 350 ps (R21: 325.0 to
+672.4 ps), fab_clk and apb_clk insertion 493.0 and 480.1 ps on average; every clock slew is within its limit.
 
 2. The routed wires against the global route's estimate
 =======================================================
@@ -207,11 +210,14 @@ swaps and read the same slack, with 284 slew pins left of 494. The sign-off comm
      - 457, 22, 13
      - 284, 22, 13 (worst unchanged at 486.3 ps)
 
-The worst slew pins are unchanged because their drivers have no hold slack to give or are SLVT already.
+The worst slew pins are unchanged; why their drivers were not swapped (hold slack under the guard, SLVT already, or
+no faster cell) was not traced.
 
 In the choosing session the worst setup slack read -1,284 ps after the hold swaps, although no path was found
 below -500 ps; the figures above are from the applying session, which reads the database and the extracted wires
-afresh. A flavour swap cannot close the shift-mode hold misses: their paths (``u_apb_regs.u_handshake.target_request``
+afresh. The stage's new checks FLW-0081, FLW-0084 and FLW-0085 were each seen to stop a session on a bad input: a
+swap line of three words, a slew report whose lines were withheld while 425,855 pins were counted over a 5 ps limit,
+and an unknown pin name. A flavour swap cannot close the shift-mode hold misses: their paths (``u_apb_regs.u_handshake.target_request``
 to ``gcfg_wr_data``, a NAND2 and an OA21 already in RVT) lose 32 ps because the shift clock reaches the APB tree
 about 70 ps before the clk register tree at FF, while the two trees are balanced at SS.
 
@@ -334,6 +340,3 @@ stage's hold and slew swaps stay.
   unchanged causes from R23.
 - Run 2's detailed route left 26 violations after its twelve passes; more passes or a local reroute of the spot at
   (178.4, 83.5 um) were not tried, and no full sign-off run was made on run 2 (section 4 names the checks that ran).
-- The swap checks FLW-0081, FLW-0084 and FLW-0085 were each seen to stop a session on a bad input: a swap line of
-  three words, a slew report whose lines were withheld while 425,855 pins were counted over a 5 ps limit, and an
-  unknown pin name.
