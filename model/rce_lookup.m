@@ -217,6 +217,15 @@ begin
   p.valid := false;
 end;
 
+-- A line's copied flags against its slot; the acked flag counts only for a
+-- line that was sent
+function flags_agree(f : flags_t; s : slot_t) : boolean;
+begin
+  return f.written = slots[s].written
+       & f.unsent = slots[s].unsent
+       & (slots[s].unsent | f.acked = slots[s].peer);
+end;
+
 -- The retire view agrees with the chain, for every line that no lookup is
 -- still answering
 function view_ok(g : group_t) : boolean;
@@ -241,10 +250,7 @@ begin
   end;
 
   s := at(g, 0);
-  if groups[g].head != s
-     | groups[g].head_flags.written != slots[s].written
-     | groups[g].head_flags.unsent != slots[s].unsent
-     | (!slots[s].unsent & groups[g].head_flags.acked != slots[s].peer) then
+  if groups[g].head != s | !flags_agree(groups[g].head_flags, s) then
     return false;
   end;
   if groups[g].ready != (slots[s].written & (slots[s].peer | slots[s].unsent | groups[g].failed)) then
@@ -259,10 +265,7 @@ begin
     if groups[g].succ != s then
       return false;
     end;
-    if !groups[g].succ_wait
-       & (groups[g].succ_flags.written != slots[s].written
-          | groups[g].succ_flags.unsent != slots[s].unsent
-          | (!slots[s].unsent & groups[g].succ_flags.acked != slots[s].peer)) then
+    if !groups[g].succ_wait & !flags_agree(groups[g].succ_flags, s) then
       return false;
     end;
   end;
@@ -271,10 +274,7 @@ begin
     if groups[g].third != s then
       return false;
     end;
-    if !groups[g].third_wait
-       & (groups[g].third_flags.written != slots[s].written
-          | groups[g].third_flags.unsent != slots[s].unsent
-          | (!slots[s].unsent & groups[g].third_flags.acked != slots[s].peer)) then
+    if !groups[g].third_wait & !flags_agree(groups[g].third_flags, s) then
       return false;
     end;
   end;
