@@ -31,14 +31,22 @@ proc flavour {master} {
     return $name
 }
 
-# Next slower and next faster flavour of a cell, RVT, LVT, SLVT
-proc slower {master} {
-    set next [dict get {SL L L R R R} [flavour $master]]
-    return "[footprint $master]_ASAP7_75t_$next"
-}
-proc faster {master} {
-    set next [dict get {R L L SL SL SL} [flavour $master]]
-    return "[footprint $master]_ASAP7_75t_$next"
+# The cell one flavour slower (step -1) or faster (step 1) in the order RVT,
+# LVT, SLVT, none past either end or where the libraries lack it
+proc other_flavour {master step} {
+    set index [lsearch {R L SL} [flavour $master]]
+    if {$index < 0} {
+        return ""
+    }
+    set next [lindex {R L SL} [expr {$index + $step}]]
+    if {$next eq ""} {
+        return ""
+    }
+    set cell "[footprint $master]_ASAP7_75t_$next"
+    if {[get_lib_cells -quiet */$cell] eq ""} {
+        return ""
+    }
+    return $cell
 }
 
 # Pins over the slew limit, as report_check_types lists them
@@ -182,17 +190,18 @@ if {$step eq "choose"} {
                     set best ""
                     break
                 }
-                if {[flavour [$inst getMaster]] in {R ""}} continue
-                if {[get_lib_cells -quiet */[slower [$inst getMaster]]] eq ""} continue
+                set cell [other_flavour [$inst getMaster] -1]
+                if {$cell eq ""} continue
                 set slack [get_property $pin slack_max]
                 if {$slack ne "INF" && $slack > $best_slack} {
                     set best       $inst
+                    set best_cell  $cell
                     set best_slack $slack
                 }
             }
             if {$best eq ""} continue
             dict set touched [$best getName] 1
-            replace_cell [$best getName] [slower [$best getMaster]]
+            replace_cell [$best getName] $best_cell
             incr moved
         }
         incr hold_moves $moved
@@ -208,11 +217,11 @@ if {$step eq "choose"} {
         set driver [driver_of $pin]
         if {$driver eq "" || [sta::is_clock $driver]} continue
         set inst [sta::sta_to_db_inst [$driver instance]]
-        if {[flavour [$inst getMaster]] in {SL ""}} continue
-        if {[get_lib_cells -quiet */[faster [$inst getMaster]]] eq ""} continue
+        set cell [other_flavour [$inst getMaster] 1]
+        if {$cell eq ""} continue
         set slack [get_property $driver slack_min]
         if {$slack ne "INF" && $slack < $hold_guard} continue
-        replace_cell [$inst getName] [faster [$inst getMaster]]
+        replace_cell [$inst getName] $cell
         incr slew_moves
     }
 
