@@ -210,7 +210,9 @@ swaps and read the same slack, with 284 slew pins left of 494. The sign-off comm
      - 457, 22, 13
      - 284, 22, 13 (worst unchanged at 486.3 ps)
 
-The worst slew pins are unchanged; why their drivers were not swapped (hold slack under the guard, SLVT already, or
+Commit 5457031 later folded the stage's two flavour maps and their library checks into one lookup; it gives the
+same decision as 83732d3 for each of the libraries' 639 masters, so run 3's figures stand for it. The worst slew
+pins are unchanged; why their drivers were not swapped (hold slack under the guard, SLVT already, or
 no faster cell) was not traced.
 
 In the choosing session the worst setup slack read -1,284 ps after the hold swaps, although no path was found
