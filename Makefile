@@ -133,6 +133,7 @@ bumps: $(PNR)/1_floorplan.odb
 # ------------------------------------------------------------------------------
 
 CTS_IN         := $(PNR)/3_place.odb flow/scripts/cts.tcl flow/scripts/scan_order.tcl flow/scripts/clock_balance.tcl \
+                  flow/scripts/clock_trim.tcl \
                   flow/scripts/stage.tcl \
                   $(SDC_FILE)
 GRT_IN         := $(PNR)/4_cts.odb flow/scripts/route.tcl flow/scripts/stage.tcl $(SDC_FILE)
@@ -166,6 +167,7 @@ $(PNR)/final.stamp: $(PNR)/5_2_eco.odb FORCE
 
 $(PNR)/4_cts.odb: $(PNR)/cts.stamp
 	$(OPENROAD) -log $(LOGS)/4_cts.log flow/scripts/cts.tcl
+	CTS_STEP=shift $(OPENROAD) -log $(LOGS)/4_cts_shift.log flow/scripts/cts.tcl
 
 $(PNR)/5_1_grt.odb: $(PNR)/grt.stamp
 	ROUTE_STEP=global $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/scripts/route.tcl

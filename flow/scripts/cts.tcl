@@ -4,6 +4,43 @@
 
 source flow/scripts/stage.tcl
 
+# ------------------------------------------------------------------------------
+# Hold in shift mode, in a session of its own
+# ------------------------------------------------------------------------------
+
+# In shift mode one tester clock drives all three ports, so the APB and fabric
+# registers launch into the core registers, which func treats as crossings.
+# The delay chains balance the trees at SS, but at FF the shift clock reached
+# the APB tree about 70 ps before the clk register tree, and 36 handshake
+# endpoints missed hold by up to 31.9 ps at sign-off (R24 run 3). The shift
+# constraints replace the func ones only in a new session, so the repair runs
+# here on the func result, and the next stage reads func again.
+if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "shift"} {
+    read_db $::env(PNR_DIR)/4_2_cts_func.odb
+    set block [ord::get_db_block]
+    set ::clock_tree_built 1
+    read_constraints shift
+    set_propagated_clock [all_clocks]
+    set_rc
+    set_dont_use $::env(DONT_USE_CELLS)
+    estimate_parasitics -placement
+    report_slack $::env(PNR_DIR)/reports/4_cts_shift_before.rpt shift
+    set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    unset_dont_use $hold_cells
+    if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 2 -verbose} message]} {
+        utl::warn FLW 47 "hold repair in shift stopped: $message"
+    }
+    set_dont_use $hold_cells
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    check_supplies $block
+    write_db $::env(PNR_DIR)/4_cts.odb
+    estimate_parasitics -placement
+    report_slack $::env(PNR_DIR)/reports/4_cts_shift.rpt shift
+    exit
+}
+
 read_db $::env(PNR_DIR)/3_place.odb
 set block [ord::get_db_block]
 
@@ -125,6 +162,10 @@ read_constraints func
 set_max_transition -clock_path 75 [all_clocks]
 estimate_parasitics -placement
 
+# Early branches take delay stages, and the latest cells move up a level,
+# before the fabric and APB trees are delayed to the core tree's mean.
+source flow/scripts/clock_trim.tcl
+
 # The balance estimates the parasitics itself, before and after it legalizes.
 source flow/scripts/clock_balance.tcl
 
@@ -198,7 +239,7 @@ check_placement -verbose
 
 global_connect
 check_supplies $block
-write_db $::env(PNR_DIR)/4_cts.odb
+write_db $::env(PNR_DIR)/4_2_cts_func.odb
 
 estimate_parasitics -placement
 report_slack $::env(PNR_DIR)/reports/4_cts.rpt func
