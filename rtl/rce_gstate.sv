@@ -730,4 +730,20 @@ module rce_gstate
                        gstat_count,
                        gstat_oldest + SEQ_BITS'(gstat_count)};
 
+  // ============================================================================
+  // Assertions
+  // ============================================================================
+
+  // These stay below the last synthesized line. The netlist keeps source line
+  // numbers in its attributes, so a line added above would change it.
+`ifndef SYNTHESIS
+  for (genvar g = 0; g < GROUPS; g++) begin : g_check
+
+    // A fourth line waits only in the cycle that answers its lookup
+    fourth_answered : assert property (@(posedge clk) disable iff (rst)
+      g_group[g].fourth_wait_q |-> g_group[g].arrive_q && g_group[g].arrive_deep_q);
+
+  end
+`endif
+
 endmodule
