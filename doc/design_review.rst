@@ -298,19 +298,73 @@ section 2.
        the group becomes eligible one cycle late) fails ``config`` (completion in cycle 13682, latest 13681) and
        ``random`` seeds 1 and 2, where the bench passed it before.
 
-       ``rce_gstate`` issues the lookup of a retiring group's waiting fourth line from the answer of that cycle
-       and does not check that the answer is there. The Figbird-RCE Specification (section 4.3) answers a
-       lookup two cycles after its issue and issues the next lookup from the fourth slot that the same answer
-       delivers, which agrees with the RTL. The comment's "this cycle or the next" holds for the third and fifth
-       lines only, because a fourth line waits only in the answer cycle of its lookup. The sign-off tool forbids
-       the testbench to reach inside the design, so the assertion belongs in ``rce_gstate`` (in each group
-       slice, ``fourth_wait_q`` implies ``arrive_q && arrive_deep_q``). Added there locally, it passed
-       ``random`` seeds 1 and 2, ``longwrite`` and ``fulljournal``, and failed ``random`` seed 1 at 711 ns,
-       ``random`` seed 2 and ``fulljournal`` once a retire kept the wait bit of a fifth line answered in that
-       cycle. It is not yet in the RTL. The lookup model of V-5 checks the same property. Still open: that
-       assertion in the RTL, and a bound for lines of failed groups, of which only one completion in ``retx``
-       is bounded.
-     - mutants (29 of 30 and 18 of 20 caught, the three survivors above), faults ``second_written_stuck`` and ``unsent_retire_late``
+       ``rce_gstate`` issues the lookup of a retiring group's waiting fourth line from the answer of that cycle.
+       The Figbird-RCE Specification (section 4.3) answers a lookup two cycles after its issue and issues the next
+       lookup from the fourth slot that the same answer delivers, which agrees with the RTL. The comment's "this
+       cycle or the next" holds for the third and fifth lines only, because a fourth line waits only in the answer
+       cycle of its lookup. The sign-off tool forbids the testbench to reach inside the design, so the check is
+       the assertion ``fourth_answered`` in ``rce_gstate``. In each group slice and outside reset,
+       ``fourth_wait_q`` implies ``arrive_q && arrive_deep_q``. The lookup model of V-5 checks the same property.
+
+       The assertion is placed under ```ifndef SYNTHESIS`` below the last synthesized line of the file. ORFS
+       reads the RTL with ``read_slang -D SYNTHESIS --ignore-assertions``, and the netlist keeps the source line
+       of each cell in its ``src`` attributes, so a line added inside the group slices would move the lines after
+       them and change the netlist. ``make synth`` with the assertion gives the netlist of the current layout
+       apart from the checkout folder, which the ``src`` attributes also name. A byte comparison (``cmp``) with
+       that netlist differs from line 4 on, in the folder name alone on 20,834 lines, and finds no difference
+       once the folder name is replaced. The cell statistics are the same (101,215 cells).
+
+       Verilator evaluates the assertion in the testbench, and all 12 runs pass with it. A retire that keeps
+       the wait bit of a fifth line answered in that cycle was then made in a local copy of the RTL and run with
+       and without the assertion. With it, 10 of the 12 runs fail on the assertion, and ``latency`` and
+       ``longwrite`` pass. Without it, the same ten runs fail later on the testbench's own checks. The first
+       failure of each run is given in the following table.
+
+       .. list-table::
+          :header-rows: 1
+
+          * - Run
+            - Assertion
+            - Testbench check
+          * - ``workload``
+            - 1,145 ns
+            - 1,150 ns
+          * - ``resets``
+            - 1,980 ns
+            - 2,036 ns
+          * - ``retx``
+            - 2,895 ns
+            - 3,013 ns
+          * - ``acks``
+            - 1,064 ns
+            - 1,111 ns
+          * - ``backpressure``
+            - 1,746 ns
+            - 1,765 ns
+          * - ``bist``
+            - 5,572 ns
+            - 5,638 ns
+          * - ``config``
+            - 5,255 ns
+            - 7,092 ns
+          * - ``fulljournal``
+            - 9,916 ns
+            - 20,474 ns
+          * - ``random`` seed 1
+            - 711 ns
+            - 990 ns
+          * - ``random`` seed 2
+            - 902 ns
+            - 1,339 ns
+
+       Mutants are drawn from the RTL as Yosys reads it, without assertions, and still give 29 of 30 and 18 of 20
+       caught with the same three survivors. Coverage stays at 99.82% of lines and 99.76% of branches. The faults
+       of the sign-off configuration were not run again. Neither were the netlist simulations, equivalence and the
+       layout checks, because the netlist is unchanged. Still open: a bound for lines of failed groups, of which
+       only one completion in ``retx`` is bounded, and the comment on the answers in ``rce_gstate``, which still
+       gives the fourth line "this cycle or the next".
+     - mutants (29 of 30 and 18 of 20 caught, the three survivors above), faults ``second_written_stuck`` and
+       ``unsent_retire_late``, assertion ``fourth_answered``
    * - V-5
      - The pipeline model of ``model/`` keeps a plain next-slot link per line and an outstanding limit of three, so
        it does not cover the skip links and the three-cycle lookup of section 4, which read protocol state and
