@@ -138,8 +138,7 @@ CTS_IN         := $(PNR)/3_place.odb flow/scripts/cts.tcl flow/scripts/scan_orde
                   $(SDC_FILE)
 GRT_IN         := $(PNR)/4_cts.odb flow/scripts/route.tcl flow/scripts/stage.tcl $(SDC_FILE)
 ROUTE_IN       := $(PNR)/5_1_grt.odb flow/scripts/route.tcl flow/scripts/stage.tcl
-REROUTE_IN     := $(PNR)/5_route.odb $(PNR)/reports/5_route_drc.rpt flow/scripts/route_fix.tcl flow/scripts/stage.tcl
-ECO_IN         := $(PNR)/5_2_reroute.odb flow/scripts/eco.tcl flow/scripts/stage.tcl $(SDC_FILE)
+ECO_IN         := $(PNR)/5_route.odb flow/scripts/eco.tcl flow/scripts/stage.tcl $(SDC_FILE)
 FINAL_IN       := $(PNR)/5_2_eco.odb flow/scripts/final.tcl flow/scripts/stage.tcl $(SDC_FILE)
 
 .PHONY: cts grt route eco final gds
@@ -160,10 +159,7 @@ $(PNR)/grt.stamp: $(PNR)/4_cts.odb FORCE
 $(PNR)/route.stamp: $(PNR)/5_1_grt.odb FORCE
 	$(call stamp,$(ROUTE_IN))
 
-$(PNR)/reroute.stamp: $(PNR)/5_route.odb FORCE
-	$(call stamp,$(REROUTE_IN))
-
-$(PNR)/eco.stamp: $(PNR)/5_2_reroute.odb FORCE
+$(PNR)/eco.stamp: $(PNR)/5_route.odb FORCE
 	$(call stamp,$(ECO_IN))
 
 $(PNR)/final.stamp: $(PNR)/5_2_eco.odb FORCE
@@ -178,9 +174,6 @@ $(PNR)/5_1_grt.odb: $(PNR)/grt.stamp
 
 $(PNR)/5_route.odb: $(PNR)/route.stamp
 	ROUTE_STEP=detail $(OPENROAD) -log $(LOGS)/5_route.log flow/scripts/route.tcl
-
-$(PNR)/5_2_reroute.odb: $(PNR)/reroute.stamp
-	$(OPENROAD) -log $(LOGS)/5_2_reroute.log flow/scripts/route_fix.tcl
 
 $(PNR)/5_2_eco.odb: $(PNR)/eco.stamp
 	@mkdir -p $(LOGS) $(PNR)/reports

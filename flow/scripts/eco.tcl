@@ -7,7 +7,7 @@ source flow/scripts/stage.tcl
 # ECO_STEP: choose (the swaps, timed on the extracted wires) or apply (the
 # swaps on the routed database as read, to 5_2_eco)
 set step   $::env(ECO_STEP)
-set input  $::env(PNR_DIR)/5_2_reroute.odb
+set input  $::env(PNR_DIR)/5_route.odb
 set swaps  $::env(PNR_DIR)/5_2_eco_swaps.txt
 set report $::env(PNR_DIR)/reports/5_2_eco.rpt
 
