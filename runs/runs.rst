@@ -538,3 +538,23 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - 0 (87 windows, run 1)
      - \-
      - r24_routed_signoff_and_repair_after_routing.rst
+   * - R25 trial A
+     - 8677817 without the leaf sizing, on R24 run 1's placement
+     - global route
+     - -191.3 (tree stage); +5.3 (global route)
+     - 0 (global route)
+     - +2.0 (FF, global route); +13.7 (FF, shift, tree stage)
+     - 4 (0.25)
+     - \-
+     - \-
+     - r25_clock_trim_and_shift_hold.rst
+   * - R25 run 1
+     - 8677817 (clock trim, leaf sizing and shift hold repair in the tree stage), on R24 run 1's placement
+     - sign-off: DRC and IR drop pass; routing and LVS fail on 19 route violations; slack, clocks and electrical open
+     - -79.0 (sign-off, after threshold swaps); -87.3 extracted before them; +5.1 (global route)
+     - -6.4
+     - met (every mode and corner)
+     - 7 (global route); 19 route violations
+     - pass
+     - 18,154 (sign-off)
+     - r25_clock_trim_and_shift_hold.rst
