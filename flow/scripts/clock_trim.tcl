@@ -101,24 +101,24 @@ proc trim_groups {} {
     return $groups
 }
 
-# The least need of the groups at or below a cell, in ps
-proc trim_need {cell} {
-    upvar #0 ::trim_least least
-    if {[dict exists $least $cell]} {
-        return [dict get $least $cell]
+# The earliest (min) or latest (max) group arrival at or below a cell, in
+# ps, or 1e9 and -1e9 for a cell without registers below it
+proc trim_extreme {cell bound} {
+    upvar #0 ::trim_extremes extremes
+    if {[dict exists $extremes $bound $cell]} {
+        return [dict get $extremes $bound $cell]
     }
-    set need 1e9
+    set value [expr {$bound eq "min" ? 1e9 : -1e9}]
     if {[dict exists $::trim_groups $cell]} {
-        set arrival [lindex [dict get $::trim_groups $cell] 0]
-        set need [expr {max(0.0, $::trim_target - $arrival)}]
+        set value [lindex [dict get $::trim_groups $cell] 0]
     }
     if {[dict exists $::trim_children $cell]} {
         foreach child [dict get $::trim_children $cell] {
-            set need [expr {min($need, [trim_need $child])}]
+            set value [tcl::mathfunc::$bound $value [trim_extreme $child $bound]]
         }
     }
-    dict set least $cell $need
-    return $need
+    dict set extremes $bound $cell $value
+    return $value
 }
 
 # One stage at a tree cell's input pin, placed on the cell
@@ -140,7 +140,7 @@ proc trim_add_stage {iterm name} {
 
 # Top down: a cell takes the stages its whole subtree needs
 proc trim_insert {cell above step} {
-    set least [trim_need $cell]
+    set least [expr {max(0.0, $::trim_target - [trim_extreme $cell max])}]
     if {$least >= 1e8} {
         return
     }
@@ -203,32 +203,13 @@ proc trim_split_group {cell name} {
     return $buffer
 }
 
-# The earliest group at or below a cell, in ps
-proc trim_earliest {cell} {
-    upvar #0 ::trim_first first
-    if {[dict exists $first $cell]} {
-        return [dict get $first $cell]
-    }
-    set earliest 1e9
-    if {[dict exists $::trim_groups $cell]} {
-        set earliest [lindex [dict get $::trim_groups $cell] 0]
-    }
-    if {[dict exists $::trim_children $cell]} {
-        foreach child [dict get $::trim_children $cell] {
-            set earliest [expr {min($earliest, [trim_earliest $child])}]
-        }
-    }
-    dict set first $cell $earliest
-    return $earliest
-}
-
 # Top down: a cell whose every group is late by more than a stage moves up
 # past the buffer that drives it, onto that buffer's input net. A buffer left
 # without loads is removed.
 proc trim_hoist {cell parent step} {
     set block [ord::get_db_block]
-    if {$parent ni [list port $::trim_root] && [trim_earliest $cell] < 1e8
-        && [trim_earliest $cell] - $::trim_target > $step
+    if {$parent ni [list port $::trim_root] && [trim_extreme $cell min] < 1e8
+        && [trim_extreme $cell min] - $::trim_target > $step
         && [trim_kind [$block findInst $parent]] eq "buffer"} {
         set driver [$block findInst $parent]
         set iterm  [dict get $::trim_input $cell]
@@ -336,7 +317,7 @@ foreach clock {clk fab_clk apb_clk} {
         set ::trim_sinks    {}
         set ::trim_input    {}
         set ::trim_cells    {}
-        set ::trim_least    {}
+        set ::trim_extremes {}
         trim_walk [$port getNet] port
         set roots [dict get $::trim_children port]
         if {[llength $roots] != 1} {
@@ -362,7 +343,7 @@ foreach clock {clk fab_clk apb_clk} {
         set step 19.0
         set before $::trim_count
         set ::trim_hoisted 0
-        set ::trim_first {}
+        set ::trim_extremes {}
         if {$pass == 0} {
             trim_hoist $::trim_root port $step
         } else {

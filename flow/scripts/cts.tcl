@@ -4,6 +4,18 @@
 
 source flow/scripts/stage.tcl
 
+# Hold repair with the kit's delay cells, which the synthesis list bars with
+# every xp cell and which are free for this repair alone. A repair that stops
+# leaves its misses for the sign-off list, and the stage goes on.
+proc repair_hold {margin percent id label} {
+    set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
+    unset_dont_use $hold_cells
+    if {[catch {repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose} message]} {
+        utl::warn FLW $id "$label stopped: $message"
+    }
+    set_dont_use $hold_cells
+}
+
 # ------------------------------------------------------------------------------
 # Hold in shift mode, in a session of its own
 # ------------------------------------------------------------------------------
@@ -25,12 +37,7 @@ if {[info exists ::env(CTS_STEP)] && $::env(CTS_STEP) eq "shift"} {
     set_dont_use $::env(DONT_USE_CELLS)
     estimate_parasitics -placement
     report_slack $::env(PNR_DIR)/reports/4_cts_shift_before.rpt shift
-    set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
-    unset_dont_use $hold_cells
-    if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 2 -verbose} message]} {
-        utl::warn FLW 47 "hold repair in shift stopped: $message"
-    }
-    set_dont_use $hold_cells
+    repair_hold 15 2 47 "hold repair in shift"
     detailed_placement
     check_placement -verbose
     global_connect
@@ -227,12 +234,7 @@ repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 5 -max_iterati
 # xp cell, are free for this repair alone: with BUFx2 only, 7,484 buffers
 # were inserted, 2,358 of them at slot-state scan inputs in the central band
 # and 2,142 in chains of two or more (R20).
-set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_R]
-unset_dont_use $hold_cells
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 20 -verbose} message]} {
-    utl::warn FLW 45 "hold repair stopped: $message"
-}
-set_dont_use $hold_cells
+repair_hold 10 20 45 "hold repair"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
