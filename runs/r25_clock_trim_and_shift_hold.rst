@@ -257,3 +257,10 @@ registers (``fourth_slot``, ``fifth_q``, ``third_q``, 104, 92 and 71 endpoints, 
   trim raised at its low end by design.
 - The global route of trial B had seven overflowing edges at one spot; the rule that a detailed route waits for
   none was not kept (section 3).
+
+7. Later commits
+================
+
+Commit 2170856 tidied the tree stage (one subtree lookup in the trim, one hold repair procedure). The tree stage ran
+again at that commit on the same placement in a folder of its own, and ``4_1_tree.odb``, ``4_cts.odb`` and the func
+and shift slack reports were byte-identical to run 1's, so run 1's figures stand for it.

@@ -37,7 +37,7 @@ threshold flavour only.
 
 Earlier steps are in the records of R22 (refill loop, traced trees, grid, wire model), R23 (repair on the global
 route, pin channels, blockage over the south table's corner) and R24 (first routed sign-off, repair after routing).
-Figures in this README come from R25 run 1 (sign-off at commit 8677817) unless a row names another run. The RTL
+Figures in this README come from R25 run 1 (sign-off at commit 8677817, whose tree stage 2170856 repeats byte for byte) unless a row names another run. The RTL
 assertion of commit 8b4147d came after that run; its netlist equals the layout's apart from the checkout folder
 named in the netlist's source attributes (doc/design_review.rst, V-4).
 
