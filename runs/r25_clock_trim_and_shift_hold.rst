@@ -12,10 +12,10 @@ group's chain gate branch (gate, then two buffer levels) and was captured at 478
 which the tree builder had padded with eight delay buffers. The skip-link path of R24 run 1 had lost 84 ps the other
 way. The tree builder balances the gates' clock pins against the free registers, not the registers behind them.
 
-Read on the extracted wires of R24 run 3, the clk registers arrived between 451.6 and 621.4 ps at SS (late
-arrival, derated), 546.7 ps at the median. The same registers read on the placed estimate of the tree stage's
-database were 32.8 ps earlier on average, with a standard deviation of 8.8 ps (correlation 0.94), so the spread can
-be corrected in the tree stage. Grouped by the cell that drives them, 2,017 register groups had mean arrivals from
+Read on the extracted wires of R24 run 3, the clk registers arrived between 430.0 and 591.8 ps at SS (nominal,
+``make correlation``'s gated-tree table). A query of late, derated arrivals in the build folder, not committed, read
+the same registers on the placed estimate of the tree stage's database 32.8 ps earlier than on the extracted wires
+on average, with a standard deviation of 8.8 ps (correlation 0.94), so the spread can be corrected in the tree stage. Grouped by the cell that drives them, 2,017 register groups had mean arrivals from
 444.5 to 571.2 ps on that estimate (5th to 95th percentile 474.9 to 538.7 ps); the spread inside a group was 3.1 ps
 at the 90th percentile.
 
@@ -106,7 +106,7 @@ trim without the leaf sizing, trial B with the committed scripts of 8677817.
      - 0
      - 4 (2 / 2 / 0)
      - 7 (0 / 4 / 3)
-   * - clk register arrivals on the global route
+   * - clk register arrivals on the global route (late, derated; uncommitted query)
      - \-
      - 496.7 to 563.4 ps
      - \-
@@ -230,10 +230,43 @@ route's violations and slack, clocks and electrical rules open. Own checks: scan
      - 493.0, 480.1 ps
      - 496.6, 496.1 ps
 
-On the extracted wires of the final database (late arrival at SS, this project's query), the clk registers arrived
-between 493.2 and 603.9 ps (1st to 99th percentile 512.6 to 576.1 ps), against 451.6 to 621.4 ps (486.2 to 591.2 ps)
-on R24 run 3, and no clock pin read over 70 ps of slew at SS, against 169 pins. The latest registers are those of
-eight slot gates of cluster 15, behind four delay buffers that the tree builder put ahead of their leaf, and the
+The gated-tree table of ``make correlation`` (``flow/analysis/gates.tcl``, nominal arrivals at SS, as the own clock
+check reads them) gives the register arrivals below. The own check's skew and insertion figures are the same.
+
+.. list-table:: clk register clock arrivals at SS, nominal (ps)
+   :header-rows: 1
+
+   * - Database
+     - Least
+     - 1%
+     - Median
+     - 99%
+     - Most
+     - Worst clock-pin slew
+   * - R24 run 3, extracted
+     - 430.0
+     - 463.0
+     - 520.6
+     - 563.1
+     - 591.8
+     - 103.9
+   * - R25 run 1, tree stage, placed estimate
+     - 486.6
+     - 495.8
+     - 509.7
+     - 524.9
+     - 535.0
+     - 70.5
+   * - R25 run 1, extracted
+     - 475.7
+     - 488.3
+     - 509.3
+     - 548.7
+     - 575.2
+     - 67.7
+
+The spread doubles from the placed estimate to the extracted wires (48.5 to 99.5 ps). The latest registers are those
+of eight slot gates of cluster 15, behind four delay buffers that the tree builder put ahead of their leaf, and the
 earliest are one leaf of the intake's second stage.
 
 The worst setup path is still the retire grant: ``g_group[1].ready_q`` launches at 536.7 ps on its chain gate's
@@ -264,3 +297,9 @@ registers (``fourth_slot``, ``fifth_q``, ``third_q``, 104, 92 and 71 endpoints, 
 Commit 2170856 tidied the tree stage (one subtree lookup in the trim, one hold repair procedure). The tree stage ran
 again at that commit on the same placement in a folder of its own, and ``4_1_tree.odb``, ``4_cts.odb`` and the func
 and shift slack reports were byte-identical to run 1's, so run 1's figures stand for it.
+
+The next commit removed an unused list from the trim and a repeated comment. Its tree stage, run once more the same
+way, gave a byte-identical ``4_1_tree.odb``, but ``4_cts.odb`` differed slightly: the shift hold TNS before repair
+read -46.0 ps against -46.1 ps, and one path of the tree-stage report differed by 0.11 ps. The func session's
+``4_2_cts_func.odb`` differed from run 1's at the same byte in both reruns, so that session does not repeat to the
+byte at a fixed thread count; the cause was not traced.

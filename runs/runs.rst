@@ -558,3 +558,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - pass
      - 18,154 (sign-off)
      - r25_clock_trim_and_shift_hold.rst
+   * - R25 reroute trial
+     - 4bba6b0 (reroute of the nets in the route's report, reverted in 8274b6a), on run 1's route
+     - detailed route again on the cleared nets; 258 violations after five passes
+     - \-
+     - \-
+     - \-
+     - 258 route violations (from 19)
+     - \-
+     - \-
+     - r25_clock_trim_and_shift_hold.rst

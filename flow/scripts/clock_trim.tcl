@@ -28,7 +28,7 @@ set trim_passes     2
 set trim_limit      8
 set trim_slew       50.0
 
-# The tree cell that a pin's instance is, or "" for a sink
+# Buffer, gate or sink
 proc trim_kind {inst} {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -54,9 +54,9 @@ proc trim_output {inst} {
 }
 
 # Walks the tree below a net. Fills, per tree cell, its input pin, its
-# children (tree cells) and its own register pins, and lists the cells.
+# children (tree cells) and its own register pins.
 proc trim_walk {net parent} {
-    upvar #0 ::trim_children children ::trim_sinks sinks ::trim_input input ::trim_cells cells
+    upvar #0 ::trim_children children ::trim_sinks sinks ::trim_input input
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
@@ -73,7 +73,6 @@ proc trim_walk {net parent} {
         set name [$inst getName]
         dict lappend children $parent $name
         dict set input $name $iterm
-        lappend cells $name
         trim_walk [$output getNet] $name
     }
 }
@@ -302,7 +301,6 @@ foreach clock {clk fab_clk apb_clk} {
     set ::trim_children {}
     set ::trim_sinks    {}
     set ::trim_input    {}
-    set ::trim_cells    {}
     trim_walk [$port getNet] port
     set resized [trim_resize $trim_slew]
     utl::info FLW 156 "clock trim: $clock, $resized cells sized up for a register slew over $trim_slew ps at SS"
@@ -316,8 +314,7 @@ foreach clock {clk fab_clk apb_clk} {
         set ::trim_children {}
         set ::trim_sinks    {}
         set ::trim_input    {}
-        set ::trim_cells    {}
-        set ::trim_extremes {}
+            set ::trim_extremes {}
         trim_walk [$port getNet] port
         set roots [dict get $::trim_children port]
         if {[llength $roots] != 1} {

@@ -228,12 +228,10 @@ report_clock_skew
 # the routed wires (eco.tcl).
 repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 5 -max_iterations 300 -verbose
 
-# Hold buffers are capped at a fifth of the instances. A repair that reaches
-# the cap (RSZ-0060) leaves its misses for the sign-off list, and the stage
-# goes on. The kit's delay cells, which the synthesis list bars with every
-# xp cell, are free for this repair alone: with BUFx2 only, 7,484 buffers
-# were inserted, 2,358 of them at slot-state scan inputs in the central band
-# and 2,142 in chains of two or more (R20).
+# Hold buffers are capped at a fifth of the instances (RSZ-0060). With BUFx2
+# only, in place of the delay cells, 7,484 buffers were inserted, 2,358 of
+# them at slot-state scan inputs in the central band and 2,142 in chains of
+# two or more (R20).
 repair_hold 10 20 45 "hold repair"
 detailed_placement
 optimize_mirroring
