@@ -81,6 +81,12 @@ module rce_intake
   // Drain after core reset
   // ============================================================================
 
+  // DRAIN can be written while the drain is counted, and a write made during
+  // the core reset reaches the core after the drain has started. The drain
+  // therefore ends once the count is not below the current target, so a
+  // value lowered behind the count ends it at once instead of after a wrap
+  // of the counter. For a value that does not change the drain still lasts
+  // DRAIN x 16 + 1 cycles.
   logic [19:0] drain_count;
 
   always_ff @(posedge clk) begin
@@ -88,7 +94,7 @@ module rce_intake
       drain_active <= 1'b1;
       drain_count  <= '0;
     end else if (drain_active && drain_written) begin
-      drain_active <= drain_count != {drain_time, 4'd0};
+      drain_active <= drain_count < {drain_time, 4'd0};
       drain_count  <= drain_count + 1'b1;
     end
   end
