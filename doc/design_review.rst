@@ -233,7 +233,7 @@ Specification, and the bench runs named pass with it.
 5. Weaknesses Found in Verification
 ===================================
 
-Six more weaknesses were found after the review. They are given in the following table in the form of
+Seven more weaknesses were found after the review. They are given in the following table in the form of
 section 2.
 
 .. list-table::
@@ -405,3 +405,18 @@ section 2.
        between the RTL before section 4's last change and after it (seed 1: 2,875 lines in before, 3,559 after),
        although that change's description says its traces are unchanged; the difference is not examined.
      - \-
+   * - V-7
+     - DRAIN lowered below the drain count. With DRAIN 200 in force, a core reset and then DRAIN 4 written 500
+       cycles into the drain, ``wr_tready`` stayed 0, ENGINE[10] stayed 1 and every ack was dropped for 1,048,648
+       cycles. A DRAIN written during the core reset reaches the core after the reset's own copy, so DRAIN 20
+       lowered to 1 in a 2 us reset did the same. The drain counter ended only when its count equalled the target
+       in force, and a target behind the count was met again only after the 20-bit counter wrapped.
+     - medium
+     - The drain ends once the count is not below the target in force (``rce_intake``). With DRAIN unchanged it
+       still lasts DRAIN x 16 + 1 cycles. The drain may end with either value (Figbird-RCE Interface document,
+       section 11), so DRAIN raised during a core reset still counts the old value, and acks are taken from the
+       end of that shorter drain. That case is not checked by the testbench.
+     - ``resets_drain_lowered`` (``resets``): DRAIN 200 to 4 written 500 cycles into the drain, 6 to 0 after 40
+       cycles, and 20 to 1 written 300 cycles into a 2 us core reset, each with lines offered. The intake must
+       open by 16 x old DRAIN + 16 cycles after the release edge. On the RTL before the fix the three cases
+       failed at that bound.

@@ -765,7 +765,9 @@ that either order may be seen and a test must accept both.
    * - a DRAIN, RETRY or TIMEOUT write and a core-domain register access that starts after it ends
      - The write is in force in the core before the access is answered.
    * - a DRAIN write while a drain is being counted
-     - Whether that drain uses the old or the new value is free.
+     - Whether that drain uses the old or the new value is free. Either way it ends no later than the old value's
+       end, and at once when the count has already passed the new value. A write during a core reset lands in the
+       drain that follows it.
    * - a core reset in the middle of a line on a link
      - ``lnk_valid`` falls with the reset, and the transport discards the cut line.
 

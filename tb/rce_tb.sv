@@ -328,6 +328,7 @@ module rce_tb;
   longint first_ready_cycle  = 0;
   longint last_ready_cycle   = 0;
   int     drain_units        = 0;
+  int     drain_units_max    = 0;
   bit     drain_written      = 0;
   int     apb_retry          = 3;
   int     apb_shift          = 12;
@@ -671,7 +672,15 @@ module rce_tb;
         fail($sformatf("wr_tready high during drain or BIST (blocked until cycle %0d%s)", block_until,
                        block_open ? ", DRAIN not yet written" : ""));
       end
-      if (wr_tready && first_ready_cycle == 0 && cycle > core_release_cycle) first_ready_cycle = cycle;
+      if (wr_tready && first_ready_cycle == 0 && cycle > core_release_cycle) begin
+        first_ready_cycle = cycle;
+
+        // A DRAIN write during the drain or the core reset leaves the end of
+        // the drain free, so acks count once the intake is seen open. The
+        // drain flag fell two edges before that, and the ack stage keeps what
+        // it samples from the next edge on.
+        if (ack_drop_until > cycle - 2) ack_drop_until = cycle - 2;
+      end
       if (wr_tready) last_ready_cycle = cycle;
 
       // completions
@@ -804,6 +813,7 @@ module rce_tb;
       core_judged = 1;
       core_flush();
       ack_drop_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      drain_units_max = drain_units;
     end
     if (core_pulse_acted && core_high_edges == 3) begin
       core_pulse_acted   = 0;
@@ -812,7 +822,7 @@ module rce_tb;
       model.set_timing(apb_retry, apb_shift, apb_epochs);
       if (drain_written) begin
         block_until    = cycle + 16 * drain_units - 2;
-        ack_drop_until = cycle + 16 * drain_units + 2;
+        ack_drop_until = cycle + 16 * drain_units_max + 2;
         replay_until   = cycle + 16 * drain_units - 8;
         block_open     = 0;
       end else begin
@@ -1191,13 +1201,24 @@ module rce_tb;
     if (!slverr) fail($sformatf("%s of 0x%03h ended without pslverr", write ? "write" : "read", address));
   endtask
 
+  // A write during the core reset reaches the core after the drain has
+  // started, and one during the drain lands while it is counted. Either value
+  // may then end the drain, and a value already passed by the count ends it
+  // as soon as the write reaches the core.
   function automatic void note_drain_write(int units);
+    longint new_end;
     drain_units   = units;
     drain_written = 1;
+    if (units > drain_units_max) drain_units_max = units;
     if (block_open) begin
       block_open     = 0;
       block_until    = cycle + 16 * units - 2;
       ack_drop_until = cycle + 16 * units + 2;
+    end else if (rst_n && !core_pulse_acted && cycle <= ack_drop_until) begin
+      new_end = core_release_cycle + 16 * units;
+      if (new_end - 2 < block_until) block_until = (new_end - 2 > apb_end_cycle) ? new_end - 2 : apb_end_cycle;
+      if (new_end - 8 < replay_until) replay_until = (new_end - 8 > apb_end_cycle) ? new_end - 8 : apb_end_cycle;
+      if (new_end + 2 > ack_drop_until) ack_drop_until = new_end + 2;
     end
   endfunction
 
@@ -2347,6 +2368,74 @@ module rce_tb;
     set_timing(3, 12, 16);
   endtask
 
+  // ----------------------------------------------------------------------------
+  // DRAIN lowered below the drain count
+  // ----------------------------------------------------------------------------
+
+  // DRAIN is written with lines offered throughout, either some cycles into
+  // the drain or that many cycles into a core reset, in which case the write
+  // reaches the core after the reset's own copy. Either value may end the
+  // drain, so the intake must be open by the end of the drain counted with the
+  // old value. With DRAIN unchanged the open intake is seen 16 x DRAIN + 6
+  // cycles after the release edge. Lost synchronizer samples can start the
+  // drain up to ten cycles later, which the check allows.
+  task automatic resets_drain_lowered(input int old_units, input int new_units, input bit in_reset,
+                                      input real reset_ns, input int write_after);
+    string  name;
+    real    reset_start;
+    longint latest;
+
+    name = $sformatf("DRAIN %0d to %0d, written %0d cycles into the ", old_units, new_units, write_after);
+    if (in_reset) name = {name, "core reset"};
+    else name = {name, "drain"};
+    ack_delay_min = 16;
+    ack_delay_max = 40;
+    reg_write(REG_DRAIN, old_units);
+
+    // core reset, with the write inside it when asked
+    @(negedge clk);
+    reset_start = $realtime;
+    core_reset_assert();
+    if (in_reset) begin
+      wait_cycles(write_after);
+      reg_write(REG_DRAIN, new_units);
+    end
+    #(reset_ns - ($realtime - reset_start));
+    core_reset_release();
+    while (core_high_edges < 3) @(posedge clk);
+    latest = core_release_cycle + 16 * old_units + 16;
+    queue_write(0, 4);
+    queue_write(0, 4);
+
+    // write inside the drain, after group 0 and ENGINE when there is time
+    if (!in_reset) begin
+      if (write_after > 200) begin
+        set_group(0, 1, 512, 4'd0);
+        reg_expect(REG_ENGINE, 32'h400, 32'h400);
+      end
+      while (cycle < core_release_cycle + write_after) @(posedge clk);
+      reg_write(REG_DRAIN, new_units);
+    end
+
+    while (first_ready_cycle == 0 && cycle <= latest) @(posedge clk);
+    if (first_ready_cycle != 0 && first_ready_cycle <= latest) begin
+      $display("INFO resets: %s: intake open %0d cycles after the release edge", name,
+               first_ready_cycle - core_release_cycle);
+      reg_expect(REG_ENGINE, 32'h0, 32'h400);
+      wait_quiet(2000);
+    end else begin
+      fail($sformatf("%s: wr_tready still low %0d cycles after the release edge with lines offered (bound %0d)", name,
+                     cycle - core_release_cycle, latest - core_release_cycle));
+
+      // A drain left to wait for its counter to wrap is ended by another reset.
+      reg_expect(REG_ENGINE, 32'h400, 32'h400);
+      core_reset_pulse(40.0);
+      wait_core_visible();
+      while (first_ready_cycle == 0 && cycle <= core_release_cycle + 16 * drain_units + 200) @(posedge clk);
+    end
+    reg_write(REG_DRAIN, 8);
+  endtask
+
   task automatic test_resets();
     watchdog_cycles = 60000;
     start_up(1);
@@ -2369,6 +2458,9 @@ module rce_tb;
       resets_at_minimum(1, 1, 1, moment);
     end
     resets_kept_settings();
+    resets_drain_lowered(200, 4, 0, 50.0, 500);
+    resets_drain_lowered(6, 0, 0, 50.0, 40);
+    resets_drain_lowered(20, 1, 1, 2000.0, 300);
 
     // traffic again after everything
     set_groups(0, 8, 512);
