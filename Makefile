@@ -35,7 +35,7 @@ export DESIGN          := figbird_rce
 export THREADS         := 8
 export ROUTE_THREADS   := 14
 # Detailed-route passes of the route stage
-export ROUTE_PASSES    := 12
+export ROUTE_PASSES    := 20
 export PLACE_SITE      := asap7sc7p5t
 export TAP_CELL        := TAPCELL_ASAP7_75t_L
 export TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

@@ -99,7 +99,7 @@ floorplan check with its refused bad inputs, and it ends with a line `N passed, 
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make gplace`, `make place` | netlist, floorplan with grid, placement with scan chains, placed timing and congestion picture |
-| `make cts`, `make grt`, `make route` | clock trees with their trim, repair and a shift-mode hold repair, global route with repair on its wires, up to twelve detailed-route passes (about 47 GB, alone on the machine) |
+| `make cts`, `make grt`, `make route` | clock trees with their trim, repair and a shift-mode hold repair, global route with repair on its wires, up to twenty detailed-route passes (about 47 GB, alone on the machine) |
 | `make eco`, `make final`, `make gds` | threshold swaps on the routed database for setup, hold and slew, final database and GDS |
 | `make signoff` | every sign-off check on the rebuilt layout, then `make own-checks` |
 | `make views`, `make ir-map IR_RUN=NAME`, `make pin-order` | hand-off views, IR pictures, pin order |
