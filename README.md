@@ -16,11 +16,23 @@ the integration notes with the hand-off views are [doc/integration.rst](doc/inte
 
 ## Status
 
-The design is **not signed off**. The last sign-off run, R25 run 1 (`make cts grt route`, `make eco final gds` and
-`make signoff` in a build folder of its own at commit 8677817, on the placement of R24 run 1), gave SIGNOFF FAIL:
-routing and LVS fail on the 19 violations that its detailed route left after twelve passes (5 shorts), and slack,
-clocks and electrical rules are open, the rows of [signoff/pending](signoff/pending), which now lists routing and
-LVS too. DRC and IR drop pass. `runs/signoff.csv` holds its figures, and the record is
+The design is **not signed off**, and the RTL at main's head has no finished layout. Commit 40780be mends the drain
+after a core reset: a DRAIN value lowered behind the drain count, during the drain or during the core reset, kept
+the intake closed for about 2^20 cycles, and the drain now ends once its count is not below the value in force. The
+bench's `resets` run checks three such cases, which fail on the RTL before the mend (doc/design_review.rst, V-7).
+
+That change goes to the layout by R26, a new run from synthesis at commit 8fd1d30 (the earlier build folders were
+lost with a change of machine, so no ECO on R25's routed database was possible). Its placement (-28.7 ps) and tree
+stage passed, but its global route ended with 56 overflowing edges, at one column north of the south journal macros
+and at the south table's corner, and -69.0 ps of setup after two repair passes that took over two hours. Its
+detailed route (twenty passes) was still running when this README was written, at 88,520 violations after the first
+pass, and sign-off of R26 has not run. The record is [runs/r26_drain_fix_rebuild.rst](runs/r26_drain_fix_rebuild.rst).
+
+The last sign-off run is therefore R25 run 1, on the RTL before the drain mend (`make cts grt route`,
+`make eco final gds` and `make signoff` in a build folder of its own at commit 8677817, on the placement of R24 run
+1). It gave SIGNOFF FAIL: routing and LVS fail on the 19 violations that its detailed route left after twelve passes
+(5 shorts), and slack, clocks and electrical rules are open, the rows of [signoff/pending](signoff/pending).
+DRC and IR drop pass. `runs/signoff.csv` holds its figures, and the record is
 [runs/r25_clock_trim_and_shift_hold.rst](runs/r25_clock_trim_and_shift_hold.rst).
 
 R25 changed only the tree stage. A trim script gives the early register groups of each clock tree delay stages and
@@ -37,14 +49,14 @@ threshold flavour only.
 
 Earlier steps are in the records of R22 (refill loop, traced trees, grid, wire model), R23 (repair on the global
 route, pin channels, blockage over the south table's corner) and R24 (first routed sign-off, repair after routing).
-Figures in this README come from R25 run 1 (sign-off at commit 8677817, whose tree stage 2170856 repeats byte for byte) unless a row names another run. The RTL
-assertion of commit 8b4147d came after that run; its netlist equals the layout's apart from the checkout folder
-named in the netlist's source attributes (doc/design_review.rst, V-4).
+Figures in this README come from R25 run 1 (sign-off at commit 8677817, whose tree stage 2170856 repeats byte for
+byte), on the RTL before the drain mend, unless a row names another run. The bench, mutant and coverage rows are of
+main's head.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -16.0 ps (func), TNS -0.27 ns | R23 T6 (same placement as R24 run 1) | met |
-| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup +5.1 ps, hold +8.6 ps at FF, 7 overflowing edges at one spot | R25 run 1 | overflow open |
+| Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -16.0 ps (func), TNS -0.27 ns; R26: -28.7 ps, TNS -0.15 ns | R23 T6 (same placement as R24 run 1), R26 | met |
+| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup +5.1 ps, hold +8.6 ps at FF, 7 overflowing edges at one spot; R26: -69.0 ps, hold +6.0 ps at FF, 56 edges | R25 run 1, R26 | open |
 | Core clock at SS, routed | 0 ps | -79.0 ps over 430 endpoints after threshold swaps | R25 run 1 | open |
 | Hold, every mode, routed | 0 ps | met in every mode and corner (worst +0.3 ps, shift at FF) | R25 run 1 | met |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
@@ -58,8 +70,8 @@ named in the netlist's source attributes (doc/design_review.rst, V-4).
 | Static IR drop at peak power | at most 2.4% | 1.54% on VDD, 1.45% on VSS | R25 run 1 | met |
 | Detailed route | no violation | 19 after twelve passes (1 h 02 min, 47.7 GB); R24 run 1 had none after ten | R25 run 1 | open |
 | DRC, LVS | clean | DRC passes; LVS 3 shorts from the route's 5 | R25 run 1 | open |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the three survivors are equivalent (doc/design_review.rst, V-4) | sign-off `mutants` at 7e55c46 | met |
-| Coverage | 90% lines and branches | 99.82% of lines, 99.76% of branches | sign-off `coverage` at 7e55c46 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the three survivors are equivalent (doc/design_review.rst, V-4) | sign-off `mutants` at 8fd1d30 (CI) | met |
+| Coverage | 90% lines and branches | 99.82% of lines, 99.76% of branches | sign-off `coverage` at 8fd1d30 (CI) | met |
 | Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim`, R25 run 1 | met |
 | Scan | 16 balanced chains | 16 chains of 1,228 to 1,229 flops, shift simulated on the final netlist | `make check-scan`, R25 run 1 | met |
 
