@@ -86,11 +86,13 @@ passes is not shown.
 3. Detailed route
 =================
 
-The detailed route started on fourteen threads, alone on the machine but for the writing of this record,
-with twenty passes. Its first pass left 88,520 violations (R25 run 1: 87,659). Its memory reached 46.4 GB of the
-machine's 47 GB, with a swap file of 24 GB set up by hand for the session. Its second pass reached a fifth of the die in 7.2
-minutes, a pace of about 36 minutes a pass, where R24 run 1's second pass took 17.4 minutes, so the route was not
-expected to end within the session. At this commit the route had not ended.
+The detailed route started on fourteen threads, with twenty passes, alone on the machine but for the writing of
+this record. Its first pass left 88,520 violations (R25 run 1: 87,659). Its second pass took 50 minutes, where R24
+run 1's took 17.4, and left 29,545 (R25 run 1: 32,362). The router's memory peaked at 47,735 MB, close to the
+machine's 49.5 GB, with a swap file of 24 GB set up by hand for the session. A reading of vmstat during the second
+pass showed no swapping and the fourteen threads busy, so the slower pass is not from paging; its cause was not
+traced. At that pace the route could not end in time for sign-off within the session, and at this commit it had
+not ended.
 
 4. Sign-off
 ===========

@@ -25,8 +25,8 @@ That change goes to the layout by R26, a new run from synthesis at commit 8fd1d3
 lost with a change of machine, so no ECO on R25's routed database was possible). Its placement (-28.7 ps) and tree
 stage passed, but its global route ended with 56 overflowing edges, at one column north of the south journal macros
 and at the south table's corner, and -69.0 ps of setup after two repair passes that took over two hours. Its
-detailed route (twenty passes) was still running when this README was written, at 88,520 violations after the first
-pass, and sign-off of R26 has not run. The record is [runs/r26_drain_fix_rebuild.rst](runs/r26_drain_fix_rebuild.rst).
+detailed route (twenty passes) was still running when this README was written, at 29,545 violations after the second
+of its passes (50 minutes a pass), and sign-off of R26 has not run. The record is [runs/r26_drain_fix_rebuild.rst](runs/r26_drain_fix_rebuild.rst).
 
 The last sign-off run is therefore R25 run 1, on the RTL before the drain mend (`make cts grt route`,
 `make eco final gds` and `make signoff` in a build folder of its own at commit 8677817, on the placement of R24 run
