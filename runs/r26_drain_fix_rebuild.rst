@@ -86,23 +86,35 @@ passes is not shown.
 3. Detailed route
 =================
 
-The detailed route started on fourteen threads, with twenty passes, alone on the machine but for the writing of
-this record. Its first pass left 88,520 violations (R25 run 1: 87,659). Its second pass took 50 minutes, where R24
-run 1's took 17.4, and left 29,545 (R25 run 1: 32,362). The router's memory peaked at 47,735 MB, close to the
-machine's 49.5 GB, with a swap file of 24 GB set up by hand for the session. A reading of vmstat during the second
-pass showed no swapping and the fourteen threads busy, so the slower pass is not from paging; its cause was not
-traced. At that pace the route could not end in time for sign-off within the session, and at this commit it had
-not ended.
+The detailed route ran on fourteen threads, with twenty passes, alone on the machine but for the writing of this
+record. It ended clean after its seventeenth pass, in 3 h 08 min (peak 47,735 MB, with a swap file of 24 GB set up
+by hand for the session), where R25 run 1 had stopped at 19 violations after twelve:
+
+.. list-table:: Detailed-route violations after each pass, R26
+   :header-rows: 1
+
+   * - Passes
+     - 0 to 5
+     - 6 to 11
+     - 12 to 16
+   * - Violations
+     - 88,520 / 29,545 / 26,896 / 2,303 / 559 / 140
+     - 80 / 49 / 20 / 13 / 16 / 16
+     - 1 / 1 / 1 / 1 / 0
+
+Its second pass took 50 minutes, where R24 run 1's took 17.4. A reading of vmstat during that pass showed no
+swapping and the fourteen threads busy, so the slower pass is not from paging; its cause was not traced.
 
 4. Sign-off
 ===========
 
-Not run on R26 at this commit. ``make signoff`` follows the route, repair and final stages in the same command.
+The repair, final and sign-off stages followed the route in the same ``make signoff`` command. Sign-off was still
+running when this section was written, and its verdict is not in this commit.
 
 5. Open
 =======
 
-- Sign-off of a layout of the mended RTL. R26 had not finished its detailed route at this commit.
+- Sign-off of a layout of the mended RTL: R26's verdict is not in this commit.
 - The global route of R26's placement: 56 overflowing edges, a setup repair on it that took over two hours and made
   TNS worse in its second pass, and -69.0 ps at its end. R25 ran on the placement of R23 T6, which the same
   placement scripts did not reproduce on this netlist; the placement's congestion at x = 148 um was not traced.

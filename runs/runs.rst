@@ -570,11 +570,11 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - r25_clock_trim_and_shift_hold.rst
    * - R26
      - 8fd1d30 (drain mend, twenty route passes), new run from synthesis and placement
-     - global route; the detailed route had not ended when the record was written (88,520 violations after pass 0, 29,545 after pass 1)
+     - detailed route, clean after seventeen passes; sign-off verdict not in this commit
      - -28.7 (placed); -231.1 (tree stage); -69.0 (global route)
      - -15.7 (global route)
      - +6.0 (FF, global route); +13.3 (FF, shift, tree stage)
-     - 56 (global route)
+     - 56 (global route); 0 route violations
      - \-
      - \-
      - r26_drain_fix_rebuild.rst

@@ -16,7 +16,7 @@ the integration notes with the hand-off views are [doc/integration.rst](doc/inte
 
 ## Status
 
-The design is **not signed off**, and the RTL at main's head has no finished layout. Commit 40780be mends the drain
+The design is **not signed off**, and the RTL at main's head has no signed-off layout. Commit 40780be mends the drain
 after a core reset: a DRAIN value lowered behind the drain count, during the drain or during the core reset, kept
 the intake closed for about 2^20 cycles, and the drain now ends once its count is not below the value in force. The
 bench's `resets` run checks three such cases, which fail on the RTL before the mend (doc/design_review.rst, V-7).
@@ -25,8 +25,8 @@ That change goes to the layout by R26, a new run from synthesis at commit 8fd1d3
 lost with a change of machine, so no ECO on R25's routed database was possible). Its placement (-28.7 ps) and tree
 stage passed, but its global route ended with 56 overflowing edges, at one column north of the south journal macros
 and at the south table's corner, and -69.0 ps of setup after two repair passes that took over two hours. Its
-detailed route (twenty passes) was still running when this README was written, at 29,545 violations after the second
-of its passes (50 minutes a pass), and sign-off of R26 has not run. The record is [runs/r26_drain_fix_rebuild.rst](runs/r26_drain_fix_rebuild.rst).
+detailed route ended clean after seventeen of its twenty passes (3 h 08 min), and its repair and final stages followed. Sign-off
+of R26 was running when this README was written, and its verdict is not in this commit. The record is [runs/r26_drain_fix_rebuild.rst](runs/r26_drain_fix_rebuild.rst).
 
 The last sign-off run is therefore R25 run 1, on the RTL before the drain mend (`make cts grt route`,
 `make eco final gds` and `make signoff` in a build folder of its own at commit 8677817, on the placement of R24 run
