@@ -108,16 +108,65 @@ swapping and the fourteen threads busy, so the slower pass is not from paging; i
 4. Sign-off
 ===========
 
-The repair, final and sign-off stages followed the route in the same ``make signoff`` command. Sign-off was still
-running when this section was written, and its verdict is not in this commit.
+``make signoff`` went on from the route in the same build folder: the repair stage read -115.4 ps of setup at SS on
+the extracted wires (1,776 endpoints, TNS -50.7 ns) and -4.8 ps of hold at FF (2 endpoints), and its 1,314
+threshold swaps left -83.7 ps over 962 endpoints with hold met. The sign-off command gave SIGNOFF FAIL, with 24
+checks passed. Routing and LVS failed only on their pending rows, under which nothing failed any more, so those rows
+are removed (the next sign-off run was not made to confirm the verdict that follows). Slack, clocks and electrical
+rules are open. Own checks: scan, four-state outputs, cells (SLVT 20.11%) and the routed database passed, clocks
+failed. The layout is ``runs/images/r26_final.png``.
+
+.. list-table:: Sign-off of R25 run 1 and R26
+   :header-rows: 1
+
+   * - Check
+     - R25 run 1 (RTL before the mend)
+     - R26
+   * - Setup, func and mbist at SS
+     - -79.0 ps, 430 endpoints, TNS -6.4 ns
+     - -83.7 ps, 962 endpoints, TNS -22.4 ns; -2.0 ps at ``scan_out[15]``
+   * - Hold, every mode and corner
+     - met (worst +0.3 ps)
+     - met (worst +3.2 ps, FF)
+   * - clk port-register skew at SS (limit 47.2 ps)
+     - 40.0 ps
+     - 44.1 ps
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 62.4 ps, 4 pins
+     - 149.2 ps, 74 pins
+   * - Slew pins over 320 ps at SS, TT, FF
+     - 243, 57, 50 (worst 420.2 ps)
+     - 337, 51, 31 (worst 612.1 ps)
+   * - Route violations, LVS
+     - 19 (5 shorts), 3 shorts
+     - 0, clean
+   * - DRC, IR drop (VDD, VSS)
+     - pass; 1.54%, 1.45%
+     - pass; 1.53%, 1.44%
+   * - Power at TT, cell area
+     - 117.7 mW, 18,153.7 um2
+     - 118.3 mW, 18,171.0 um2
+   * - Own check: clk skew at SS and FF (limit 60 ps)
+     - 99.5, 62.8 ps
+     - 82.3, 63.3 ps
+   * - Own check: clk insertion at SS (limit 350 ps)
+     - 475.7 to 575.1 ps
+     - 464.1 to 546.4 ps
+
+The worst setup path runs from the slot state's ``cluster_select_q`` to the group state's lookup register
+``g_group[17].fourth_q``; the retire grant of R25 no longer leads. The worst clock-pin slew is at the ack stage's
+``grp_hot_q`` registers, and the worst data slew at two cells' B1 pins (``_108601_``, ``_108763_``); neither was
+traced further.
 
 5. Open
 =======
 
-- Sign-off of a layout of the mended RTL: R26's verdict is not in this commit.
+- Setup at SS, -83.7 ps over 962 endpoints, led by the group state's lookup registers, and one scan output.
+- Clock-pin slew at 74 pins (149.2 ps) and data slew at 337 pins at SS, both worse than R25; clk skew 82.3 ps and
+  insertion against 350 ps.
 - The global route of R26's placement: 56 overflowing edges, a setup repair on it that took over two hours and made
   TNS worse in its second pass, and -69.0 ps at its end. R25 ran on the placement of R23 T6, which the same
   placement scripts did not reproduce on this netlist; the placement's congestion at x = 148 um was not traced.
 - A DRAIN raised during a core reset: the drain counts the old, shorter value, and acks are taken from its end,
   which the interface allows but the bench does not check (doc/design_review.rst, V-7).
-- Every item left open by R25 (its record, section 6).
+- The items of R25's record, section 6, that R26 did not settle: V-4 to V-6.

@@ -570,11 +570,11 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - r25_clock_trim_and_shift_hold.rst
    * - R26
      - 8fd1d30 (drain mend, twenty route passes), new run from synthesis and placement
-     - detailed route, clean after seventeen passes; sign-off verdict not in this commit
-     - -28.7 (placed); -231.1 (tree stage); -69.0 (global route)
-     - -15.7 (global route)
-     - +6.0 (FF, global route); +13.3 (FF, shift, tree stage)
+     - sign-off: routing, LVS, DRC and IR drop pass (routing and LVS fail only on their old pending rows); slack, clocks and electrical open
+     - -83.7 (sign-off, after threshold swaps); -115.4 extracted before them; -69.0 (global route)
+     - -22.4
+     - met (every mode and corner)
      - 56 (global route); 0 route violations
-     - \-
-     - \-
+     - pass
+     - 18,171 (sign-off)
      - r26_drain_fix_rebuild.rst
