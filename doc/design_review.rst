@@ -192,7 +192,7 @@ The review also noted three points without a failing case. They are given in the
      - Accepted, because retransmission is rare and new lines are not held up.
      - ``backpressure``
    * - BIST could start while a line is still in the intake pipeline.
-     - A start is refused while any line is held or in the intake pipeline.
+     - A start is refused while any line is held or in the intake, its input queue included.
      - ``bist``
 
 4. Changes Since the Review

@@ -360,12 +360,18 @@ is free and the line's link is ready. The engine serves one line at a time. When
 line with the lowest tag and takes it in the next cycle, so a line marked after the pick waits for the next one,
 even with a lower tag. The derivation is in the Figbird-RCE Specification, section 5.2.
 
+With every link ready, the engine spends at most 55 cycles on one line, and beat 0 of a retransmission is presented
+at most 36 cycles after the cycle in which its live nak or timeout mark takes effect, plus 55 cycles for each line
+that the engine serves before it, the line that it holds in that cycle included. A line whose retries are used up
+fails its group within the same bound. The derivation is in the Figbird-RCE Specification, section 5.1.
+
 While a group is failed, its unretired lines retire one a cycle in sequence order without waiting for acks, and its
-new lines are stamped unsent. A line that retires while its group is failed, and whose ack had not taken effect by
-then, reports status bit 0. A line whose ack took effect before it retired reports no error, even when its group
-has failed since. A write to GCLEAR sets the group's clear-pending flag, whether or not the group is failed. In the
-first cycle in which the group holds no lines, its failed flag and its clear-pending flag are cleared. A clear that
-is still pending when the group fails therefore clears that failure once the group is empty.
+new lines are stamped unsent. A line that was sent and retires while its group is failed, and whose ack had not
+taken effect by then, reports status bit 0. An unsent line reports bit 1 only. A line whose ack took effect before
+it retired reports no error, even when its group has failed since. A write to GCLEAR sets the group's clear-pending
+flag, whether or not the group is failed. In the first cycle in which the group holds no lines, its failed flag and
+its clear-pending flag are cleared. A clear that is still pending when the group fails therefore clears that failure
+once the group is empty.
 
 7. Completions
 ==============
@@ -400,9 +406,10 @@ be set.
    * - 00
      - every line of the write was acknowledged by the peer
    * - bit 0 set
-     - some line retired without its ack because its group had failed
+     - some line that was sent retired without its ack because its group had failed
    * - bit 1 set
-     - some line was not sent because its group was disabled or failed when it was stamped
+     - some line was not sent because its group was disabled or failed when it was stamped. Such a line never sets
+       bit 0.
 
 Each group keeps two sticky write-error bits that collect these events from its lines and are cleared when the
 write's last line retires. A clear of the failed flag never touches them. Completions of one group come in sequence
@@ -452,7 +459,10 @@ The register file is an APB slave on ``apb_clk`` with 32-bit words. The response
 runs from an APB input to an APB output. Registers in the APB domain answer after one wait state, and a write to
 them takes effect at the end of the cycle in which ``apb_pready`` is 1. Registers in the core domain hold
 ``apb_pready`` low while the request crosses to the core and back, and then answer one cycle later. A copy of
-DRAIN, RETRY or TIMEOUT that is still on its way to the core (section 9.4) crosses first.
+DRAIN, RETRY or TIMEOUT that is still on its way to the core (section 9.4) crosses first. A failed access that
+selects no register of either domain (an unmapped address, GCFG or GSTAT of a group at or above GROUPS, a read of a
+write-only or a write of a read-only register) answers after one wait state. An access that starts before the
+second ``apb_clk`` edge after ``apb_rst_n`` rises waits for that edge and then answers as any other.
 The outcomes of the accesses that fail are given in the following table. A failed access ends with
 ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and its write has no effect unless the table says otherwise.
 
@@ -533,7 +543,7 @@ The registers are listed in the following table.
      - core
      - RO
      - 
-     - [9:0] lines held, [10] drain active, [11] intake pipeline empty, [12] BIST running
+     - [9:0] lines held, [10] drain active, [11] intake empty, [12] BIST running
    * - 0x044
      - GCLEAR
      - core
@@ -598,12 +608,12 @@ The fields that need more than the map are given in the following table.
    * - ENGINE[10]
      - 1 from the end of a core reset until the drain has ended, including the wait for a DRAIN write.
    * - ENGINE[11]
-     - 1 when no line is in the intake pipeline.
+     - 1 when no line is in the intake, its input queue included.
    * - GCLEAR[5:0]
      - Section 6. Bit 5 is ignored, so a write of g + 32 acts on group g.
    * - BIST_CTRL[0]
-     - Starts BIST when no line is held or in the intake pipeline. Otherwise the start is refused, no run
-       takes place and BIST_STATUS[2] is set. A start while BIST runs is ignored.
+     - Starts BIST when no line is held or in the intake, its input queue included. Otherwise the start is refused,
+       no run takes place and BIST_STATUS[2] is set. A start while BIST runs is ignored.
    * - BIST_STATUS[1]
      - Set when a run ends, cleared by the next accepted start.
    * - BIST_STATUS[14:4]
@@ -635,11 +645,12 @@ loses a sample. A write to RETRY is copied with the next write to DRAIN or TIMEO
 idle bus cycle. Every write is in force in the core before any core-domain register access that starts after the
 write is answered.
 
-A core reset returns the copies to the reset values of section 9.2, and the three registers are copied again as the
-reset ends, in time for the drain to start in the fourth core cycle after the reset. If the APB side's synchronizer
-loses the first sample of a core reset shorter than 50 ns, the copy can follow up to 10 ns after ``rst_n`` rises,
-and the drain then starts as late as the 13th cycle. A lost sample in the core's request synchronizer adds one cycle
-to either figure.
+A core reset returns the copies to the reset values of section 9.2, and the three registers, with the values that
+they held as the reset began, are copied again as the reset ends, in time for the drain to start in the fourth core
+cycle after the reset. A write during a core reset reaches the core after that copy, as a write during the drain
+(section 11). If the APB side's synchronizer loses the first sample of a core reset shorter than 50 ns, the copy can
+follow up to 10 ns after ``rst_n`` rises, and the drain then starts as late as the 13th cycle. A lost sample in the
+core's request synchronizer adds one cycle to either figure.
 
 An APB reset alone leaves the copies as they are. The core then keeps working with its DRAIN, RETRY and TIMEOUT
 while the registers read their reset values, until software writes them or a core reset copies them again. A write
@@ -663,10 +674,12 @@ are given in the following table, with the copies either all at their reset valu
 10. Outputs at Reset and While Idle
 ===================================
 
-The values of the outputs outside a transfer are given in the following table. An output held by a reset takes
-its value from the second rising edge of its domain's clock after the reset port falls, and keeps it until the
-second edge after the port rises. The resets themselves are described in the Figbird-RCE Specification,
-section 6.3.
+The values of the outputs outside a transfer are given in the following table. An output held by the core or fabric
+reset takes its value on the third rising edge of its domain's clock after the reset port falls, because its
+register takes the synchronized reset. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are masked by the
+synchronized reset and take their values on the second ``apb_clk`` edge after ``apb_rst_n`` falls. Every output can
+change again from the third edge after its reset port rises. The resets themselves are described in the Figbird-RCE
+Specification, section 6.3.
 
 .. list-table::
    :header-rows: 1
@@ -746,12 +759,16 @@ that either order may be seen and a test must accept both.
      - Whether such a line is resent before it retires is free. It retires with status bit 0 unless its ack took
        effect before its retire.
    * - GCLEAR against lines still held by the group
-     - The clear waits, and GSTAT[28] shows it pending. New lines are stamped unsent until it takes effect.
+     - The clear waits, and GSTAT[28] shows it pending. New lines of a failed group are stamped unsent until the
+       clear takes effect.
    * - GCLEAR and a failure of the same group in one cycle
      - Both are recorded, and the failure is cleared once the group holds no lines.
    * - BIST start against traffic
-     - Refused while any line is held or in the intake pipeline. While BIST runs, ``wr_tready`` is 0, GCFG fails,
-       completions already queued are still presented, and the other registers work.
+     - Refused while any line is held or in the intake, its input queue included. While BIST runs, ``wr_tready``
+       is 0, GCFG fails, completions already queued are still presented, and the other registers work. A line whose
+       intake handshake falls on the edge at which a start is accepted waits in the intake through the run and is
+       stamped after it, while every group is disabled, so it is not sent and its write completes with status
+       bit 1.
    * - BIST start while BIST runs
      - Ignored.
    * - an APB access during a core reset
@@ -788,7 +805,8 @@ The figures that the specification sets are given in the following table.
      - Limit
    * - line rate
      - lines in and lines out per core cycle, the lower of the two, over a steady window without retransmission,
-       all links ready and allowed, groups enabled and below their limits
+       all links ready and allowed, groups enabled and below their limits, no GCFG access, each of which costs one
+       intake cycle
      - at least 99.5%
    * - first beat
      - core cycles from the clock edge of the intake handshake to the first clock edge at which ``lnk_valid`` of

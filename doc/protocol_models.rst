@@ -260,8 +260,9 @@ must state them.
 * A nak for a held slot sets its pending bit, so the line is sent again after
   the write-back. An ack for a held slot sets its acked bit, and the line
   retires once the engine has let the slot go.
-* A line that retires while its group is failed sets write-error bit 0 only
-  when its ack had not taken effect by then. An unsent line sets bit 1.
+* A line that was sent and retires while its group is failed sets write-error
+  bit 0 only when its ack had not taken effect by then. An unsent line sets
+  bit 1 only.
 * A clear sets the clear-pending flag whether or not the group is failed, and
   takes effect in the first cycle in which the group holds no line. A line
   stamped in that cycle is still stamped unsent. In the message model the clear

@@ -505,6 +505,42 @@ while lower-numbered slots are pending. A line is taken at most RETRY + 1 times 
 failed group's lines retire at once, so this wait is bounded by the retry limit as long as the lower slots hold
 the same lines.
 
+The longest time that the engine spends on one line with every link ready is given in the following table, from
+the idle cycle whose search finds the line to the cycle in which the write-back is granted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - search, then take
+     - 2
+   * - read: bank wait of at most 22 cycles (section 3.2), then the grant cycle
+     - 23
+   * - data, retry check, second CRC stage
+     - 3
+   * - framer wait (section 2.2), the grant cycle included
+     - 4
+   * - write-back: bank wait of at most 22 cycles, then the grant cycle
+     - 23
+   * - total
+     - 55
+
+The framer wait follows from the dispatcher's rule that a link is given a line only when none is in flight to it,
+and from the hold that the waiting retransmission puts on its link from its first request cycle. At worst a line
+was chosen for the link in the cycle before that request, and the line before it had moved into the framer's
+sending register in the cycle before that. That line's fourth beat transfers in the third request cycle, the
+chosen line moves into the sending register in the same cycle, and the grant follows in the fourth. A line whose
+retry count has reached the limit fails its group in the check cycle, 27 cycles after the search at most, and a
+line that is let go leaves in its first read cycle.
+
+A live nak or a timeout mark sets the pending bit at the end of its cycle, and an idle engine searches in the next
+cycle. Beat 0 of the retransmission is presented three or four cycles after the framer grant (section 5.2), so at
+most 2 + 23 + 3 + 4 + 4 = 36 cycles after the cycle of the nak or mark when the engine is free. Each line that the
+engine serves before it, the one that it holds in that cycle included and a line taken again counted again, adds
+at most 55 cycles. These bounds are stated in the Figbird-RCE Interface document, section 6.
+
 5.2 Timeout Scanner and Epochs
 ------------------------------
 
@@ -628,9 +664,13 @@ edges after the port. Data registers without a reset are qualified by valid flag
 
 The synchronized core reset is distributed through a tree of flops. Each unit behind the pins takes a registered
 copy, placed among its flops, so it enters and leaves reset one cycle after the synchronizer output. The registers
-that drive the pins and the core side of the APB crossing stay on the synchronizer output, so every output still
-takes its reset value on the second ``clk`` edge after ``rst_n`` falls and keeps it until the second edge after
-``rst_n`` rises. The copies are kept apart in synthesis. They are listed in the following table.
+that drive the pins and the core side of the APB crossing stay on the synchronizer output. Their reset is
+synchronous, so every core output takes its reset value on the third ``clk`` edge after ``rst_n`` falls and can
+change again from the third edge after ``rst_n`` rises, and ``pt_out`` likewise with ``fab_clk`` and ``fab_rst_n``.
+The intake queue enters reset one edge later, so a line taken on the third edge is one of the writes that the reset
+ends without a completion. The APB response outputs are masked by the synchronized APB reset and take their reset
+values on the second ``apb_clk`` edge after ``apb_rst_n`` falls. The copies are kept apart in synthesis. They are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -677,11 +717,12 @@ alone does.
      - Clears
      - Keeps and holds
    * - ``rst_n``
-     - group state, slot state, pending map, allocator, intake pipeline, framers, completion FIFO, epoch counter,
-       BIST controller and status, core side of the crossing with the copies of DRAIN, RETRY and TIMEOUT
+     - group state, slot state, pending map, allocator, intake with its input queue, framers, completion FIFO,
+       epoch counter, BIST controller and status, core side of the crossing with the copies of DRAIN, RETRY and
+       TIMEOUT
      - macro contents, APB-domain registers (DRAIN among them), which are copied into the core again as the reset
-       ends. ``wr_tready``, ``cpl_valid`` and every ``lnk_valid`` are 0, core registers answer with an error, and
-       every group is disabled afterwards.
+       ends, with the values that they held as it began. ``wr_tready``, ``cpl_valid`` and every ``lnk_valid`` are 0,
+       core registers answer with an error, and every group is disabled afterwards.
    * - ``apb_rst_n``
      - APB-domain registers (DRAIN and its written flag, RETRY and TIMEOUT to their reset values), APB side of
        the crossing
@@ -835,14 +876,14 @@ is unused and ``scan_out`` is tied low in the RTL until the chains are stitched.
 8.2 Memory BIST
 ---------------
 
-The BIST controller runs March C- on all 11 macros in parallel at core speed, with a solid background of all
-zeros or all ones in each word. The element sequence is w0, ascending r0 w1, ascending r1 w0, descending r0 w1,
-descending r1 w0, and r0. The common address runs over 256 words, and the 64x28 macro takes part only for the
-addresses below 64. A run takes 256 + 4 x 512 + 256 cycles plus two to compare the last read, which is 2,562
-cycles or 2.4 us. BIST is started from APB and refused while any line is held or in the intake pipeline. While it
-runs it drives every macro through the wrappers' multiplexers and holds the intake off. March C- leaves every
-word at zero, and every group is disabled afterwards. The register fields are given in the Figbird-RCE Interface
-document, section 9.
+The BIST controller runs March C- on all 11 macros in parallel at core speed, with a solid background of all zeros
+or all ones in each word. The element sequence is w0, ascending r0 w1, ascending r1 w0, descending r0 w1, descending
+r1 w0, and r0. The common address runs over 256 words, and the 64x28 macro takes part only for the addresses below
+64. A run takes 256 + 4 x 512 + 256 cycles plus two to compare the last read, which is 2,562 cycles or 2.4 us. BIST
+is started from APB and refused while any line is held or in the intake, its input queue included. While it runs it
+drives every macro through the wrappers' multiplexers and holds the intake off. March C- leaves every word at zero,
+and every group is disabled afterwards. The register fields are given in the Figbird-RCE Interface document,
+section 9.
 
 9. Floorplan and Clocking
 =========================
@@ -1161,6 +1202,9 @@ The following weaknesses are known and accepted or still open.
        slots are refilled with new lines that are nakked or time out in turn.
      - Accepted. Each line in a lower slot is taken at most RETRY + 1 times, and the transport is expected to nak
        rarely.
+   * - The bound on the time to a retransmission (section 5.1) is derived from the RTL, and the bench does not check
+       it. The bench's reference model checks only that a line is sent again within 4,000 cycles of a live nak.
+     - Open.
    * - The IR drop scaled from the kit's notes is about 2.4%, at the 2.4% limit with no margin.
      - Open until the first IR estimate on the placed design.
    * - A GCFG read after a core reset returns the old macro word, enable included, while the group is disabled.
