@@ -109,12 +109,14 @@ swapping and the fourteen threads busy, so the slower pass is not from paging; i
 ===========
 
 ``make signoff`` went on from the route in the same build folder: the repair stage read -115.4 ps of setup at SS on
-the extracted wires (1,776 endpoints, TNS -50.7 ns) and -4.8 ps of hold at FF (2 endpoints), and its 1,314
-threshold swaps left -83.7 ps over 962 endpoints with hold met. The sign-off command gave SIGNOFF FAIL, with 24
-checks passed. Routing and LVS failed only on their pending rows, under which nothing failed any more, so those rows
-are removed (the next sign-off run was not made to confirm the verdict that follows). Slack, clocks and electrical
-rules are open. Own checks: scan, four-state outputs, cells (SLVT 20.11%) and the routed database passed, clocks
-failed. The layout is ``runs/images/r26_final.png``.
+the extracted wires (1,776 endpoints, TNS -50.7 ns) and -4.8 ps of hold at FF (2 endpoints), and its 1,314 threshold
+swaps left -83.7 ps over 962 endpoints with hold met. The sign-off command gave SIGNOFF FAIL, with 24 checks passed.
+Routing and LVS failed only on their pending rows, under which nothing failed any more, so those rows are removed.
+Slack, clocks and electrical rules are open. Own checks: scan, four-state outputs, cells (SLVT 20.11%) and the
+routed database passed, clocks failed. The layout is ``runs/images/r26_final.png``. A second sign-off run on the
+same layout, at commit 9488412 (``signoff run signoff/figbird_rce.toml --record``, about 100 min, own checks not run
+again), gave SIGNOFF OPEN: 26 checks passed, slack, clocks and electrical open, and the same 18 figures in
+``runs/signoff.csv``.
 
 .. list-table:: Sign-off of R25 run 1 and R26
    :header-rows: 1

@@ -570,7 +570,7 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - r25_clock_trim_and_shift_hold.rst
    * - R26
      - 8fd1d30 (drain mend, twenty route passes), new run from synthesis and placement
-     - sign-off: routing, LVS, DRC and IR drop pass (routing and LVS fail only on their old pending rows); slack, clocks and electrical open
+     - sign-off: routing, LVS, DRC and IR drop pass (routing and LVS fail only on their old pending rows); slack, clocks and electrical open; sign-off again at 9488412: SIGNOFF OPEN
      - -83.7 (sign-off, after threshold swaps); -115.4 extracted before them; -69.0 (global route)
      - -22.4
      - met (every mode and corner)

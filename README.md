@@ -16,12 +16,12 @@ the integration notes with the hand-off views are [doc/integration.rst](doc/inte
 
 ## Status
 
-The design is **not signed off**. The last sign-off run, R26 (`make grt` and `make signoff` in the main build
-folder, a new run from synthesis at commit 8fd1d30), gave SIGNOFF FAIL. Its routing and LVS are clean and failed
-only on their pending rows, which are now removed. Slack, clocks and electrical rules stay open, the rows of
-[signoff/pending](signoff/pending). DRC and IR drop pass. `runs/signoff.csv` holds its figures, and the record is
-[runs/r26_drain_fix_rebuild.rst](runs/r26_drain_fix_rebuild.rst). The next sign-off run, which should read OPEN
-with the removed rows, has not been made.
+The design is **not signed off**. The last sign-off run, on the layout of R26 (`make grt` and `make signoff` in the
+main build folder, a new run from synthesis at commit 8fd1d30), was made at commit 9488412 and gave SIGNOFF OPEN: 26
+checks passed, and slack, clocks and electrical rules are open, the rows of [signoff/pending](signoff/pending).
+Routing, LVS, DRC and IR drop pass. The first sign-off of R26 had given SIGNOFF FAIL only because the routing and
+LVS rows were still pending with nothing under them; they are removed. `runs/signoff.csv` holds the figures, the
+same in both runs, and the record is [runs/r26_drain_fix_rebuild.rst](runs/r26_drain_fix_rebuild.rst).
 
 R26 carries the drain mend of commit 40780be to the layout. A DRAIN value lowered behind the drain count, during the
 drain or during a core reset, kept the intake closed for about 2^20 cycles. The drain now ends once its count is not
@@ -79,7 +79,8 @@ Open: the global route's 56 overflowing edges and the slow repair on them; route
 registers, and the global route's optimistic estimate of long nets); clock-pin slew at 74 pins, clk skew and the
 insertion delay of the traced trees; slew after routing; a slew margin on the global route; a latest-completion
 bound for lines of failed groups, the lookup model's second group, the late disable that only random seeds outside
-the bench exercise, and a DRAIN raised during a core reset (doc/design_review.rst, V-4 to V-7); the release.
+the bench exercise, and a DRAIN raised during a core reset (doc/design_review.rst, V-4 to V-7); a bench check of
+the time to a retransmission that doc/spec.rst derives in section 5.1; the release.
 
 ## Tools
 
