@@ -645,12 +645,13 @@ loses a sample. A write to RETRY is copied with the next write to DRAIN or TIMEO
 idle bus cycle. Every write is in force in the core before any core-domain register access that starts after the
 write is answered.
 
-A core reset returns the copies to the reset values of section 9.2, and the three registers, with the values that
-they held as the reset began, are copied again as the reset ends, in time for the drain to start in the fourth core
-cycle after the reset. A write during a core reset reaches the core after that copy, as a write during the drain
-(section 11). If the APB side's synchronizer loses the first sample of a core reset shorter than 50 ns, the copy can
-follow up to 10 ns after ``rst_n`` rises, and the drain then starts as late as the 13th cycle. A lost sample in the
-core's request synchronizer adds one cycle to either figure.
+A core reset returns the copies to the reset values of section 9.2, and the three registers are copied again as the
+reset ends, in time for the drain to start in the fourth core cycle after the reset. The copy carries the values
+that the registers hold at the end of the second ``apb_clk`` cycle that sees the core reset through its
+synchronizer. A later write during the reset reaches the core after that copy, as a write during the drain (section
+11). If the APB side's synchronizer loses the first sample of a core reset shorter than 50 ns, the copy can follow
+up to 10 ns after ``rst_n`` rises, and the drain then starts as late as the 13th cycle. A lost sample in the core's
+request synchronizer adds one cycle to either figure.
 
 An APB reset alone leaves the copies as they are. The core then keeps working with its DRAIN, RETRY and TIMEOUT
 while the registers read their reset values, until software writes them or a core reset copies them again. A write

@@ -721,8 +721,9 @@ alone does.
        epoch counter, BIST controller and status, core side of the crossing with the copies of DRAIN, RETRY and
        TIMEOUT
      - macro contents, APB-domain registers (DRAIN among them), which are copied into the core again as the reset
-       ends, with the values that they held as it began. ``wr_tready``, ``cpl_valid`` and every ``lnk_valid`` are 0,
-       core registers answer with an error, and every group is disabled afterwards.
+       ends, with the values that they held in the second APB cycle that saw the reset (section 6.2). ``wr_tready``,
+       ``cpl_valid`` and every ``lnk_valid`` are 0, core registers answer with an error, and every group is disabled
+       afterwards.
    * - ``apb_rst_n``
      - APB-domain registers (DRAIN and its written flag, RETRY and TIMEOUT to their reset values), APB side of
        the crossing
