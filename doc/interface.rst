@@ -704,8 +704,8 @@ Specification, section 6.3.
      - 0 except in the cycle in which ``apb_pready`` = 1 ends a failed access
    * - ``apb_pready``
      - 0 outside the access phase (``apb_psel`` and ``apb_penable`` both 1), and during APB reset. An access that
-       an APB reset meets is abandoned, and its response can still show in the three ``apb_clk`` cycles after
-       ``apb_rst_n`` falls, before the reset has passed its synchronizer
+       an APB reset meets is abandoned, and its response can still show until the second ``apb_clk`` edge after
+       ``apb_rst_n`` falls
    * - ``pt_out``
      - 0 during fabric reset and until data has passed both stages
    * - ``scan_out``
@@ -783,9 +783,9 @@ that either order may be seen and a test must accept both.
    * - a DRAIN, RETRY or TIMEOUT write and a core-domain register access that starts after it ends
      - The write is in force in the core before the access is answered.
    * - a DRAIN write while a drain is being counted
-     - Whether that drain uses the old or the new value is free. Either way it ends no later than the old value's
-       end, and at once when the count has already passed the new value. A write during a core reset lands in the
-       drain that follows it.
+     - Whether that drain uses the old or the new value is free. It ends no later than the later of the two
+       values' ends, and at once when the count has already passed the new value. A write during a core reset
+       lands in the drain that follows it.
    * - a core reset in the middle of a line on a link
      - ``lnk_valid`` falls with the reset, and the transport discards the cut line.
 

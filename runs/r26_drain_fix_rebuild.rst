@@ -169,6 +169,4 @@ traced further.
 - The global route of R26's placement: 56 overflowing edges, a setup repair on it that took over two hours and made
   TNS worse in its second pass, and -69.0 ps at its end. R25 ran on the placement of R23 T6, which the same
   placement scripts did not reproduce on this netlist; the placement's congestion at x = 148 um was not traced.
-- A DRAIN raised during a core reset: the drain counts the old, shorter value, and acks are taken from its end,
-  which the interface allows but the bench does not check (doc/design_review.rst, V-7).
 - The items of R25's record, section 6, that R26 did not settle: V-4 to V-6.

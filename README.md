@@ -79,8 +79,8 @@ Open: the global route's 56 overflowing edges and the slow repair on them; route
 registers, and the global route's optimistic estimate of long nets); clock-pin slew at 74 pins, clk skew and the
 insertion delay of the traced trees; slew after routing; a slew margin on the global route; a latest-completion
 bound for lines of failed groups, the lookup model's second group, the late disable that only random seeds outside
-the bench exercise, and a DRAIN raised during a core reset (doc/design_review.rst, V-4 to V-7); a bench check of
-the time to a retransmission that doc/spec.rst derives in section 5.1; the release.
+the bench exercise (doc/design_review.rst, V-4 to V-6); a bench check of the time to a retransmission that
+doc/spec.rst derives in section 5.1; the release.
 
 ## Tools
 
