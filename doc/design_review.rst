@@ -414,9 +414,8 @@ section 2.
      - medium
      - The drain ends once the count is not below the target in force (``rce_intake``). With DRAIN unchanged it
        still lasts DRAIN x 16 + 1 cycles. A raised DRAIN that reaches the core before the count has reached the
-       old value's end is counted to its own end, so software that raises DRAIN gets the longer drain; a drain
-       ends no later than the later of the two values' ends (Figbird-RCE Interface document, section 11). A
-       raised DRAIN is not checked by the testbench.
+       old value's end is counted to its own end, so software that raises DRAIN gets the longer drain
+       (Figbird-RCE Interface document, section 11). A raised DRAIN is not checked by the testbench.
      - ``resets_drain_lowered`` (``resets``): DRAIN 200 to 4 written 500 cycles into the drain, 6 to 0 after 40
        cycles, and 20 to 1 written 300 cycles into a 2 us core reset, each with lines offered. The intake must
        open by 16 x old DRAIN + 16 cycles after the release edge. On the RTL before the fix the three cases
