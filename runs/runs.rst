@@ -578,3 +578,24 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - pass
      - 18,171 (sign-off)
      - r26_drain_fix_rebuild.rst
+   * - R27 T1 and T3
+     - trial floorplans on 0fbe6d0, not committed: the corner blockage at 50% (T1); a 60% band and 45% (T3)
+     - placement (T1); first global route (T3)
+     - -11.6 and -15.7 (placed); -146.6 (T3, first global route)
+     - \-
+     - \-
+     - 92 (T3, first global route)
+     - \-
+     - \-
+     - r27_corner_density_step_and_slew_margin.rst
+   * - R27 (T2)
+     - 0fbe6d0 with the 55% band west of the corner blockage and the global route's slew margin, committed with this
+       row; new run from the floorplan on R26's netlist
+     - global route; detailed route started
+     - -0.2 (placed); -1.4 (global route)
+     - -0.002
+     - +0.5 at FF (global route)
+     - 30 (first global route), 188 (guides after the repair)
+     - \-
+     - \-
+     - r27_corner_density_step_and_slew_margin.rst

@@ -322,6 +322,7 @@ set last  [$block findInst u_journal.u_bank1_m3]
 set x0    [expr {[microns [[$last getBBox] xMin]] + 6.0}]
 set x1    [expr {[microns [[$table getBBox] xMax]] + $channel}]
 set y0    [microns [[$table getBBox] yMax]]
+create_blockage -region [list [expr {$x0 - 6.0}] $y0 $x0 [expr {$y0 + 24.0}]] -max_density 55
 create_blockage -region [list $x0 $y0 $x1 [expr {$y0 + 24.0}]] -max_density 35
 
 # Pass-through corridor: the first stage along the north edge, the second

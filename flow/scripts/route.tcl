@@ -60,7 +60,11 @@ if {$step eq "global"} {
     # the route left 598 slew misses and -201.4 ps of setup, where the tree
     # stage had read -158.9 ps. Each incremental route reroutes only the
     # nets that the repair or the legalization touched, in under a minute.
-    repair_design
+    # Extracted slews come out above this estimate: at the 494 pins over the
+    # limit after R24's detailed route, where the global route had shown one,
+    # they were 1.32 times the estimate at the median and 1.44 at the 90th
+    # percentile. The repair therefore aims 25% under the limit.
+    repair_design -slew_margin 25
     route_changed
     estimate_parasitics -global_routing
     repair_timing -setup -skip_pin_swap -repair_tns 100 -setup_margin 5 -max_iterations 300 -verbose

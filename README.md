@@ -23,6 +23,18 @@ Routing, LVS, DRC and IR drop pass. The first sign-off of R26 had given SIGNOFF 
 LVS rows were still pending with nothing under them; they are removed. `runs/signoff.csv` holds the figures, the
 same in both runs, and the record is [runs/r26_drain_fix_rebuild.rst](runs/r26_drain_fix_rebuild.rst).
 
+The scripts of this commit differ from R26's in two ways, which R27 brings to the layout
+([runs/r27_corner_density_step_and_slew_margin.rst](runs/r27_corner_density_step_and_slew_margin.rst)). The
+floorplan splits the density step at the west edge of the blockage over the south table's corner, against which the
+slot logic had packed and the global route overflowed in a column at x = 148 um, by a band at 55%; and the global
+route's repair aims 25% under the slew limit. R27 is a new run from the floorplan on R26's netlist. Its first global
+route overflows by 30 (R26: 56), none of it in that column and most at the south table's corner. The repair's
+incremental routes then raised the overflow of the guides to 188, 128 of it in the slot state's crowded south-east
+(R26's guides: 57); the cause was not tested. The stage ends at -1.4 ps over 2 endpoints with hold met at FF (R26:
+-69.0 ps over 825). R27's detailed route and sign-off had not ended at this commit, so the routed and sign-off rows
+below are still R26's.
+
+
 R26 carries the drain mend of commit 40780be to the layout. A DRAIN value lowered behind the drain count, during the
 drain or during a core reset, kept the intake closed for about 2^20 cycles. The drain now ends once its count is not
 below the value in force. The bench's `resets` run checks three such cases, which fail on the RTL before the mend
@@ -42,12 +54,12 @@ from the global route to the extracted wires. The repair after routing mends set
 flavour only. Earlier steps are in the records of R22 (refill loop, traced trees, grid, wire model), R23 (repair on
 the global route, pin channels, blockage over the south table's corner), R24 (first routed sign-off, repair after
 routing) and R25 (clock trim, shift-mode hold repair). Figures in this README come from R26, at commit 8fd1d30,
-unless a row names another run.
+unless a row or paragraph names another run.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -28.7 ps (func), TNS -0.15 ns | R26 | met |
-| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup -69.0 ps, hold +6.0 ps at FF, 56 overflowing edges | R26 | open |
+| Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -0.2 ps (func), TNS 0 ns | R27 | met |
+| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup -1.4 ps, hold +0.5 ps at FF; overflow 30 on the first route, 188 in the guides after the repair | R27 | open (overflow) |
 | Core clock at SS, routed | 0 ps | -83.7 ps over 962 endpoints after threshold swaps, -2.0 ps at one output | R26 | open |
 | Hold, every mode, routed | 0 ps | met in every mode and corner (worst +3.2 ps, at FF) | R26 | met |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
@@ -75,9 +87,11 @@ hold repaired in the tree stage; the clk port-register skew; the detailed route,
 mutants in CI; own sign-off scripts with their refused bad inputs; hand-off views (`make views`), IR map
 (`make ir-map`) and pin order (`make pin-order`), tried on R21.
 
-Open: the global route's 56 overflowing edges and the slow repair on them; routed setup (the group state's lookup
-registers, and the global route's optimistic estimate of long nets); clock-pin slew at 74 pins, clk skew and the
-insertion delay of the traced trees; slew after routing; a slew margin on the global route; a latest-completion
+Open: R27's detailed route and sign-off; the global route's overflow at the south table's corner, where nets from
+the table's east pin channel reach cells north-west of the table (traced in R27, not mended), and in the slot
+state's south-east after the repair's incremental routes (not traced); routed setup (the group state's lookup registers, and the global route's optimistic estimate of long
+nets); clock-pin slew at 74 pins, clk skew and the insertion delay of the traced trees; slew after routing, on
+which the global route's new 25% margin has not yet been measured; a latest-completion
 bound for lines of failed groups, the lookup model's second group, the late disable that only random seeds outside
 the bench exercise (doc/design_review.rst, V-4 to V-6); a bench check of the time to a retransmission that
 doc/spec.rst derives in section 5.1; the release.
