@@ -169,14 +169,59 @@ whether it is the cause.
 T2 meets the timing condition for a detailed route (setup within 2% of the period, hold met at FF), not the
 overflow condition. It went on to the detailed route for its timing, with 30 overflowing edges on its first route
 (R25: seven, R26: 56) and 188 in the guides. Its databases went on as R27 in the main
-build folder, at the content of the commit that adds this record (the build folder of T2 copied, whose stage
-stamps match that content).
+build folder, at the content of commit f3df3de (the build folder of T2 copied, whose stage stamps match that
+content).
 
 4. Detailed route
 =================
 
-``make route`` (fourteen threads, twenty passes) started at 20:30 in the main build folder, alone on the machine.
-Its result is not in this record yet.
+``make route`` (fourteen threads, twenty passes) started at 20:30 in the main build folder on T2's guides, alone
+on the machine but for short queries of the databases. Its first passes, against R26's:
+
+.. list-table:: Detailed-route violations after each pass, and R27's pass times
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - R26
+     - 88,520
+     - 29,545
+     - 26,896
+     - 2,303
+     - 559
+     - 140
+     - 80
+     - 49
+   * - R27
+     - 95,698
+     - 35,552
+     - 33,033
+     - 5,503
+     - 2,540
+     - 1,802
+     - 1,519
+     - 1,226
+   * - R27 pass time (min)
+     - 44.4
+     - 53.5
+     - 43.0
+     - 30.3
+     - 11.2
+     - 7.7
+     - 6.7
+     - 5.4
+
+The peak memory was 47,835 MB. After seven passes R27 had 25 times R26's violations, and at about five minutes a
+pass the route could not end, nor its database be written, before this record was committed; the run was still
+in its eighth pass then, and its result is not known. The guides' overflow of 188 against R26's 57 (section 3) is
+the likely cause of the slower convergence; it was not tested separately.
 
 5. The south table's corner
 ===========================
@@ -197,14 +242,16 @@ new run from the floorplan.
 6. Sign-off
 ===========
 
-Not run yet on R27's layout.
+Not run: R27 has no routed database yet. The sign-off figures in the README and ``runs/signoff.csv`` are still
+R26's.
 
 7. Open
 =======
 
-- R27's detailed route, repair stage and sign-off.
+- R27's detailed route (1,226 violations after seven of twenty passes, not ended), repair stage and sign-off.
 - The overflow of the guides after the global route's repair (188, 128 of it in the slot state's south-east), whose
-  cause was not tested.
+  cause was not tested; a run of the global route stage without the slew margin would show whether the margin's
+  buffers are the cause. Until the guides are as clean as the first route, R27 is no better than R26 at routing.
 - The south table's corner (section 5), traced, not mended.
 - The items of R26's record, section 5, that R27 does not settle: routed setup, clock-pin and data slew, clk skew
   and insertion delay, V-4 to V-6.

@@ -589,13 +589,13 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - \-
      - r27_corner_density_step_and_slew_margin.rst
    * - R27 (T2)
-     - 0fbe6d0 with the 55% band west of the corner blockage and the global route's slew margin, committed with this
-       row; new run from the floorplan on R26's netlist
-     - global route; detailed route started
+     - f3df3de (55% band west of the corner blockage, slew margin in the global route's repair), new run from the
+       floorplan on R26's netlist
+     - detailed route: 1,226 violations after seven of twenty passes (R26: 49), not ended at the commit
      - -0.2 (placed); -1.4 (global route)
      - -0.002
      - +0.5 at FF (global route)
      - 30 (first global route), 188 (guides after the repair)
-     - \-
+     - not reached
      - \-
      - r27_corner_density_step_and_slew_margin.rst

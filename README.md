@@ -31,9 +31,9 @@ route's repair aims 25% under the slew limit. R27 is a new run from the floorpla
 route overflows by 30 (R26: 56), none of it in that column and most at the south table's corner. The repair's
 incremental routes then raised the overflow of the guides to 188, 128 of it in the slot state's crowded south-east
 (R26's guides: 57); the cause was not tested. The stage ends at -1.4 ps over 2 endpoints with hold met at FF (R26:
--69.0 ps over 825). R27's detailed route and sign-off had not ended at this commit, so the routed and sign-off rows
-below are still R26's.
-
+-69.0 ps over 825). R27's detailed route, on those guides, had 1,226 violations after seven of its twenty passes
+(R26: 49) and had not ended when this commit was made, and sign-off has not run on it, so the routed and sign-off
+rows below are still R26's.
 
 R26 carries the drain mend of commit 40780be to the layout. A DRAIN value lowered behind the drain count, during the
 drain or during a core reset, kept the intake closed for about 2^20 cycles. The drain now ends once its count is not
@@ -87,14 +87,14 @@ hold repaired in the tree stage; the clk port-register skew; the detailed route,
 mutants in CI; own sign-off scripts with their refused bad inputs; hand-off views (`make views`), IR map
 (`make ir-map`) and pin order (`make pin-order`), tried on R21.
 
-Open: R27's detailed route and sign-off; the global route's overflow at the south table's corner, where nets from
-the table's east pin channel reach cells north-west of the table (traced in R27, not mended), and in the slot
-state's south-east after the repair's incremental routes (not traced); routed setup (the group state's lookup registers, and the global route's optimistic estimate of long
-nets); clock-pin slew at 74 pins, clk skew and the insertion delay of the traced trees; slew after routing, on
-which the global route's new 25% margin has not yet been measured; a latest-completion
-bound for lines of failed groups, the lookup model's second group, the late disable that only random seeds outside
-the bench exercise (doc/design_review.rst, V-4 to V-6); a bench check of the time to a retransmission that
-doc/spec.rst derives in section 5.1; the release.
+Open: R27's detailed route, slowed by the guides' overflow, and its sign-off; the global route's overflow at the
+south table's corner, where nets from the table's east pin channel reach cells north-west of the table (traced in
+R27, not mended), and in the slot state's south-east after the repair's incremental routes (not traced); routed
+setup (the group state's lookup registers, and the global route's optimistic estimate of long nets); clock-pin slew
+at 74 pins, clk skew and the insertion delay of the traced trees; slew after routing, on which the global route's
+new 25% margin has not yet been measured; a latest-completion bound for lines of failed groups, the lookup model's
+second group, the late disable that only random seeds outside the bench exercise (doc/design_review.rst, V-4 to
+V-6); a bench check of the time to a retransmission that doc/spec.rst derives in section 5.1; the release.
 
 ## Tools
 
