@@ -27,13 +27,13 @@ The scripts of this commit differ from R26's in two ways, which R27 brings to th
 ([runs/r27_corner_density_step_and_slew_margin.rst](runs/r27_corner_density_step_and_slew_margin.rst)). The
 floorplan splits the density step at the west edge of the blockage over the south table's corner, against which the
 slot logic had packed and the global route overflowed in a column at x = 148 um, by a band at 55%; and the global
-route's repair aims 25% under the slew limit. R27 is a new run from the floorplan on R26's netlist. Its first global
-route overflows by 30 (R26: 56), none of it in that column and most at the south table's corner. The repair's
-incremental routes then raised the overflow of the guides to 188, 128 of it in the slot state's crowded south-east
-(R26's guides: 57); the cause was not tested. The stage ends at -1.4 ps over 2 endpoints with hold met at FF (R26:
--69.0 ps over 825). R27's detailed route, on those guides, had 1,226 violations after seven of its twenty passes
-(R26: 49) and had not ended when this commit was made, and sign-off has not run on it, so the routed and sign-off
-rows below are still R26's.
+route's repair aims 25% under the slew limit. R27 is a new run from the floorplan on R26's netlist, at commit
+f3df3de. Its first global route overflows by 30 (R26: 56), none of it in that column and most at the south table's
+corner. The repair's incremental routes then raised the overflow of the guides to 188, 128 of it in the slot state's
+crowded south-east (R26's guides: 57); the cause was not tested. The stage ends at -1.4 ps over 2 endpoints with
+hold met at FF (R26: -69.0 ps over 825). R27's detailed route, on those guides, had 1,226 violations after seven of
+its twenty passes (R26: 49) and had not ended when this commit was made, and sign-off has not run on it, so the
+routed and sign-off rows below are still R26's.
 
 R26 carries the drain mend of commit 40780be to the layout. A DRAIN value lowered behind the drain count, during the
 drain or during a core reset, kept the intake closed for about 2^20 cycles. The drain now ends once its count is not
@@ -121,6 +121,7 @@ floorplan check with its refused bad inputs, and it ends with a line `N passed, 
 | `make signoff` | every sign-off check on the rebuilt layout, then `make own-checks` |
 | `make views`, `make ir-map IR_RUN=NAME`, `make pin-order` | hand-off views, IR pictures, pin order |
 | `make correlation` | slack at placement, global route and extraction, wire fit and gated-tree table |
+| `make density` | cell density map of a window of a placed database (`DENSITY_DB`, `DENSITY_WINDOW`) |
 | `make own-checks`, `make check-cases-own` | the project's own checks, and each refusing its bad input |
 | `make model` | both protocol models (about 18 minutes, outside CI) |
 
