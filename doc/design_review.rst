@@ -233,7 +233,7 @@ Specification, and the bench runs named pass with it.
 5. Weaknesses Found in Verification
 ===================================
 
-Seven more weaknesses were found after the review. They are given in the following table in the form of
+Nine more weaknesses were found after the review. They are given in the following table in the form of
 section 2.
 
 .. list-table::
@@ -420,3 +420,23 @@ section 2.
        cycles, and 20 to 1 written 300 cycles into a 2 us core reset, each with lines offered. The intake must
        open by 16 x old DRAIN + 16 cycles after the release edge. On the RTL before the fix the three cases
        failed at that bound.
+   * - V-8
+     - No run of the testbench checked that an ack which takes effect before the retransmit engine takes the
+       slot cancels the resend. An engine that lets a taken slot go only when the slot is freed in its read
+       cycle sends a line nakked and acked one cycle apart again, and every run passed with it. A line that
+       retires in the cycle of the take is freed then, so its resend is stopped unless an older line of its
+       group is still unacked.
+     - medium
+     - None in the RTL, which already lets such a slot go (Figbird-RCE Specification, section 5.1). The case
+       ``retx_case_ack_after_nak`` (``retx``) naks the first send of a line and acks it 1, 2, 3 and 80 cycles
+       later on the same channel, with the engine idle, on each link, alone and behind an older line of its
+       group that is acked 60 cycles after its last beat. At 1 cycle the line must not be sent again, at 80 it
+       must be sent again once, and at 2 and 3, where the Figbird-RCE Interface document (section 11) leaves
+       the resend free, at most once. Every line must complete with status 00.
+     - ``retx_case_ack_after_nak`` (``retx``), fault ``retx_abandon_acked``
+   * - V-9
+     - No run wrote DRAIN with bit 15 set, so a DRAIN register that dropped bit 15 passed every run.
+     - low
+     - None in the RTL. ``config_registers`` (``config``) writes a walking one over DRAIN[15:0] with bits 31:16
+       set, and then all ones, and reads each value back in full.
+     - ``config_registers`` (``config``), fault ``drain_bit15_lost``

@@ -219,8 +219,9 @@ on the machine but for short queries of the databases. Its first passes, against
      - 5.4
 
 The peak memory was 47,835 MB. After seven passes R27 had 25 times R26's violations, and at about five minutes a
-pass the route could not end, nor its database be written, before this record was committed; the run was still
-in its eighth pass then, and its result is not known. The guides' overflow of 188 against R26's 57 (section 3) is
+pass the route could not end, nor its database be written, before this record was committed. Passes 8, 9 and 10
+left 1,038, 793 and 467 violations. The run stopped with its session before the route ended, and its build folder
+was lost with a change of machine, so R27 has no routed database. The guides' overflow of 188 against R26's 57 (section 3) is
 the likely cause of the slower convergence; it was not tested separately.
 
 5. The south table's corner
@@ -242,13 +243,14 @@ new run from the floorplan.
 6. Sign-off
 ===========
 
-Not run: R27 has no routed database yet. The sign-off figures in the README and ``runs/signoff.csv`` are still
+Not run: R27 has no routed database. The sign-off figures in the README and ``runs/signoff.csv`` are still
 R26's.
 
 7. Open
 =======
 
-- R27's detailed route (1,226 violations after seven of twenty passes, not ended), repair stage and sign-off.
+- A detailed route, repair stage and sign-off of R27's scripts (R27's route stopped at 467 violations after ten
+  of twenty passes, and its databases are lost).
 - The overflow of the guides after the global route's repair (188, 128 of it in the slot state's south-east), whose
   cause was not tested; a run of the global route stage without the slew margin would show whether the margin's
   buffers are the cause. Until the guides are as clean as the first route, R27 is no better than R26 at routing.

@@ -591,7 +591,8 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
    * - R27 (T2)
      - f3df3de (55% band west of the corner blockage, slew margin in the global route's repair), new run from the
        floorplan on R26's netlist
-     - detailed route: 1,226 violations after seven of twenty passes (R26: 49), not ended at the commit
+     - detailed route: 467 violations after ten of twenty passes (R26: 49 after seven), stopped before its end,
+       databases lost
      - -0.2 (placed); -1.4 (global route)
      - -0.002
      - +0.5 at FF (global route)

@@ -136,6 +136,22 @@ name  = "unsent_retire_late"
 build = "sed -i -e 's/(next_flags.acked || next_flags.unsent || next_failed)/(next_flags.acked || (next_flags.unsent \\&\\& !written_head) || next_failed)/' -e 's/^\\( *\\)|| ready_q$/\\1|| ready_q || head_flags_q.unsent/' rtl/rce_gstate.sv && grep -q 'unsent && !written_head' rtl/rce_gstate.sv && grep -q 'ready_q || head_flags_q.unsent' rtl/rce_gstate.sv"
 fails = "bench:run/test=config"
 
+# The engine lets a taken slot go only when it is freed in the read cycle, not
+# when it was acked before the take. A line nakked and acked one cycle apart,
+# held unretired behind an older line, is then sent again, and the retx run
+# must fail on that resend.
+[[fault]]
+name  = "retx_abandon_acked"
+build = "sed -i 's/abandon    = !held_open || held_freed;/abandon    = !held_open \\&\\& held_freed;/' rtl/rce_retx.sv && grep -q 'abandon    = !held_open && held_freed;' rtl/rce_retx.sv"
+fails = "bench:run/test=retx"
+
+# DRAIN stores only bits 14:0 of the written word. The config run must fail on
+# the readback of DRAIN[15].
+[[fault]]
+name  = "drain_bit15_lost"
+build = "sed -i 's/drain_q         <= apb_pwdata\\[15:0\\];/drain_q         <= apb_pwdata[14:0];/' rtl/rce_apb_regs.sv && grep -q 'drain_q         <= apb_pwdata\\[14:0\\];' rtl/rce_apb_regs.sv"
+fails = "bench:run/test=config"
+
 # ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------

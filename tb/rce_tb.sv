@@ -227,12 +227,14 @@ module rce_tb;
     bit           last;
   } intake_line_t;
 
-  // Answers to the first three sends of one line, each with its delay and an
-  // optional copy on the next channel that many cycles later
+  // Answers to the first three sends of one line, each with its delay, an
+  // optional copy on the next channel that many cycles later, and an optional
+  // ack of the same send on the same channel that many cycles later
   typedef struct {
     int kind[3];
     int delay[3];
     int copy[3];
+    int ack_after[3];
   } script_t;
 
   typedef struct {
@@ -485,6 +487,12 @@ module rce_tb;
         response_t copy = item;
         copy.due = item.due + line_script[key].copy[step];
         schedule((link + 1) % 4, copy, 1);
+      end
+      if (line_script[key].ack_after[step] != 0) begin
+        response_t late = item;
+        late.nak = 0;
+        late.due = item.due + line_script[key].ack_after[step];
+        schedule(link, late, 1);
       end
       return;
     end
@@ -1657,9 +1665,10 @@ module rce_tb;
     intake_line_t item;
     int           key;
     key          = next_key(group);
-    script.kind  = '{kind0, kind1, kind2};
-    script.delay = '{delay0, delay1, delay2};
-    script.copy  = '{0, copy1, 0};
+    script.kind      = '{kind0, kind1, kind2};
+    script.delay     = '{delay0, delay1, delay2};
+    script.copy      = '{0, copy1, 0};
+    script.ack_after = '{0, 0, 0};
     line_script[key] = script;
     line_policy[key] = POLICY_SCRIPT;
     item.group = group;
@@ -2649,6 +2658,57 @@ module rce_tb;
     for (int k = 0; k < 16; k++) expect_line("group after its clear", reuse_keys[k], 0, 0);
   endtask
 
+  // Each line is nakked on its first send and acked on the same channel some
+  // cycles after the nak, with the engine idle. An ack one cycle behind the
+  // nak takes effect before the engine takes the slot, so it cancels the
+  // resend. At two or three cycles the ack lands in the take or during the
+  // read and the resend is free. At 80 cycles the engine is done before the
+  // ack, so the line is resent once. Half of the lines wait behind an older
+  // line of their group that is acked late, so they can't retire while the
+  // engine takes them.
+  task automatic retx_case_ack_after_nak();
+    int      offsets[4] = '{1, 2, 3, 80};
+    int      older_key;
+    int      key;
+    int      resent;
+    rce_line line;
+
+    set_timing(2, 9, 1);
+    for (int i = 0; i < 4; i++) set_group(8 + i, 1, 512, 4'b0001 << i);
+    wait_quiet(1000);
+    foreach (offsets[k]) begin
+      for (int i = 0; i < 8; i++) begin
+        string name;
+        bit    behind;
+        behind = i >= 4;
+        name   = $sformatf("nak and ack %0d apart on link %0d%s", offsets[k], i % 4,
+                           behind ? " behind an unacked line" : "");
+
+        if (behind) older_key = scripted_line(8 + i % 4, 0, ANSWER_ACK, 60, ANSWER_ACK, 4, 0, ANSWER_ACK, 4);
+        key = scripted_line(8 + i % 4, 1, ANSWER_NAK, 4, ANSWER_ACK, 4, 0, ANSWER_ACK, 4);
+        line_script[key].ack_after[0] = offsets[k];
+        wait_quiet(1000);
+
+        if (model.by_key.exists(key) && offsets[k] != 80) begin
+          line = model.by_key[key];
+          if (line.nak_cycles.size() != 1 || !line.acked || line.ack_cycle - line.nak_cycles[0] != offsets[k]) begin
+            fail($sformatf("%s: the nak and the ack were not at the pins %0d cycles apart", name, offsets[k]));
+          end
+        end
+        if (behind) expect_line(name, older_key, 0, 0);
+        if (offsets[k] == 1) begin
+          expect_line(name, key, 0, 0);
+        end else if (offsets[k] == 80) begin
+          expect_line(name, key, 1, 0);
+        end else begin
+          resent = model.by_key.exists(key) ? model.by_key[key].retx_count : 0;
+          expect_line(name, key, (resent == 0) ? 0 : 1, 0);
+        end
+      end
+    end
+    set_groups(8, 4, 512);
+  endtask
+
   task automatic test_retx();
     gstat_t  status;
     rce_line line;
@@ -2799,6 +2859,7 @@ module rce_tb;
     retx_case_failed_reuse(0, 1);
     retx_case_failed_reuse(1, 2);
     retx_case_failed_reuse(1, 9);
+    retx_case_ack_after_nak();
     set_timing(2, 9, 1);
     retx_fail_everywhere();
     check_idle(0, 8);
@@ -3135,6 +3196,12 @@ module rce_tb;
     reg_expect(12'h003, ID_VALUE, '1);
     reg_write(REG_DRAIN, 32'h7FFF_1234);
     reg_expect(REG_DRAIN, 32'h8000_1234, 32'h8000_FFFF);
+    for (int position = 0; position < 16; position++) begin
+      reg_write(REG_DRAIN, 32'hFFFF_0000 | (32'h1 << position));
+      reg_expect(REG_DRAIN, 32'h8000_0000 | (32'h1 << position), '1);
+    end
+    reg_write(REG_DRAIN, 32'hFFFF_FFFF);
+    reg_expect(REG_DRAIN, 32'h8000_FFFF, '1);
     reg_write(REG_DRAIN, 4);
     reg_write(REG_RETRY, 0);
     reg_expect(REG_RETRY, 1, 32'h7);

@@ -32,8 +32,9 @@ f3df3de. Its first global route overflows by 30 (R26: 56), none of it in that co
 corner. The repair's incremental routes then raised the overflow of the guides to 188, 128 of it in the slot state's
 crowded south-east (R26's guides: 57); the cause was not tested. The stage ends at -1.4 ps over 2 endpoints with
 hold met at FF (R26: -69.0 ps over 825). R27's detailed route, on those guides, had 1,226 violations after seven of
-its twenty passes (R26: 49) and had not ended when this commit was made, and sign-off has not run on it, so the
-routed and sign-off rows below are still R26's.
+its twenty passes (R26: 49) and 467 after ten. It stopped before its end, and its build folder was lost with a
+change of machine, so R27 has no routed database and no sign-off, and the routed and sign-off rows below are still
+R26's.
 
 R26 carries the drain mend of commit 40780be to the layout. A DRAIN value lowered behind the drain count, during the
 drain or during a core reset, kept the intake closed for about 2^20 cycles. The drain now ends once its count is not
@@ -80,21 +81,24 @@ unless a row or paragraph names another run.
 
 Closed: specification, interface and review table; protocol models and their bench cases; RTL with the outline
 frozen; the self-checking bench and its reference model, with the reset cases at their minimum lengths, the APB
-reset in mid-traffic, DRAIN lowered below the drain count, and the earliest and latest completion cycles; the
-assertion for a waiting fourth line in `rce_gstate`; the lookup model of one group; constraints for the three modes;
-synthesis, floorplan, grid, scan, placement within 5% of the period; hold in every mode and corner, with shift-mode
-hold repaired in the tree stage; the clk port-register skew; the detailed route, DRC and LVS; IR drop; coverage and
-mutants in CI; own sign-off scripts with their refused bad inputs; hand-off views (`make views`), IR map
-(`make ir-map`) and pin order (`make pin-order`), tried on R21.
+reset in mid-traffic, DRAIN lowered below the drain count, and the earliest and latest completion cycles; the resend
+that an ack cancels before the retransmit engine takes the slot, and the readback of every DRAIN bit
+(doc/design_review.rst, V-8 and V-9); the assertion for a waiting fourth line in `rce_gstate`; the lookup model of
+one group; constraints for the three modes; synthesis, floorplan, grid, scan, placement within 5% of the period;
+hold in every mode and corner, with shift-mode hold repaired in the tree stage; the clk port-register skew; the
+detailed route, DRC and LVS; IR drop; coverage, mutants and the planted faults in CI; own sign-off scripts with
+their refused bad inputs; hand-off views (`make views`), IR map (`make ir-map`) and pin order (`make pin-order`),
+tried on R21.
 
-Open: R27's detailed route, slowed by the guides' overflow, and its sign-off; the global route's overflow at the
-south table's corner, where nets from the table's east pin channel reach cells north-west of the table (traced in
-R27, not mended), and in the slot state's south-east after the repair's incremental routes (not traced); routed
-setup (the group state's lookup registers, and the global route's optimistic estimate of long nets); clock-pin slew
-at 74 pins, clk skew and the insertion delay of the traced trees; slew after routing, on which the global route's
-new 25% margin has not yet been measured; a latest-completion bound for lines of failed groups, the lookup model's
-second group, the late disable that only random seeds outside the bench exercise (doc/design_review.rst, V-4 to
-V-6); a bench check of the time to a retransmission that doc/spec.rst derives in section 5.1; the release.
+Open: a detailed route of R27's scripts, which the guides' overflow slowed, and its sign-off; the global route's
+overflow at the south table's corner, where nets from the table's east pin channel reach cells north-west of the
+table (traced in R27, not mended), and in the slot state's south-east after the repair's incremental routes (not
+traced); routed setup (the group state's lookup registers, and the global route's optimistic estimate of long nets);
+clock-pin slew at 74 pins, clk skew and the insertion delay of the traced trees; slew after routing, on which the
+global route's new 25% margin has not yet been measured; a latest-completion bound for lines of failed groups, the
+lookup model's second group, the late disable that only random seeds outside the bench exercise
+(doc/design_review.rst, V-4 to V-6); a bench check of the time to a retransmission that doc/spec.rst derives in
+section 5.1; the release.
 
 ## Tools
 
@@ -109,9 +113,10 @@ V-6); a bench check of the time to a retransmission that doc/spec.rst derives in
 
 ## Use
 
-The test command is `bash .ci/run`. It runs the sign-off checks `lock`, `design`, `bench`, `mutants` and
-`coverage`, the flow through global placement, the early sign-off check of the placed database, and the
-floorplan check with its refused bad inputs, and it ends with a line `N passed, N failed`.
+The test command is `bash .ci/run`. It runs the sign-off checks `lock`, `design`, `bench`, `mutants`,
+`coverage` and `faults` (each planted fault of the sign-off configuration must fail its named bench run), the flow
+through global placement, the early sign-off check of the placed database, and the floorplan check with its refused
+bad inputs, and it ends with a line `N passed, N failed`.
 
 | Command | Result |
 |---|---|
