@@ -74,8 +74,8 @@ unless a row or paragraph names another run.
 | Static IR drop at peak power | at most 2.4% | 1.53% on VDD, 1.44% on VSS | R26 | met |
 | Detailed route | no violation | none after seventeen passes (3 h 08 min, 47.7 GB) | R26 | met |
 | DRC, LVS | clean | both pass | R26 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the three survivors are equivalent (doc/design_review.rst, V-4) | sign-off `mutants` at 8fd1d30 (CI) | met |
-| Coverage | 90% lines and branches | 99.82% of lines, 99.76% of branches | sign-off `coverage` at 8fd1d30 (CI) | met |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the three survivors are equivalent (doc/design_review.rst, V-4) | sign-off `mutants` at ec25da9 (`.ci/run` on a clean clone) | met |
+| Coverage | 90% lines and branches | 99.82% of lines, 99.76% of branches | sign-off `coverage` at ec25da9 (`.ci/run` on a clean clone) | met |
 | Gate-level bench | every run on both netlists | 24 of 24 items | sign-off `gatesim`, R26 | met |
 | Scan | 16 balanced chains | 16 chains of 1,228 to 1,229 flops, shift simulated on the final netlist | `make check-scan`, R26 | met |
 
