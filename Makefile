@@ -136,7 +136,8 @@ CTS_IN         := $(PNR)/3_place.odb flow/scripts/cts.tcl flow/scripts/scan_orde
                   flow/scripts/clock_trim.tcl \
                   flow/scripts/stage.tcl \
                   $(SDC_FILE)
-GRT_IN         := $(PNR)/4_cts.odb flow/scripts/route.tcl flow/scripts/stage.tcl $(SDC_FILE)
+GRT_IN         := $(PNR)/4_cts.odb flow/scripts/route.tcl flow/scripts/clock_split.tcl flow/scripts/stage.tcl \
+                  $(SDC_FILE)
 ROUTE_IN       := $(PNR)/5_1_grt.odb flow/scripts/route.tcl flow/scripts/stage.tcl
 ECO_IN         := $(PNR)/5_route.odb flow/scripts/eco.tcl flow/scripts/stage.tcl $(SDC_FILE)
 FINAL_IN       := $(PNR)/5_2_eco.odb flow/scripts/final.tcl flow/scripts/stage.tcl $(SDC_FILE)
@@ -170,6 +171,7 @@ $(PNR)/4_cts.odb: $(PNR)/cts.stamp
 	CTS_STEP=shift $(OPENROAD) -log $(LOGS)/4_cts_shift.log flow/scripts/cts.tcl
 
 $(PNR)/5_1_grt.odb: $(PNR)/grt.stamp
+	ROUTE_STEP=split $(OPENROAD) -log $(LOGS)/5_0_split.log flow/scripts/route.tcl
 	ROUTE_STEP=global $(OPENROAD) -log $(LOGS)/5_1_grt.log flow/scripts/route.tcl
 
 $(PNR)/5_route.odb: $(PNR)/route.stamp

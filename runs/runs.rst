@@ -600,3 +600,14 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
      - not reached
      - \-
      - r27_corner_density_step_and_slew_margin.rst
+   * - R28 C, D, E3, E4
+     - 16bd070 rebuilt to the tree stage; trials of the global route stage (C: no slew margin; D: 30 passes and
+       rip-up; E3, E4: D with the clock split, E4 with repair rounds, the committed stage)
+     - global route (C, D); E4 running, and a detailed route of D's guides as a trial
+     - -43.0 (C), -237.1 over 7 endpoints (D), stage ends; -49.4 (E4, first route)
+     - -2.4 (C), -0.5 (D)
+     - +2.9 (C), -6.2 (D) at FF
+     - 177 (C), 0 (D) in the guides; 0 on E4's first route
+     - \-
+     - \-
+     - r28_global_route_ripup_and_clock_leaves.rst

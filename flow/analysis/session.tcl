@@ -1,5 +1,5 @@
 # ==============================================================================
-# session.tcl : slow corner views of a stage database
+# session.tcl : one corner's views of a stage database
 # ==============================================================================
 
 set_thread_count $::env(THREADS)
@@ -7,10 +7,12 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 suppress_message STA 1140
 suppress_message STA 1111
 
-# Slow corner alone, as the sign-off command reads it
-define_corners slow
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
+# One corner alone, as the sign-off command reads it: slow, or the corner
+# that SESSION_CORNER names (slow, typical or fast)
+set session_corner [expr {[info exists ::env(SESSION_CORNER)] ? $::env(SESSION_CORNER) : "slow"}]
+define_corners $session_corner
+foreach lib $::env([dict get {slow SLOW_LIBS typical TYPICAL_LIBS fast FAST_LIBS} $session_corner]) {
+    read_liberty -corner $session_corner $lib
 }
 
 proc open_stage {odb} {

@@ -23,18 +23,21 @@ Routing, LVS, DRC and IR drop pass. The first sign-off of R26 had given SIGNOFF 
 LVS rows were still pending with nothing under them; they are removed. `runs/signoff.csv` holds the figures, the
 same in both runs, and the record is [runs/r26_drain_fix_rebuild.rst](runs/r26_drain_fix_rebuild.rst).
 
-The scripts of this commit differ from R26's in two ways, which R27 brings to the layout
-([runs/r27_corner_density_step_and_slew_margin.rst](runs/r27_corner_density_step_and_slew_margin.rst)). The
-floorplan splits the density step at the west edge of the blockage over the south table's corner, against which the
-slot logic had packed and the global route overflowed in a column at x = 148 um, by a band at 55%; and the global
-route's repair aims 25% under the slew limit. R27 is a new run from the floorplan on R26's netlist, at commit
-f3df3de. Its first global route overflows by 30 (R26: 56), none of it in that column and most at the south table's
-corner. The repair's incremental routes then raised the overflow of the guides to 188, 128 of it in the slot state's
-crowded south-east (R26's guides: 57); the cause was not tested. The stage ends at -1.4 ps over 2 endpoints with
-hold met at FF (R26: -69.0 ps over 825). R27's detailed route, on those guides, had 1,226 violations after seven of
-its twenty passes (R26: 49) and 467 after ten. It stopped before its end, and its build folder was lost with a
-change of machine, so R27 has no routed database and no sign-off, and the routed and sign-off rows below are still
-R26's.
+The scripts of this commit differ from R26's in four ways, and no layout of them has finished yet, so the routed and
+sign-off rows below are still R26's. The floorplan splits the density step at the west edge of the blockage over the
+south table's corner by a band at 55%, and the global route's repair aims 25% under the slew limit (R27,
+[runs/r27_corner_density_step_and_slew_margin.rst](runs/r27_corner_density_step_and_slew_margin.rst)). The global
+route stage first gives clock leaf nets over 45 ps at SS on the placement estimate a second driver; its first route
+runs up to 30 overflow passes; and its incremental routes rip up and reroute the nets over any edge that they
+overflow, where they had kept that overflow, with up to three rounds of setup and hold repair on the rerouted wires
+(R28, [runs/r28_global_route_ripup_and_clock_leaves.rst](runs/r28_global_route_ripup_and_clock_leaves.rst)). R28
+rebuilt the block to the tree stage at commit 16bd070 and ran trials of the global route stage on it. Without the
+slew margin the guides still overflowed by 177 after the repair (R27's guides: 188), so the margin was not the
+cause; the incremental routes' `-allow_congestion` was. With 30 passes the first route has no overflow, at the south
+table's corner either, where ten passes left 30, and with the rip-up the guides have none after the repair; but the
+rip-up's detours took a trial without the repair rounds from +5.1 ps to -237.1 ps over 7 endpoints. The committed
+stage's own run, trial E4, had passed its first route and not yet ended at this commit; a detailed route of D's
+guides runs as a trial of how the rip-up's guides route.
 
 R26 carries the drain mend of commit 40780be to the layout. A DRAIN value lowered behind the drain count, during the
 drain or during a core reset, kept the intake closed for about 2^20 cycles. The drain now ends once its count is not
@@ -60,7 +63,7 @@ unless a row or paragraph names another run.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -0.2 ps (func), TNS 0 ns | R27 | met |
-| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | setup -1.4 ps, hold +0.5 ps at FF; overflow 30 on the first route, 188 in the guides after the repair | R27 | open (overflow) |
+| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | first route of the committed stage: no overflow, setup -49.4 ps, hold -8.4 ps at FF before repair; trial D (no clock split, no repair rounds) at its end: no overflow, setup -237.1 ps over 7 endpoints, hold -6.2 ps at FF; the committed stage's end not reached at this commit | R28 | open |
 | Core clock at SS, routed | 0 ps | -83.7 ps over 962 endpoints after threshold swaps, -2.0 ps at one output | R26 | open |
 | Hold, every mode, routed | 0 ps | met in every mode and corner (worst +3.2 ps, at FF) | R26 | met |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
@@ -90,15 +93,15 @@ detailed route, DRC and LVS; IR drop; coverage, mutants and the planted faults i
 their refused bad inputs; hand-off views (`make views`), IR map (`make ir-map`) and pin order (`make pin-order`),
 tried on R21.
 
-Open: a detailed route of R27's scripts, which the guides' overflow slowed, and its sign-off; the global route's
-overflow at the south table's corner, where nets from the table's east pin channel reach cells north-west of the
-table (traced in R27, not mended), and in the slot state's south-east after the repair's incremental routes (not
-traced); routed setup (the group state's lookup registers, and the global route's optimistic estimate of long nets);
-clock-pin slew at 74 pins, clk skew and the insertion delay of the traced trees; slew after routing, on which the
-global route's new 25% margin has not yet been measured; a latest-completion bound for lines of failed groups, the
-lookup model's second group, the late disable that only random seeds outside the bench exercise
-(doc/design_review.rst, V-4 to V-6); a bench check of the time to a retransmission that doc/spec.rst derives in
-section 5.1; the release.
+Open: the end of the committed global route stage's run, and the detailed route, repair and sign-off of this
+commit's scripts (R28); the cost of the rip-up's detours to setup, which the repair rounds are meant to recover
+(R28, section 3); routed setup (the group state's lookup registers, and the global route's optimistic estimate of
+long nets); clock-pin slew at 74 pins, which no estimate before the detailed route shows (R28, section 4: the split
+leaves no pin over 45 ps on the placement estimate, and the extracted slew is not yet measured), clk skew and the
+insertion delay of the traced trees; slew after routing, on which the global route's 25% margin has not yet been
+measured; a latest-completion bound for lines of failed groups, the lookup model's second group, the late disable
+that only random seeds outside the bench exercise (doc/design_review.rst, V-4 to V-6); a bench check of the time to
+a retransmission that doc/spec.rst derives in section 5.1; the release.
 
 ## Tools
 
@@ -121,12 +124,14 @@ bad inputs, and it ends with a line `N passed, N failed`.
 | Command | Result |
 |---|---|
 | `make synth`, `make floorplan`, `make gplace`, `make place` | netlist, floorplan with grid, placement with scan chains, placed timing and congestion picture |
-| `make cts`, `make grt`, `make route` | clock trees with their trim, repair and a shift-mode hold repair, global route with repair on its wires, up to twenty detailed-route passes (about 47 GB, alone on the machine) |
+| `make cts`, `make grt`, `make route` | clock trees with their trim, repair and a shift-mode hold repair; clock leaf split, global route with repair on its wires; up to twenty detailed-route passes (about 47 GB, alone on the machine) |
 | `make eco`, `make final`, `make gds` | threshold swaps on the routed database for setup, hold and slew, final database and GDS |
 | `make signoff` | every sign-off check on the rebuilt layout, then `make own-checks` |
 | `make views`, `make ir-map IR_RUN=NAME`, `make pin-order` | hand-off views, IR pictures, pin order |
 | `make correlation` | slack at placement, global route and extraction, wire fit and gated-tree table |
 | `make density` | cell density map of a window of a placed database (`DENSITY_DB`, `DENSITY_WINDOW`) |
+| `make clock-slew` | clock-pin slew at TT by driving net (`CLOCK_SLEW_DB`, `CLOCK_SLEW_WIRES`: placement, global_routing or a SPEF) |
+| `make window-nets` | nets whose route guides cross a window, by layer and driver cell (`WINDOW_DB`, `WINDOW`) |
 | `make own-checks`, `make check-cases-own` | the project's own checks, and each refusing its bad input |
 | `make model` | both protocol models (about 18 minutes, outside CI) |
 
