@@ -71,19 +71,19 @@ route.
      - 159 buffers on 81 nets
      - 588 buffers on 277 nets
      - stopped
-     - not reached at this commit
+     - 644 buffers on 302 nets
    * - Overflow of the guides at the stage's end (south-east, south table)
      - 188 (128, 47)
      - 177 (117, 42)
      - 0
      - stopped
-     - not reached at this commit
+     - not reached
    * - Stage end: setup over endpoints, hold
      - -1.4 ps over 2, +0.5 ps
      - -43.0 ps over 128, +2.9 ps
      - -237.1 ps over 7, -6.2 ps
      - stopped
-     - not reached at this commit
+     - not reached (section 3)
 
 E3 was stopped in its repair once E4, which differs from it only after the repair's second setup pass, had started.
 The south-east window is x = 196 to 236 um, y = 0 to 34 um, and the south table's x = 169 to 179 um, y = 0 to 46 um;
@@ -141,7 +141,33 @@ the global route's estimate. While either fails, it runs a setup pass, a hold re
 incremental route with rip-up, for at most three rounds, and logs each round (FLW-0163). Trial E4 runs the stage
 so; its first round is D's second setup pass.
 
-E4 had not reached its rounds at this commit.
+E4, step by step (setup at SS, hold as the stage measures it):
+
+.. list-table:: Trial E4's global route stage
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - First route, up to 30 overflow passes
+     - no overflow after 21 passes (50 min); setup -49.4 ps over 55 endpoints, TNS -0.64 ns, hold -8.4 ps at FF
+   * - ``repair_design -slew_margin 25``, incremental route with rip-up
+     - 324 slew misses; 644 buffers on 302 nets, 39 cells resized
+   * - First setup pass (from -48.4 ps over 78 endpoints)
+     - +5.0 ps; 34 buffers, 160 cells resized
+   * - Hold repair (387 endpoints), incremental route with rip-up
+     - hold at the 10 ps margin
+   * - Round 0 (FLW-0163)
+     - setup -266.1 ps at SS (113 endpoints, led by ``u_ack.tag_q[32]``), hold -0.1 ps
+   * - Round 1: setup pass, hold repair (37 endpoints), incremental route with rip-up
+     - setup -23.5 ps over 2 endpoints after the pass, where the rounds before had ended at +5 ps; 41 buffers, 118
+       cells resized; 38 hold buffers; the incremental route had not ended after over half an hour when this record
+       was committed
+
+The rip-up's detours cost more than one pass recovers: on both D and E4 the hold repair's incremental route left
+about -265 ps at the ack stage's ``tag_q`` registers, and E4's first round ended short of its margin. The rounds'
+incremental routes are also slow: the stage's first two took at most about a quarter of an hour each, E4's third
+over half an hour, as the rip-up reroutes the nets over each edge that stays overflowed. Whether the rounds converge
+is not known.
 
 4. Clock leaf nets
 ==================
@@ -176,51 +202,61 @@ the ``grp_hot_q`` registers (``clknet_leaf_190`` to ``198_clk_regs`` on D's data
 14 to 20 registers each) read under 41 ps on D's guides. Whether the split brings the extracted slew under the
 limit is known only after a detailed route.
 
-The clock-pin slew on E4's guides is not yet read (E4 had not ended at this commit).
+The clock-pin slew on E4's guides was not read, since E4 had not ended.
 
 5. Detailed route
 =================
 
-Trial D, step by step (setup at SS over its failing endpoints, hold at FF):
+A detailed route of trial D's guides (no clock split, and D's timing) ran as a trial of how the rip-up's guides
+route, with twelve threads beside E4, and from its second pass at the lowest priority, so its times are not
+comparable with R26's and R27's. It was stopped 70% into its third pass (pass 2) to leave the memory to E4, which
+had been swapped out.
 
-.. list-table:: Trial D's global route stage
+.. list-table:: Detailed-route violations after each pass
    :header-rows: 1
 
-   * - Step
-     - Result
-   * - First route, up to 30 overflow passes
-     - no overflow after 20 passes (R27 T2 and C: 30 after ten); setup -42.5 ps over 72 endpoints, TNS -0.75 ns,
-       hold -7.8 ps
-   * - ``repair_design -slew_margin 25``, incremental route with rip-up
-     - 293 slew misses; 588 buffers on 277 nets, 38 cells resized; the incremental route ends with no overflow
-   * - First setup pass (from -41.4 ps over 113 endpoints)
-     - +5.1 ps; 54 buffers, 125 cells resized
-   * - Hold repair (378 endpoints), incremental route with rip-up
-     - 291 hold buffers (RSZ-0064: not every check within the 10 ps margin); no overflow left
-   * - Second setup pass (from -263.6 ps over 60 endpoints, led by ``u_ack.tag_q[32]``)
-     - +5.1 ps; 17 buffers, 73 cells resized
-   * - Last incremental route with rip-up, stage end (``5_1_grt.rpt``)
-     - no overflow; setup -237.1 ps over 7 endpoints (``u_ack.tag_q[31]``), TNS -0.54 ns; hold +23.8 ps at SS,
-       -6.2 ps at FF at one endpoint
+   * - Pass
+     - 0
+     - 1
+     - 2
+   * - R26 (guides' overflow 57)
+     - 88,520
+     - 29,545
+     - 26,896
+   * - R27 (188)
+     - 95,698
+     - 35,552
+     - 33,033
+   * - R28 D (0)
+     - 102,791
+     - 46,744
+     - 45,979 at 70%
+   * - R28 D pass time (min)
+     - 48.0
+     - 56.3
+     - over 30
 
-The stage took 2 h 19 min with up to three trials beside it, at a peak of 5.8 GB. No incremental route stopped with
-GRT-0232, and none left an overflow: the stage wrote no congestion report after its first route, which writes one
-only where it leaves overflow. The rip-up costs timing, though. Each incremental route after a repair rerouted the
-nets over the edges that the repair's new nets overflowed, and some of those nets detoured: the second setup pass
-began at -263.6 ps where the first had ended at +5.1 ps, and the stage ended at -237.1 ps where the second had
-ended at +5.1 ps. The stage as committed at 16bd070 had no such loss, since it kept the overflow instead (R27: -1.4
-ps at the end, with 188 overflow in the guides).RT
+Guides without overflow did not route better in the first passes: D's second pass left 46,744 violations, more
+than R26's and R27's, whose guides overflowed by 57 and 188. The first passes do not show whether the route ends
+clean (R26's left 26,896 after pass 2 and none after pass 17), but they show that the guides' overflow alone does
+not set the route's difficulty. D's first route ran 20 overflow passes and its incremental
+routes ripped up the nets over overflowing edges, so its guides may fill more edges to their capacity, where
+R26's left a few edges over it; the congestion of the guides below overflow was not read.
 
 6. Open
 =======
 
-- The end of trial E4, the committed global route stage, and a detailed route, repair stage and sign-off of the
-  scripts of this record. Until then the README's routed and sign-off rows are R26's.
-- Whether the repair rounds recover the setup that the rip-up's detours take (section 3).
+- A global route stage whose guides have no overflow, keep the repair's timing and route at least as well as
+  R26's. The rip-up clears the overflow but costs setup (section 3) and time, and its guides' first detailed-route
+  passes were worse (section 5). The next trial is a first route of 30 passes, which leaves no overflow and reads
+  -42.5 to -49.4 ps where ten passes read -214.5 ps, with the incremental routes as at 16bd070, so that the lighter
+  repair shows how much overflow its own nets make.
+- The end of trial E4, the committed stage, and a detailed route, repair stage and sign-off of the scripts. Until
+  then the README's routed and sign-off rows are R26's.
 - Whether the clock split brings the extracted clock-pin slew under 60 ps at TT (section 4).
 - The items of R26's record, section 5, that R28 does not settle: routed setup, data slew, clk skew and insertion
   delay, V-4 to V-6.
-- Time: the first route's 21 passes took 47 to 50 minutes beside other runs, where ten took 14, so the global route
-  stage of these scripts is longer than R27's 1 h 23 min. With the tree stage (1 h 31 min from synthesis) and
-  R26's detailed route (3 h 08 min), a layout and sign-off from a clean build folder does not fit one eight-hour
-  session on this machine.
+- Time: the first route's 20 or 21 passes took 47 to 50 minutes beside other runs, where ten took 14, and the
+  rip-up's incremental routes up to over half an hour each, so the global route stage of these scripts is longer
+  than R27's 1 h 23 min. With the tree stage (1 h 31 min from synthesis) and R26's detailed route (3 h 08 min), a
+  layout and sign-off from a clean build folder does not fit one eight-hour session on this machine.

@@ -603,7 +603,8 @@ otherwise, TNS in ns, areas in um2 of standard cells. A dash marks a figure that
    * - R28 C, D, E3, E4
      - 16bd070 rebuilt to the tree stage; trials of the global route stage (C: no slew margin; D: 30 passes and
        rip-up; E3, E4: D with the clock split, E4 with repair rounds, the committed stage)
-     - global route (C, D); E4 running, and a detailed route of D's guides as a trial
+     - global route (C, D); E4 not ended (first repair round); detailed route of D's guides stopped in pass 2
+       (46,744 violations after pass 1)
      - -43.0 (C), -237.1 over 7 endpoints (D), stage ends; -49.4 (E4, first route)
      - -2.4 (C), -0.5 (D)
      - +2.9 (C), -6.2 (D) at FF

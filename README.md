@@ -23,9 +23,10 @@ Routing, LVS, DRC and IR drop pass. The first sign-off of R26 had given SIGNOFF 
 LVS rows were still pending with nothing under them; they are removed. `runs/signoff.csv` holds the figures, the
 same in both runs, and the record is [runs/r26_drain_fix_rebuild.rst](runs/r26_drain_fix_rebuild.rst).
 
-The scripts of this commit differ from R26's in four ways, and no layout of them has finished yet, so the routed and
-sign-off rows below are still R26's. The floorplan splits the density step at the west edge of the blockage over the
-south table's corner by a band at 55%, and the global route's repair aims 25% under the slew limit (R27,
+The scripts of this commit differ from R26's in four ways, and no layout of them has finished, so the routed and
+sign-off rows below are still R26's, the last finished layout (commit 8fd1d30). The floorplan splits the density
+step at the west edge of the blockage over the south table's corner by a band at 55%, and the global route's repair
+aims 25% under the slew limit (R27,
 [runs/r27_corner_density_step_and_slew_margin.rst](runs/r27_corner_density_step_and_slew_margin.rst)). The global
 route stage first gives clock leaf nets over 45 ps at SS on the placement estimate a second driver; its first route
 runs up to 30 overflow passes; and its incremental routes rip up and reroute the nets over any edge that they
@@ -34,10 +35,14 @@ overflow, where they had kept that overflow, with up to three rounds of setup an
 rebuilt the block to the tree stage at commit 16bd070 and ran trials of the global route stage on it. Without the
 slew margin the guides still overflowed by 177 after the repair (R27's guides: 188), so the margin was not the
 cause; the incremental routes' `-allow_congestion` was. With 30 passes the first route has no overflow, at the south
-table's corner either, where ten passes left 30, and with the rip-up the guides have none after the repair; but the
-rip-up's detours took a trial without the repair rounds from +5.1 ps to -237.1 ps over 7 endpoints. The committed
-stage's own run, trial E4, had passed its first route and not yet ended at this commit; a detailed route of D's
-guides runs as a trial of how the rip-up's guides route.
+table's corner either, where ten passes left 30, and reads -42.5 ps instead of -214.5 ps; with the rip-up the guides
+have no overflow after the repair. The rip-up costs setup, though: a trial without the repair rounds went from +5.1
+ps to -237.1 ps over 7 endpoints at its last incremental route. In the committed stage's own run (trial E4) the
+first repair round took setup from -266.1 ps to -23.5 ps, and its next incremental route had run for over half an
+hour without ending when this commit was made, so the committed stage has no finished run. A detailed route of the
+trial's guides left 46,744 violations after its second pass, more than R26's 29,545 and R27's 35,552 on guides that
+overflowed, and was stopped in its third. The mend of the guides' overflow therefore stands at the global route,
+unproven at the detailed route.
 
 R26 carries the drain mend of commit 40780be to the layout. A DRAIN value lowered behind the drain count, during the
 drain or during a core reset, kept the intake closed for about 2^20 cycles. The drain now ends once its count is not
@@ -63,7 +68,7 @@ unless a row or paragraph names another run.
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, placed, ideal clocks | within 5% of 943 ps | -0.2 ps (func), TNS 0 ns | R27 | met |
-| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | first route of the committed stage: no overflow, setup -49.4 ps, hold -8.4 ps at FF before repair; trial D (no clock split, no repair rounds) at its end: no overflow, setup -237.1 ps over 7 endpoints, hold -6.2 ps at FF; the committed stage's end not reached at this commit | R28 | open |
+| Core clock at SS, global route | within 2% of 943 ps, hold met at FF and no overflow before a detailed route | first route: no overflow, setup -49.4 ps, hold -8.4 ps at FF before repair; stage end not reached (trial E4); trial D (no clock split, no repair rounds) at its end: no overflow, setup -237.1 ps over 7 endpoints, hold -6.2 ps at FF | R28 | open |
 | Core clock at SS, routed | 0 ps | -83.7 ps over 962 endpoints after threshold swaps, -2.0 ps at one output | R26 | open |
 | Hold, every mode, routed | 0 ps | met in every mode and corner (worst +3.2 ps, at FF) | R26 | met |
 | Line rate, no retransmission | at least 99.5% | 100.0% | bench `test=workload` | met |
@@ -93,15 +98,17 @@ detailed route, DRC and LVS; IR drop; coverage, mutants and the planted faults i
 their refused bad inputs; hand-off views (`make views`), IR map (`make ir-map`) and pin order (`make pin-order`),
 tried on R21.
 
-Open: the end of the committed global route stage's run, and the detailed route, repair and sign-off of this
-commit's scripts (R28); the cost of the rip-up's detours to setup, which the repair rounds are meant to recover
-(R28, section 3); routed setup (the group state's lookup registers, and the global route's optimistic estimate of
-long nets); clock-pin slew at 74 pins, which no estimate before the detailed route shows (R28, section 4: the split
-leaves no pin over 45 ps on the placement estimate, and the extracted slew is not yet measured), clk skew and the
-insertion delay of the traced trees; slew after routing, on which the global route's 25% margin has not yet been
-measured; a latest-completion bound for lines of failed groups, the lookup model's second group, the late disable
-that only random seeds outside the bench exercise (doc/design_review.rst, V-4 to V-6); a bench check of the time to
-a retransmission that doc/spec.rst derives in section 5.1; the release.
+Open: a global route stage whose guides have no overflow and keep the repair's timing, and whose detailed route
+ends at least as well as R26's (R28: the rip-up clears the overflow but costs setup, and its guides' first
+detailed-route passes were worse; a first route of 30 passes with the incremental routes as before is the next
+trial), then the detailed route, repair and sign-off of the block; routed setup (the group state's lookup
+registers, and the global route's optimistic estimate of long nets); clock-pin slew at 74 pins, which no estimate
+before the detailed route shows (R28, section 4: the clock split leaves no pin over 45 ps on the placement
+estimate, and the extracted slew is not yet measured), clk skew and the insertion delay of the traced trees; slew
+after routing, on which the global route's 25% margin has not yet been measured; a latest-completion bound for lines
+of failed groups, the lookup model's second group, the late disable that only random seeds outside the bench
+exercise (doc/design_review.rst, V-4 to V-6); a bench check of the time to a retransmission that doc/spec.rst
+derives in section 5.1; the release.
 
 ## Tools
 
