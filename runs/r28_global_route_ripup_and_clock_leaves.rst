@@ -160,14 +160,14 @@ E4, step by step (setup at SS, hold as the stage measures it):
      - setup -266.1 ps at SS (113 endpoints, led by ``u_ack.tag_q[32]``), hold -0.1 ps
    * - Round 1: setup pass, hold repair (37 endpoints), incremental route with rip-up
      - setup -23.5 ps over 2 endpoints after the pass, where the rounds before had ended at +5 ps; 41 buffers, 118
-       cells resized; 38 hold buffers; the incremental route had not ended after over half an hour when this record
-       was committed
+       cells resized; 38 hold buffers; the incremental route had not ended after over an hour and a quarter when
+       this record was committed
 
 The rip-up's detours cost more than one pass recovers: on both D and E4 the hold repair's incremental route left
 about -265 ps at the ack stage's ``tag_q`` registers, and E4's first round ended short of its margin. The rounds'
 incremental routes are also slow: the stage's first two took at most about a quarter of an hour each, E4's third
-over half an hour, as the rip-up reroutes the nets over each edge that stays overflowed. Whether the rounds converge
-is not known.
+over an hour and a quarter, as the rip-up reroutes the nets over each edge that stays overflowed. Whether the rounds
+converge is not known.
 
 4. Clock leaf nets
 ==================
@@ -257,6 +257,6 @@ R26's left a few edges over it; the congestion of the guides below overflow was 
 - The items of R26's record, section 5, that R28 does not settle: routed setup, data slew, clk skew and insertion
   delay, V-4 to V-6.
 - Time: the first route's 20 or 21 passes took 47 to 50 minutes beside other runs, where ten took 14, and the
-  rip-up's incremental routes up to over half an hour each, so the global route stage of these scripts is longer
-  than R27's 1 h 23 min. With the tree stage (1 h 31 min from synthesis) and R26's detailed route (3 h 08 min), a
-  layout and sign-off from a clean build folder does not fit one eight-hour session on this machine.
+  rip-up's incremental routes up to over an hour and a quarter each, so the global route stage of these scripts is
+  longer than R27's 1 h 23 min. With the tree stage (1 h 31 min from synthesis) and R26's detailed route (3 h 08
+  min), a layout and sign-off from a clean build folder does not fit one eight-hour session on this machine.

@@ -38,11 +38,11 @@ cause; the incremental routes' `-allow_congestion` was. With 30 passes the first
 table's corner either, where ten passes left 30, and reads -42.5 ps instead of -214.5 ps; with the rip-up the guides
 have no overflow after the repair. The rip-up costs setup, though: a trial without the repair rounds went from +5.1
 ps to -237.1 ps over 7 endpoints at its last incremental route. In the committed stage's own run (trial E4) the
-first repair round took setup from -266.1 ps to -23.5 ps, and its next incremental route had run for over half an
-hour without ending when this commit was made, so the committed stage has no finished run. A detailed route of the
-trial's guides left 46,744 violations after its second pass, more than R26's 29,545 and R27's 35,552 on guides that
-overflowed, and was stopped in its third. The mend of the guides' overflow therefore stands at the global route,
-unproven at the detailed route.
+first repair round took setup from -266.1 ps to -23.5 ps, and its next incremental route had run for over an hour
+and a quarter without ending when this commit was made, so the committed stage has no finished run. A detailed route
+of the trial's guides left 46,744 violations after its second pass, more than R26's 29,545 and R27's 35,552 on
+guides that overflowed, and was stopped in its third. The mend of the guides' overflow therefore stands at the
+global route, unproven at the detailed route.
 
 R26 carries the drain mend of commit 40780be to the layout. A DRAIN value lowered behind the drain count, during the
 drain or during a core reset, kept the intake closed for about 2^20 cycles. The drain now ends once its count is not
