@@ -65,9 +65,10 @@ if {$step eq "global"} {
     # where its first route had 30, and by 177 without the repair's slew
     # margin (R28). Without it the router also rips up and reroutes the nets
     # over each overflowing edge, and stops with GRT-0232 if the overflow
-    # stays; the route is then kept as it is, with a warning. The repair's
-    # own incremental routes keep -allow_congestion, so that no repair stops
-    # on an overflow.
+    # stays; the stage then warns and goes on with the route as the router
+    # left it, a path that R28's trials never took, so its state there is
+    # untested. The repair's own incremental routes keep -allow_congestion,
+    # so that no repair stops on an overflow.
     proc route_changed {} {
         global_route -start_incremental
         detailed_placement
